@@ -1,0 +1,149 @@
+.. ============================================================================
+.. interface.rst : Similaun-DPD ports, ring frames and registers
+.. ============================================================================
+
+==========================
+Similaun-DPD interface
+==========================
+
+1 Ports
+=======
+
+All data ports are single data rate on the rising edge of their clock. The
+table below lists every port by interface.
+
+=================================== ==== ===== ========= ========== ==========================================
+Port                                Dir  Width Clock     Edge       Function
+=================================== ==== ===== ========= ========== ==========================================
+``orxa_clk``                        in   1               west       forwarded lane A clock
+``orxa_i``, ``orxa_q``              in   16    orxa_clk  west       lane A sample, two's complement
+``orxa_valid``                      in   1     orxa_clk  west       lane A sample qualifier
+``orxa_rst_n``                      in   1     async     west       lane A domain reset
+``orxb_clk``                        in   1               west       forwarded lane B clock
+``orxb_i``, ``orxb_q``              in   16    orxb_clk  west       lane B sample, two's complement
+``orxb_valid``                      in   1     orxb_clk  west       lane B sample qualifier
+``orxb_rst_n``                      in   1     async     west       lane B domain reset
+``ref_a_i``, ``ref_a_q``            in   16    core_clk  east       band A reference sample
+``ref_b_i``, ``ref_b_q``            in   16    core_clk  east       band B reference sample
+``ref_valid``                       in   1     core_clk  east       one reference sample pair per asserted cycle
+``coef_valid``                      out  1     core_clk  east       coefficient write strobe
+``coef_index``                      out  6     core_clk  east       0 to 23 band A, 24 to 47 band B
+``coef_i``, ``coef_q``              out  20    core_clk  east       coefficient s4.16, zero when not valid
+``coef_last``                       out  1     core_clk  east       with the 48th write of a complete set
+``core_clk``                        in   1               southeast  core clock
+``core_rst_n``                      in   1     async     east       core domain reset
+``ring_clk``                        in   1               south      ring clock
+``ring_rst_n``                      in   1     async     south      ring domain reset
+``ring_in_valid``, ``ring_in_data`` in   1, 16 ring_clk  south      ring words in
+``ring_out_valid``, ``ring_out_data`` out 1, 16 ring_clk south      ring words out
+``scan_en``                         in   1               south      shift enable and clock gate test enable
+``scan_in``, ``scan_out``           in,  12    per chain south      chains 0 to 8 core_clk, 9 orxa_clk,
+                                    out                             10 orxb_clk, 11 ring_clk
+=================================== ==== ===== ========= ========== ==========================================
+
+Lane pins are sampled on every rising edge of the lane clock; a sample is
+taken when ``orx*_valid`` is 1. Lane data is stable from 450 ps before to
+450 ps after each rising edge at the pins. A reference sample pair is taken in
+every ``core_clk`` cycle with ``ref_valid`` at 1.
+
+2 Ring frames
+=============
+
+A frame is two words. ``ring_in_valid`` is 1 for both words and 0 for at least
+one cycle between frames. The first word is the header, the second the data.
+
+===== ========== ==========================================================
+Bits  Field      Meaning
+===== ========== ==========================================================
+15    ANSWERED   set by the node that executed the frame
+14    WRITE      1 write, 0 read
+13    ERROR      set by the executing node when the access was refused
+12:8  HOP        nodes still to pass before the addressed one
+7:0   ADDR       register address
+===== ========== ==========================================================
+
+A node handles each frame as follows:
+
+- A frame with ANSWERED set passes unchanged.
+- A frame with HOP not zero passes with HOP decremented by one.
+- A frame with HOP zero is executed. The node sets ANSWERED, sets ERROR if the
+  access is refused, and on a read replaces the data word with the register
+  value. A refused write leaves the data word unchanged.
+
+Every word leaves ``ring_out_*`` exactly two ring cycles after it entered. A
+burst of valid words of a length other than two passes unchanged and is not
+executed. A node that leaves reset drops words until it has seen
+``ring_in_valid`` at 0, so a partly received frame is dropped whole, and
+``ring_out_valid`` is 0 while the node is in reset.
+
+3 Registers
+===========
+
+The registers are in the ring domain. Addresses not listed read as zero with
+ERROR set, and writes to them are refused.
+
+======= ========== ===== ========= ==================================================
+Address Name       Type  Reset     Function
+======= ========== ===== ========= ==================================================
+0x00    ID         R     0x5D01    block identifier
+0x01    CONTROL    W     0x0000    bit 0 START: write 1 to start a run; reads return 0
+0x02    STATUS     R     0x0000    run status, see below
+0x03    DELAY_A    RW    0x0000    bits 9:0, observed A delay in samples (0 to 1,023)
+0x04    DELAY_B    RW    0x0000    bits 9:0, observed B delay in samples (0 to 1,023)
+0x05    ROWS       RW    0x03FD    bits 9:0, row pairs per run (24 to 1,021)
+======= ========== ===== ========= ==================================================
+
+Unused bits read as zero. The bits of ``STATUS`` are listed below.
+
+====== ============ ====================================================================
+Bit    Name         Meaning
+====== ============ ====================================================================
+0      BUSY         a run is in progress; set as START is accepted
+1      DONE         the last run has finished; cleared as START is accepted
+2      SATURATED    the last run limited an arithmetic result
+3      OVERFLOW_A   lane A's FIFO dropped a sample during the last run
+4      OVERFLOW_B   lane B's FIFO dropped a sample during the last run
+5      SILENT_A     band A was silent; its pass-through set was written
+6      SILENT_B     band B was silent; its pass-through set was written
+7      LANE_RESET   a lane reset ended the last capture; no coefficients were written
+8      ABORTED      the last run was ended by a core or ring reset
+9      CORE_RESET   the core domain is in reset now
+11:10  (zero)
+15:12  RUN          run number, incremented as START is accepted (modulo 16)
+====== ============ ====================================================================
+
+Bits 2 to 7 are reported together as the run finishes, and bits 1 to 8 are
+cleared as START is accepted.
+
+4 Outcomes where requests meet
+==============================
+
+The table below gives the outcome wherever two requests can meet on one
+register, port or resource.
+
+======================================================== ==========================================================
+Case                                                     Outcome
+======================================================== ==========================================================
+Write to DELAY_A, DELAY_B or ROWS while BUSY             refused: ERROR set, register unchanged
+Write of ROWS outside 24 to 1,021                        refused: ERROR set, register unchanged
+START while BUSY                                         refused: ERROR set, the running run goes on
+START while the core is in reset                         refused: ERROR set
+Access to CONTROL or STATUS while the core is in reset   ERROR set; a STATUS read still returns the status
+Setup writes in back-to-back frames                      each executed in order; the later one wins
+STATUS read in the frame right after START               BUSY = 1, DONE = 0, RUN incremented
+Ring frame while the ring domain is in reset             dropped; ``ring_out_valid`` stays 0
+Ring frame arriving during the node's first cycles       dropped whole until ``ring_in_valid`` has been 0
+after reset
+R bank read and write of one address in one cycle        the read returns the old contents
+Lane sample while the lane FIFO is full                  sample dropped; OVERFLOW of that lane set for the run
+Lane sample while the lane or core domain is in reset    dropped
+Reference sample while the core is in reset              dropped
+Core reset in the middle of a coefficient set            no further write and no ``coef_last``; the actuator keeps
+                                                         its active set; ABORTED set
+Ring reset during a run                                  the core aborts as for a core reset; setup and status
+                                                         return to their reset values
+Lane reset during capture                                capture ends; the run finishes with LANE_RESET and
+                                                         writes no coefficients
+Lane reset outside capture                               the sample counters restart together when the lane
+                                                         leaves reset
+======================================================== ==========================================================

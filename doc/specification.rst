@@ -1,0 +1,368 @@
+.. ============================================================================
+.. specification.rst : Similaun-DPD block specification
+.. ============================================================================
+
+=====================================
+Similaun-DPD block specification
+=====================================
+
+1 Function
+==========
+
+Similaun-DPD estimates the digital predistortion coefficients of one transmit
+chain that carries two bands (A and B). It captures 1,024 observed PA output
+samples and 1,024 reference samples of each band, forms a cross-band memory
+polynomial basis from the observed samples, folds every basis row into an upper
+triangular matrix R by complex Givens rotations, and solves R by
+back-substitution for 24 complex coefficients per band. The 48 coefficients are
+written to the actuator on the coefficient port. Setup and status pass over a
+register ring.
+
+The block is the hardened level ``similaun_dpd``. It is built in ASAP7 with ten
+SRAM macros and runs at 1.0 GHz on ``core_clk``. The chip carries four copies,
+one per transmit chain. Ports and registers are listed in the interface
+document (*Similaun-DPD interface*).
+
+A run proceeds as follows:
+
+1. Software writes ``DELAY_A``, ``DELAY_B`` and ``ROWS`` and writes ``START``.
+2. Capture stores 1,024 samples of each of the four streams. The six R banks
+   are cleared at the same time.
+3. The basis generator forms one row pair (one row of each band) per sample
+   index n, for n = 3 to ROWS + 2, and the solver folds each row into its
+   band's R.
+4. Back-substitution solves both bands and writes 48 coefficients, index 0
+   to 47, with ``coef_last`` on index 47.
+5. ``STATUS`` reports the run as done with its flags.
+
+The parameter ``ENGINES`` (1 to 3, default 2) sets the number of rotation
+engines in the solver and with it the throughput.
+
+2 Clocks and resets
+===================
+
+2.1 Clocks
+----------
+
+The four clocks are asynchronous to each other.
+
+============ ============== ====================================================
+Clock        Frequency      Use
+============ ============== ====================================================
+core_clk     1,000 MHz      capture, basis, solver, back-substitution, ports
+                            ``ref_*`` and ``coef_*``
+orxa_clk     491.52 MHz     lane A pins and the write side of its FIFO
+orxb_clk     491.52 MHz     lane B pins and the write side of its FIFO
+ring_clk     100 MHz        register ring and setup registers
+============ ============== ====================================================
+
+In scan shift every clock runs at 100 MHz.
+
+2.2 Resets
+----------
+
+Each reset port is active low and asynchronous. It passes a two-flop
+synchronizer in its own domain, and every flop of the domain is then reset
+synchronously (ASAP7 scan flops have no asynchronous reset). The core reset
+passes a further two register stages so that it reaches every core flop within
+one period.
+
+============= ======================= =========================================
+Reset         Domain leaves reset     Clears
+============= ======================= =========================================
+core_rst_n    4 core cycles after the capture, basis, solver, back-substitution,
+              pin rises               the core side of every crossing, the
+                                      sample counters, the coefficient port
+orxa_rst_n    2 lane cycles after the lane A pin flops, the write side of its
+              pin rises               FIFO, the core side's view of lane A
+orxb_rst_n    as lane A               as lane A
+ring_rst_n    2 ring cycles after the ring node, setup registers, status, the
+              pin rises               ring side of the handshake
+============= ======================= =========================================
+
+Every reset must be held low for at least 40 ns while all four clocks run. This
+covers the slowest path that a reset must clear: a core reset is seen by the
+ring side through a two-flop synchronizer on the 10 ns ring clock (at most
+three ring cycles, 30 ns, after the core domain enters reset), and the core
+reset reaches the lane side of each FIFO within three lane cycles.
+
+Each crossing is reset by both of its domains. Each side takes a synchronized
+copy of the other side's reset, clears its own pointers or toggle flops, and
+stays idle until both resets are released. A port whose logic is in reset
+accepts nothing: samples on ``orx*_*`` or ``ref_*`` and ring frames that
+arrive before their domain has left reset are dropped.
+
+A reset of one domain alone has these effects:
+
+- ``core_rst_n`` ends any run at once. No further coefficient is written, so
+  ``coef_last`` of an interrupted set is never sent. The ring side sees the
+  core enter reset, clears ``BUSY`` and sets ``ABORTED``. While the core is in
+  reset, ``STATUS.CORE_RESET`` is 1 and accesses to ``CONTROL`` and ``STATUS``
+  answer with the error bit.
+- ``orxa_rst_n`` or ``orxb_rst_n`` empties that lane's FIFO. If a capture is
+  running, it ends, the run finishes with ``LANE_RESET`` set and no
+  coefficients are written.
+- ``ring_rst_n`` returns the setup registers to their reset values and clears
+  ``STATUS`` and the run number. The core sees the ring domain enter reset and
+  aborts a running run as a core reset would, without writing further
+  coefficients.
+
+2.3 Sample counters
+-------------------
+
+The core keeps a 16-bit sample counter on each of the three streams (reference,
+observed A, observed B). Each counts the samples that its stream delivers into
+the core clock domain: the reference at ``ref_valid``, an observed stream as
+samples leave its FIFO. All three are zeroed together whenever the core or
+either lane is in reset, so they start together when the last of the three
+domains leaves reset. The offset between the counts of matching reference and
+observed samples is then fixed for as long as the three domains stay out of
+reset, and the delay registers calibrate it.
+
+3 Capture
+=========
+
+A start arms capture. The first reference sample that the core receives after
+the start has count N0. The capture then stores:
+
+- reference samples with counts N0 to N0 + 1,023 (both bands, from the same
+  ``ref_valid`` cycles),
+- observed A samples with counts N0 + DELAY_A to N0 + DELAY_A + 1,023,
+- observed B samples with counts N0 + DELAY_B to N0 + DELAY_B + 1,023.
+
+Sample index i (0 to 1,023) of a stream is the i-th stored sample. Counts are
+compared modulo 2^16. The observed streams lag the reference physically (the
+loop through the DAC, PA and observation receiver), so the observed count of
+N0 + DELAY lies in the future when the start takes effect. If it does not, the
+stream is stored from the next time its counter reaches that value. The delay
+registers must be set so that this does not happen.
+
+Four samples pack into one 128-bit SRAM word: sample i is in word i / 4, bits
+32 (i mod 4) + 15 down to 32 (i mod 4) hold I and the 16 bits above hold Q. Each
+stream fills one 256x128 SRAM.
+
+Capture ends when all four streams are stored. While it runs, the solver clears
+its six R banks (128 writes each), so every solve starts from R = 0.
+
+4 Basis
+=======
+
+4.1 Formats
+-----------
+
+Samples are 16-bit two's complement I and Q (Q1.15). For a sample x = (I, Q) the
+envelope is
+
+    e = min((I^2 + Q^2) >> 15, 32767)
+
+an unsigned value with 15 fraction bits, limited just below unity. The six
+envelope products of a sample index are, with 1.0 represented as 32,768:
+
+===== =========================== ===========================
+p     band A                      band B
+===== =========================== ===========================
+0     32768                       32768
+1     eA                          eB
+2     eB                          eA
+3     (eA * eA) >> 15             (eB * eB) >> 15
+4     (eA * eB) >> 15             (eA * eB) >> 15
+5     (eB * eB) >> 15             (eA * eA) >> 15
+===== =========================== ===========================
+
+The term of product p for band b is, per component, (x_b * p) >> 17, a signed
+value in -8,192 to 8,191. Every shift is arithmetic and rounds towards minus
+infinity.
+
+4.2 Rows
+--------
+
+The row of band b for sample index n holds 25 complex entries. Entry
+j = 6 t + p (tap t = 0 to 3, product p = 0 to 5) is the term of product p
+formed from sample index n - t of both bands. Entry 24 is the band's reference
+sample n shifted right by two bits per component. Every entry therefore lies
+within 2^13 per component, which keeps R inside 20 bits (section 5.1).
+
+Rows are formed for n = 3 to ROWS + 2 in increasing n. ROWS lies between 24 and
+1,021. The row of band A and the row of band B for the same n form a row pair.
+
+The terms of one sample index take 27 real products (four squares, three
+envelope products and twenty term products). They run on a group of four
+pipelined multipliers, and the terms of the three previous sample indexes are
+kept for the older taps. The next row pair is formed while the solver works on
+the current one.
+
+5 QR solver
+===========
+
+5.1 Scaling and formats
+-----------------------
+
+Rotations keep column norms, so every entry of R and every partly rotated row
+entry lies within sqrt(ROWS) times the largest row entry:
+32 x 8,192 x sqrt(2) = 370,700 at ROWS = 1,021, inside the signed 20-bit range
+of 524,287. R entries and row entries are 20-bit two's complement I and Q.
+
+============= ========= ============================================
+Quantity      Format    Range
+============= ========= ============================================
+R, row entry  s20       integer
+c             u1.17     0 to 131,072 (1.0)
+s (I and Q)   s1.17     -131,072 to 131,072
+coefficient   s4.16     -524,288 to 524,287 (1.0 is 65,536)
+============= ========= ============================================
+
+5.2 Rotation
+------------
+
+For each step k = 0 to 23 of a row x, the parameter unit reads the diagonal
+entry r = R[k][k] (real, non-negative) and the row entry x[k], and forms
+
+    S = r^2 + xI[k]^2 + xQ[k]^2        (unsigned, 40 bits)
+
+If S is zero, c = 131,072, s = 0 and r' = 0. Otherwise:
+
+1. z is the number of leading zeros of S as a 40-bit value, and h = z rounded
+   down to an even number. M = (S << h) >> 16 is a 24-bit value in
+   [2^22, 2^24), that is, a fraction in [0.25, 1).
+2. The reciprocal square root y = 1/sqrt(M) and the square root g = sqrt(M) are
+   computed by the Goldschmidt iteration of section 5.3, both as u2.22.
+3. c  = min((r  * y) >> (25 - h/2), 131,072)
+4. sI = clamp((xI[k] * y) >> (25 - h/2), -131,072, 131,072), and sQ alike
+5. r' = min(g >> (2 + h/2), 524,287)
+
+The diagonal entry becomes (r', 0). The engines then update every entry
+j = k + 1 to 24 of R's row k and of x:
+
+    R'I = rnd(c RI + sI xI + sQ xQ)       R'Q = rnd(c RQ + sI xQ - sQ xI)
+    x'I = rnd(c xI - sI RI + sQ RQ)       x'Q = rnd(c xQ - sI RQ - sQ RI)
+
+where rnd(v) = (v + 2^16) >> 17, limited to the signed 20-bit range. Each
+product is exact, and the three products of one result are summed before
+rounding. x[k] itself becomes zero and is not stored. Any limiting in this
+section sets the sticky saturation flag of the run.
+
+5.3 Goldschmidt reciprocal square root
+--------------------------------------
+
+The iteration follows the method of *Goldschmidt division implementation*
+(sections "Reciprocal approximator" and "Glue code"): a table gives a seed,
+and each iteration multiplies the running values by a correction factor formed
+from them, so no value waits on a division. Two iterations are used, and every
+product keeps 22 fraction bits, because the truncation loss that the reference
+shows in its "Conclusion" grows with the number of iterations.
+
+The seed table has 96 entries, indexed by i = M >> 17 (32 to 127):
+
+    seed[i] = round(2^22 / sqrt((i + 0.5) / 128))
+
+With M22 = M >> 2, all values u2.22 and products truncated:
+
+    y0 = seed[i]
+    g  = (M22 * y0) >> 22
+    h  = y0 >> 1
+    two times:
+        t = (g * h) >> 22
+        d = 2^21 - t                  (signed)
+        g = g + ((g * d) >> 22)
+        h = h + ((h * d) >> 22)
+    y  = 2 h
+
+5.4 Schedule
+------------
+
+A row enters the solver as a 25-entry vector in the row store, which holds four
+vectors: two rows of each band in flight. Each step k of a row is one operation
+of the parameter unit followed by 24 - k element updates on the engines.
+
+- The parameter unit is pipelined. It accepts one operation in any cycle, from
+  either band and any row in flight. Its latency, from the read of R[k][k] to c
+  and s at the engines, is at most 22 cycles, including the SRAM read and both
+  Goldschmidt iterations.
+- Each of the ENGINES rotation engines has six real multipliers and finishes
+  one element update every two cycles.
+- Step k + 1 of a row starts once its entry x[k + 1] has been updated by step k
+  and the previous row of the same band has written R[k + 1][k + 1].
+- Consecutive rows of a band overlap: row r + 1 enters step k once row r has
+  written row k of R. Row pairs of the two bands interleave.
+
+A row pair needs 600 element updates, so the row pair period is about
+1,200 / ENGINES + 40 cycles: about 1,240, 640 and 440 cycles for one, two and
+three engines. The workload test measures it (section 9).
+
+5.5 R banks
+-----------
+
+R is held in six 128x64 two-port SRAMs. Entry R[k][j] of band b lies in bank
+j mod 6 at address 64 b + offset, where the offset counts the entries of the
+bank's columns in increasing column order and, within a column, in increasing
+row order. Column j holds rows 0 to min(j, 23). An entry is 20-bit I in bits
+19:0 and 20-bit Q in bits 39:20. Each bank takes one read and one write per
+cycle. A read and a write of one address in one cycle return the old contents;
+the scheduler never issues such a pair for an entry that the read needs.
+
+6 Back-substitution
+===================
+
+After the last row pair, each band is solved for k = 23 down to 0:
+
+    acc  = (R[k][24] << 16) - sum over j = k+1 to 23 of R[k][j] w[j]
+    w[k] = acc / R[k][k]
+
+The sum is exact (complex products of s20 entries and s4.16 coefficients). The
+division by the real d = R[k][k] uses a Goldschmidt reciprocal:
+
+1. If d = 0, w[k] = 0 exactly: column k was zero in every row.
+2. z is the number of leading zeros of d as a 20-bit value, and D = d << z (bit
+   19 set, a fraction in [0.5, 1)).
+3. The seed table has 64 entries, indexed by i = (D >> 13) - 64:
+   seed[i] = round(2^22 * 128 / (64 + i + 0.5)).
+4. With N = seed[i] and E = ((D << 2) * seed[i]) >> 22, two times:
+   F = 2^23 - E, N = (N * F) >> 22, E = (E * F) >> 22.
+5. wI[k] = (accI * N) >> (42 - z), and wQ[k] alike, each limited to the s4.16
+   range. Limiting sets the saturation flag.
+
+A band whose R[0][0] is zero was silent: every observed sample of it was zero.
+Its coefficients are the pass-through set, w[0] = 65,536 and every other
+coefficient zero, and its ``SILENT`` status bit is set.
+
+The 48 coefficients leave after both bands are solved, one per cycle with
+``coef_valid``, index 0 to 23 for band A and 24 to 47 for band B, with
+``coef_last`` on index 47. Coefficient index 24 b + j belongs to basis entry j.
+``coef_i`` and ``coef_q`` are zero when ``coef_valid`` is low. The actuator
+applies a set only on ``coef_last``, so a reset in the middle of a set leaves
+its active set unchanged.
+
+7 Register ring
+===============
+
+Frames of 16-bit words pass through the nodes of the ring on ``ring_clk``. The
+frame format, the node's rules and the register map are in the interface
+document. Setup registers live in the ring domain. ``START`` snapshots them into
+the core by a toggle handshake through two-flop synchronizers. The setup
+registers cannot change while the run is busy, because writes to them are then
+refused, so they are stable until the core's done toggle returns. The ring side
+sets ``BUSY`` and increments the run number as it issues the start, so a status
+read in the frame right after the start already reports the new run.
+
+8 Scan and clock gating
+=======================
+
+Every flop becomes a scan flop (SDFH) in the layout, and twelve chains are
+stitched by location: chains 0 to 8 on ``core_clk``, 9 on ``orxa_clk``, 10 on
+``orxb_clk`` and 11 on ``ring_clk``. Each chain stays in one clock domain, so no
+lockup latch is needed, and no chain ends on the first stage of a synchronizer.
+``scan_en`` selects the shift path and is the test enable of every clock gate.
+SRAM chip enables are forced low while ``scan_en`` is high.
+
+Clock gates (ASAP7 ICG cells) gate the capture writers, the basis generator and
+the solver. Every core register sits behind at most one clock gate. The
+reference and coefficient port registers are on ungated clocks.
+
+9 Verification
+==============
+
+The reference model computes every stored sample, row and coefficient bit for
+bit from the four input streams and the setup values. The row pair period is
+measured at the ports: the workload test runs the same data at two values of
+ROWS and divides the difference of the cycles from ``START`` to ``coef_last``
+by the difference of ROWS.
