@@ -45,21 +45,24 @@ module basis_gen (
     // ========================================================================
 
     // ------------------------------------------------------------------------
-    // Sample fetch
+    // Sample fetch and term schedule
     // ------------------------------------------------------------------------
+    // A sample index is fetched only while no row pair is presented: the
+    // history shifts as the fetch is launched and tap 0 is then rebuilt,
+    // which takes about 17 cycles after each take.
     reg       active_q;
     reg       fetching_q;
     reg       computing_q;
     reg [3:0] step_q;
-    reg       set_ready_q;
     reg [9:0] fetch_index_q;
     reg       fetch_done_q;
     reg       rd_en_q;
     reg [9:0] rd_index_q;
+    reg       row_valid_q;
 
-    wire launch        = active_q & ~fetching_q & ~computing_q & ~set_ready_q & ~fetch_done_q;
+    wire launch        = active_q & ~fetching_q & ~computing_q & ~fetch_done_q & ~row_valid_q;
     wire sample_arrive = fetching_q & rd_valid;
-    wire set_complete  = computing_q & (step_q == 4'd13);
+    wire set_complete  = computing_q & (step_q == 4'd10);
 
     always @(posedge clk) begin
         if (rst_q | abort | start) begin
@@ -94,45 +97,33 @@ module basis_gen (
     end
 
     // ------------------------------------------------------------------------
-    // Tap history and row handshake
+    // Row handshake
     // ------------------------------------------------------------------------
-    // The history shifts once the new term set is complete and either the
-    // taps are still filling or the presented row pair has been taken.
-    reg       row_valid_q;
     reg       row_last_q;
     reg [2:0] filled_q;
     reg [9:0] rows_left_q;
 
-    wire shift = set_ready_q & (~filled_q[2] | ~row_valid_q);
-    wire take  = row_valid_q & row_take;
+    wire take = row_valid_q & row_take;
 
     always @(posedge clk) begin
         if (rst_q | abort) begin
             active_q    <= 1'b0;
-            set_ready_q <= 1'b0;
             filled_q    <= 3'd0;
             row_valid_q <= 1'b0;
             row_last_q  <= 1'b0;
             rows_left_q <= 10'd0;
         end else if (start) begin
             active_q    <= 1'b1;
-            set_ready_q <= 1'b0;
             filled_q    <= 3'd0;
             row_valid_q <= 1'b0;
             row_last_q  <= 1'b0;
             rows_left_q <= rows;
         end else begin
-            if (set_complete) begin
-                set_ready_q <= 1'b1;
-            end else if (shift) begin
-                set_ready_q <= 1'b0;
-            end
-
-            if (shift & ~filled_q[2]) begin
+            if (set_complete & ~filled_q[2]) begin
                 filled_q <= filled_q + 3'd1;
             end
 
-            if (shift & (filled_q[2] | (filled_q == 3'd3))) begin
+            if (set_complete & (filled_q[2] | (filled_q == 3'd3))) begin
                 row_valid_q <= 1'b1;
                 row_last_q  <= (rows_left_q == 10'd1);
             end else if (take) begin
@@ -152,7 +143,7 @@ module basis_gen (
     // Clock gates
     // ------------------------------------------------------------------------
     wire work_clk;
-    wire tap_clk;
+    wire shift_clk;
 
     clock_gate u_work_gate (
         .clk     (clk),
@@ -161,11 +152,11 @@ module basis_gen (
         .gclk    (work_clk)
     );
 
-    clock_gate u_tap_gate (
+    clock_gate u_shift_gate (
         .clk     (clk),
-        .en      (shift),
+        .en      (launch),
         .test_en (scan_en),
-        .gclk    (tap_clk)
+        .gclk    (shift_clk)
     );
 
     // ------------------------------------------------------------------------
@@ -186,42 +177,17 @@ module basis_gen (
     end
 
     // ------------------------------------------------------------------------
-    // Envelopes and envelope products
+    // Multiplier operands
     // ------------------------------------------------------------------------
-    reg  [31:0] product_q [0:3];
+    // Operands are loaded at the end of a step and their product is ready
+    // two steps later. Multipliers 0 and 1 take band A's I and Q, 2 and 3
+    // band B's, except for the squares and the envelope products.
     reg  [14:0] env_a_q;
     reg  [14:0] env_b_q;
     reg  [14:0] env_aa_q;
     reg  [14:0] env_ab_q;
     reg  [14:0] env_bb_q;
 
-    // Squares are non-negative, so both sums fit 32 bits unsigned. The
-    // envelope is limited to 32767 when the sum reaches 2^30.
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [31:0] power_a = product_q[0] + product_q[1];
-    wire [31:0] power_b = product_q[2] + product_q[3];
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [16:0] level_a = power_a[31:15];
-    wire [16:0] level_b = power_b[31:15];
-
-    always @(posedge work_clk) begin
-        if (computing_q & (step_q == 4'd3)) begin
-            env_a_q <= (level_a[16] | level_a[15]) ? 15'd32767 : level_a[14:0];
-            env_b_q <= (level_b[16] | level_b[15]) ? 15'd32767 : level_b[14:0];
-        end
-        if (computing_q & (step_q == 4'd7)) begin
-            env_aa_q <= product_q[0][29:15];
-            env_ab_q <= product_q[1][29:15];
-            env_bb_q <= product_q[2][29:15];
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Multiplier operands
-    // ------------------------------------------------------------------------
-    // Operands are loaded at the end of a step and multiplied in the next.
-    // Multipliers 0 and 1 take band A's I and Q, 2 and 3 band B's, except
-    // for the squares and the envelope products.
     wire [15:0] e_a  = {1'b0, env_a_q};
     wire [15:0] e_b  = {1'b0, env_b_q};
     wire [15:0] e_aa = {1'b0, env_aa_q};
@@ -243,7 +209,7 @@ module basis_gen (
                 operand_b[2] = obs_b_i_q;
                 operand_b[3] = obs_b_q_q;
             end
-            4'd4: begin
+            4'd3: begin
                 operand_a[0] = e_a;
                 operand_a[1] = e_a;
                 operand_a[2] = e_b;
@@ -252,25 +218,25 @@ module basis_gen (
                 operand_b[2] = e_b;
                 operand_b[3] = e_b;
             end
-            4'd5: begin
+            4'd4: begin
                 operand_b[0] = e_a;
                 operand_b[1] = e_a;
                 operand_b[2] = e_b;
                 operand_b[3] = e_b;
             end
-            4'd6: begin
+            4'd5: begin
                 operand_b[0] = e_b;
                 operand_b[1] = e_b;
                 operand_b[2] = e_a;
                 operand_b[3] = e_a;
             end
-            4'd8: begin
+            4'd6: begin
                 operand_b[0] = e_aa;
                 operand_b[1] = e_aa;
                 operand_b[2] = e_bb;
                 operand_b[3] = e_bb;
             end
-            4'd9: begin
+            4'd7: begin
                 operand_b[0] = e_ab;
                 operand_b[1] = e_ab;
                 operand_b[2] = e_ab;
@@ -288,12 +254,13 @@ module basis_gen (
     // ------------------------------------------------------------------------
     // Multipliers
     // ------------------------------------------------------------------------
-    // Two register stages after the operands: the first forms the products
-    // with the low and high bytes of operand B, the second adds them.
-    reg [15:0] op_a_q      [0:3];
-    reg [15:0] op_b_q      [0:3];
-    reg [23:0] part_low_q  [0:3];
-    reg [23:0] part_high_q [0:3];
+    // The first register stage holds the products with the low and the high
+    // byte of operand B. Their sum is used straight from the adder.
+    reg  [15:0] op_a_q      [0:3];
+    reg  [15:0] op_b_q      [0:3];
+    reg  [23:0] part_low_q  [0:3];
+    reg  [23:0] part_high_q [0:3];
+    wire [31:0] product     [0:3];
 
     genvar m;
     generate
@@ -306,66 +273,87 @@ module basis_gen (
                 op_b_q[m]      <= operand_b[m];
                 part_low_q[m]  <= low_full;
                 part_high_q[m] <= high_full;
-                product_q[m]   <= {{8{part_low_q[m][23]}}, part_low_q[m]} + {part_high_q[m], 8'd0};
             end
+
+            assign product[m] = {{8{part_low_q[m][23]}}, part_low_q[m]} + {part_high_q[m], 8'd0};
         end
     endgenerate
 
     // ------------------------------------------------------------------------
-    // New term set
+    // Envelopes and envelope products
     // ------------------------------------------------------------------------
-    // Per band, 28 bits per product p: Q term above I term, 14 bits each.
-    // A term (x * p) >> 17 lies in -8192 to 8191, so bits 30:17 hold it.
-    reg [167:0] new_a_q;
-    reg [167:0] new_b_q;
-    reg [27:0]  new_ref_a_q;
-    reg [27:0]  new_ref_b_q;
-
-    wire [27:0] term_a = {product_q[1][30:17], product_q[0][30:17]};
-    wire [27:0] term_b = {product_q[3][30:17], product_q[2][30:17]};
+    // Squares are non-negative, so both sums fit 32 bits unsigned. The
+    // envelope is limited to 32767 when the sum reaches 2^30.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [31:0] power_a = product[0] + product[1];
+    wire [31:0] power_b = product[2] + product[3];
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [16:0] level_a = power_a[31:15];
+    wire [16:0] level_b = power_b[31:15];
 
     always @(posedge work_clk) begin
-        if (sample_arrive) begin
-            new_a_q[27:0] <= {rd_obs_a_q[15:2], rd_obs_a_i[15:2]};
-            new_b_q[27:0] <= {rd_obs_b_q[15:2], rd_obs_b_i[15:2]};
-            new_ref_a_q   <= {rd_ref_a_q[15:2], rd_ref_a_i[15:2]};
-            new_ref_b_q   <= {rd_ref_b_q[15:2], rd_ref_b_i[15:2]};
+        if (computing_q & (step_q == 4'd2)) begin
+            env_a_q <= (level_a[16] | level_a[15]) ? 15'd32767 : level_a[14:0];
+            env_b_q <= (level_b[16] | level_b[15]) ? 15'd32767 : level_b[14:0];
         end
-        if (computing_q & (step_q == 4'd8)) begin
-            new_a_q[55:28] <= term_a;
-            new_b_q[55:28] <= term_b;
-        end
-        if (computing_q & (step_q == 4'd9)) begin
-            new_a_q[83:56] <= term_a;
-            new_b_q[83:56] <= term_b;
-        end
-        if (computing_q & (step_q == 4'd11)) begin
-            new_a_q[111:84] <= term_a;
-            new_b_q[111:84] <= term_b;
-        end
-        if (computing_q & (step_q == 4'd12)) begin
-            new_a_q[139:112] <= term_a;
-            new_b_q[139:112] <= term_b;
-        end
-        if (computing_q & (step_q == 4'd13)) begin
-            new_a_q[167:140] <= term_a;
-            new_b_q[167:140] <= term_b;
+        if (computing_q & (step_q == 4'd5)) begin
+            env_aa_q <= product[0][29:15];
+            env_ab_q <= product[1][29:15];
+            env_bb_q <= product[2][29:15];
         end
     end
 
     // ------------------------------------------------------------------------
-    // Tap history
+    // Tap 0
     // ------------------------------------------------------------------------
-    reg [671:0] tap_a_q;
-    reg [671:0] tap_b_q;
-    reg [27:0]  tap_ref_a_q;
-    reg [27:0]  tap_ref_b_q;
+    // Per band, 28 bits per product p: Q term above I term, 14 bits each.
+    // A term (x * p) >> 17 lies in -8192 to 8191, so bits 30:17 hold it.
+    reg [167:0] tap0_a_q;
+    reg [167:0] tap0_b_q;
+    reg [27:0]  ref_a_q;
+    reg [27:0]  ref_b_q;
 
-    always @(posedge tap_clk) begin
-        tap_a_q     <= {tap_a_q[503:0], new_a_q};
-        tap_b_q     <= {tap_b_q[503:0], new_b_q};
-        tap_ref_a_q <= new_ref_a_q;
-        tap_ref_b_q <= new_ref_b_q;
+    wire [27:0] term_a = {product[1][30:17], product[0][30:17]};
+    wire [27:0] term_b = {product[3][30:17], product[2][30:17]};
+
+    always @(posedge work_clk) begin
+        if (sample_arrive) begin
+            tap0_a_q[27:0] <= {rd_obs_a_q[15:2], rd_obs_a_i[15:2]};
+            tap0_b_q[27:0] <= {rd_obs_b_q[15:2], rd_obs_b_i[15:2]};
+            ref_a_q        <= {rd_ref_a_q[15:2], rd_ref_a_i[15:2]};
+            ref_b_q        <= {rd_ref_b_q[15:2], rd_ref_b_i[15:2]};
+        end
+        if (computing_q & (step_q == 4'd6)) begin
+            tap0_a_q[55:28] <= term_a;
+            tap0_b_q[55:28] <= term_b;
+        end
+        if (computing_q & (step_q == 4'd7)) begin
+            tap0_a_q[83:56] <= term_a;
+            tap0_b_q[83:56] <= term_b;
+        end
+        if (computing_q & (step_q == 4'd8)) begin
+            tap0_a_q[111:84] <= term_a;
+            tap0_b_q[111:84] <= term_b;
+        end
+        if (computing_q & (step_q == 4'd9)) begin
+            tap0_a_q[139:112] <= term_a;
+            tap0_b_q[139:112] <= term_b;
+        end
+        if (computing_q & (step_q == 4'd10)) begin
+            tap0_a_q[167:140] <= term_a;
+            tap0_b_q[167:140] <= term_b;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Taps 1 to 3
+    // ------------------------------------------------------------------------
+    reg [503:0] taps_a_q;
+    reg [503:0] taps_b_q;
+
+    always @(posedge shift_clk) begin
+        taps_a_q <= {taps_a_q[335:0], tap0_a_q};
+        taps_b_q <= {taps_b_q[335:0], tap0_b_q};
     end
 
     // ------------------------------------------------------------------------
@@ -373,15 +361,18 @@ module basis_gen (
     // ------------------------------------------------------------------------
     // Entry j = 6t + p comes from tap t (sample n - t), product p, and every
     // 14-bit term is sign-extended to 16 bits.
+    wire [671:0] history_a = {taps_a_q, tap0_a_q};
+    wire [671:0] history_b = {taps_b_q, tap0_b_q};
+
     genvar k;
     generate
         for (k = 0; k < 48; k = k + 1) begin : g_entry
-            assign row_a[16*k +: 16] = {{2{tap_a_q[14*k + 13]}}, tap_a_q[14*k +: 14]};
-            assign row_b[16*k +: 16] = {{2{tap_b_q[14*k + 13]}}, tap_b_q[14*k +: 14]};
+            assign row_a[16*k +: 16] = {{2{history_a[14*k + 13]}}, history_a[14*k +: 14]};
+            assign row_b[16*k +: 16] = {{2{history_b[14*k + 13]}}, history_b[14*k +: 14]};
         end
         for (k = 0; k < 2; k = k + 1) begin : g_reference
-            assign row_a[768 + 16*k +: 16] = {{2{tap_ref_a_q[14*k + 13]}}, tap_ref_a_q[14*k +: 14]};
-            assign row_b[768 + 16*k +: 16] = {{2{tap_ref_b_q[14*k + 13]}}, tap_ref_b_q[14*k +: 14]};
+            assign row_a[768 + 16*k +: 16] = {{2{ref_a_q[14*k + 13]}}, ref_a_q[14*k +: 14]};
+            assign row_b[768 + 16*k +: 16] = {{2{ref_b_q[14*k + 13]}}, ref_b_q[14*k +: 14]};
         end
     endgenerate
 
