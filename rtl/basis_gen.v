@@ -47,9 +47,9 @@ module basis_gen (
     // ------------------------------------------------------------------------
     // Sample fetch and term schedule
     // ------------------------------------------------------------------------
-    // A sample index is fetched only while no row pair is presented: the
-    // history shifts as the fetch is launched and tap 0 is then rebuilt,
-    // which takes about 17 cycles after each take.
+    // A sample index is fetched only while no row pair is presented. The
+    // history shifts as the fetch is launched, and tap 0 is rebuilt within
+    // about 17 cycles of each take.
     reg       active_q;
     reg       fetching_q;
     reg       computing_q;
@@ -306,8 +306,9 @@ module basis_gen (
     // ------------------------------------------------------------------------
     // Tap 0
     // ------------------------------------------------------------------------
-    // Per band, 28 bits per product p: Q term above I term, 14 bits each.
-    // A term (x * p) >> 17 lies in -8192 to 8191, so bits 30:17 hold it.
+    // Each band holds 28 bits per product p, the Q term above the I term.
+    // A term (x * p) >> 17 lies in -8192 to 8191 and is bits 30:17 of the
+    // product.
     reg [167:0] tap0_a_q;
     reg [167:0] tap0_b_q;
     reg [27:0]  ref_a_q;

@@ -147,8 +147,8 @@ module capture (
         end
     end
 
-    // Targets are one above N0 + DELAY: they are compared with the counter
-    // one cycle after the observed sample was counted.
+    // Targets hold N0 + DELAY + 1, because they are compared with the
+    // counter one cycle after the observed sample was counted.
     always @(posedge clk) begin
         if (ref_store & ~ref_started_q) begin
             target_a_q <= ref_count_q + {6'd0, delay_a} + 16'd1;

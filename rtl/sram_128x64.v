@@ -12,7 +12,7 @@ module sram_128x64 (
     input  wire [63:0] wr_data
 );
 
-    // The macro is not on a scan chain: shift must not write or read it
+    // Shift must neither write nor read the macro, which is on no chain
     wire ren_in = rd_en & ~scan_en;
     wire wen_in = wr_en & ~scan_en;
 

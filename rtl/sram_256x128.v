@@ -11,7 +11,7 @@ module sram_256x128 (
     output wire [127:0] rdata
 );
 
-    // The macro is not on a scan chain: shift must not write or read it
+    // Shift must neither write nor read the macro, which is on no chain
     wire ce_in = ce & ~scan_en;
 
     fakeram_256x128 u_mem (
