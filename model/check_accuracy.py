@@ -54,7 +54,7 @@ def out_of_range(solution):
     return found
 
 
-def check_band(label, a, b, solution, fixed):
+def check_band(label, a, b, solution, fixed, bound=True):
     target = numpy.vdot(b, b).real
     difference = a @ (fixed - solution)
     output_error = db(numpy.vdot(difference, difference).real / target)
@@ -64,7 +64,7 @@ def check_band(label, a, b, solution, fixed):
     print("%-20s output error %7.1f dB  fit %6.1f dB (float %6.1f dB)  "
           "largest coefficient error %8.1f LSB"
           % (label, output_error, fit_fixed, fit_float, largest))
-    if not output_error <= OUTPUT_ERROR_BOUND_DB:
+    if bound and not output_error <= OUTPUT_ERROR_BOUND_DB:
         return ["%s: output error %.1f dB is above %.1f dB"
                 % (label, output_error, OUTPUT_ERROR_BOUND_DB)]
     return []
@@ -105,9 +105,9 @@ def check_case(folder, perturb):
         coefficients[index] = (i + amount, q)
 
     # A square system has no redundancy: its float solution runs exactly
-    # through the noisy rows and is no reference for an estimate.
-    if params["ROWS"] <= model.TERMS:
-        return faults, "ROWS %d leaves no redundancy over %d unknowns" % (params["ROWS"], model.TERMS)
+    # through the noisy rows and is no reference for an estimate. Its figures
+    # are printed without the bound.
+    square = params["ROWS"] <= model.TERMS
 
     justified = False
     for band, silent in ((0, result.silent_a), (1, result.silent_b)):
@@ -127,14 +127,17 @@ def check_case(folder, perturb):
             print("%-20s %d float coefficient parts beyond s4.16, %d limited"
                   % (label, len(beyond), limited))
             justified = justified or (bool(beyond) and limited > 0)
-        elif beyond:
+        elif beyond and not square:
             faults.append("%s: float coefficients beyond s4.16, but not SATURATED" % label)
         else:
-            faults += check_band(label, a, b, solution, to_complex(own))
+            faults += check_band(label, a, b, solution, to_complex(own), bound=not square)
 
     if result.saturated and not justified:
         faults.append("%s: SATURATED, but no band has a float coefficient beyond "
                       "s4.16 and a limited one" % name)
+    if square:
+        return faults, "ROWS %d leaves no redundancy over %d unknowns, no bound applied" % (
+            params["ROWS"], model.TERMS)
     return faults, None
 
 
