@@ -70,9 +70,10 @@ A node handles each frame as follows:
   access is refused, and on a read replaces the data word with the register
   value. A refused write leaves the data word unchanged.
 
-Every word leaves ``ring_out_*`` exactly two ring cycles after it entered. A
+Every word leaves ``ring_out_*`` exactly three ring cycles after it entered. A
 burst of valid words of a length other than two passes unchanged and is not
-executed. A node that leaves reset drops words until it has seen
+executed. The third cycle is needed for that rule, because a burst of three is
+told from a frame only by ``ring_in_valid`` in the cycle after its second word. A node that leaves reset drops words until it has seen
 ``ring_in_valid`` at 0, so a partly received frame is dropped whole, and
 ``ring_out_valid`` is 0 while the node is in reset.
 
