@@ -238,8 +238,11 @@ j = k + 1 to 24 of R's row k and of x:
 
 where rnd(v) = (v + 2^16) >> 17, limited to the signed 20-bit range. Each
 product is exact, and the three products of one result are summed before
-rounding. x[k] itself becomes zero and is not stored. Any limiting in this
-section sets the sticky saturation flag of the run.
+rounding. x[k] itself becomes zero and is not stored. Limiting r' or an
+updated entry sets the sticky saturation flag of the run. The limits on c and s
+do not set it, because they only catch the truncation of an exact unit value
+(s = -1 when r = 0 and x is negative real, for example). The envelope limit of
+section 4.1 is part of the basis definition and does not set the flag either.
 
 5.3 Goldschmidt reciprocal square root
 --------------------------------------
@@ -321,7 +324,9 @@ division by the real d = R[k][k] uses a Goldschmidt reciprocal:
 5. wI[k] = (accI * N) >> (42 - z), and wQ[k] alike, each limited to the s4.16
    range. Limiting sets the saturation flag.
 
-A band whose R[0][0] is zero was silent: every observed sample of it was zero.
+A band whose R[0][0] is zero was silent: its tap-0 term was zero in every row,
+which is the case when every observed sample n = 3 to ROWS + 2 of the band has
+I and Q within 0 to 3.
 Its coefficients are the pass-through set, w[0] = 65,536 and every other
 coefficient zero, and its ``SILENT`` status bit is set.
 

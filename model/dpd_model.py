@@ -244,11 +244,13 @@ def givens_params(r, xi, xq):
     y, g = rsqrt_goldschmidt(m)
     shift = 25 - h // 2
 
-    c, sat_c = _limit((r * y) >> shift, 0, C_ONE)
-    si, sat_i = _limit((xi * y) >> shift, -C_ONE, C_ONE)
-    sq, sat_q = _limit((xq * y) >> shift, -C_ONE, C_ONE)
+    # The limits on c and s only catch the truncation of an exact unit value
+    # (for example s = -1 when r = 0), so they do not set the flag.
+    c, _ = _limit((r * y) >> shift, 0, C_ONE)
+    si, _ = _limit((xi * y) >> shift, -C_ONE, C_ONE)
+    sq, _ = _limit((xq * y) >> shift, -C_ONE, C_ONE)
     r_new, sat_r = _limit(g >> (2 + h // 2), 0, S20_MAX)
-    return c, si, sq, r_new, sat_c or sat_i or sat_q or sat_r
+    return c, si, sq, r_new, sat_r
 
 
 def _rnd(value):
