@@ -1,0 +1,94 @@
+# ============================================================================
+# Makefile : Similaun-DPD build, layout and checks
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+PROJECT     := $(abspath .)
+DESIGN      := similaun_dpd
+THREADS     := 8
+
+# build/ links to a cache outside the checkout. The real path is used,
+# since some tools refuse paths through a link.
+BUILD_ROOT  := $(shell readlink -f build)
+FLOW_BUILD  := $(BUILD_ROOT)/flow
+
+RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.DEFAULT_GOAL := help
+
+help:
+	@echo "synth              synthesis, with the cell count by unit"
+	@echo "floorplan          layout flow to the floorplan"
+	@echo "place              layout flow to detailed placement"
+	@echo "place-timing       WNS and TNS per clock at placement"
+	@echo "picture            image of the placed design"
+	@echo "check-floorplan    floorplan and scan targets on the layout"
+	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
+	@echo "ci-flow            flow to global placement with its checks"
+
+# Tool commands and their rules; each group adds its own include file
+include $(sort $(wildcard tools/*.mk))
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+synth: $(SYNTH_NETLIST)
+
+# ============================================================================
+# Layout
+# ============================================================================
+floorplan: flow-to-2_floorplan
+place: flow-to-3_place
+
+picture: $(REPORTS)/3_place.png
+
+$(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
+	@mkdir -p $(REPORTS)
+	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ \
+	  openroad -exit -no_init -gui flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@echo "wrote $@"
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+check-floorplan: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN)
+	CHECK_DEF=$(RESULTS)/3_place.def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+# A copy of the placed design with one SRAM turned the wrong way and moved
+# off the core edge, a lane pin moved to the south edge and a chain cut
+# open. The check must fail on each.
+BAD_DEF = $(FLOW_BUILD)/check_bad/3_place_bad.def
+
+check-floorplan-bad: $(RESULTS)/3_place.def
+	@mkdir -p $(dir $(BAD_DEF))
+	python3 flow/break_def.py $< $(BAD_DEF)
+	if CHECK_DEF=$(BAD_DEF) CHECK_STAGE=placed $(CHECK_FLOORPLAN) > $(BAD_DEF).log 2>&1; then \
+	  echo "check-floorplan-bad: the check passed a broken layout"; exit 1; fi
+	for fault in orientation flush pin_side port_side chain; do \
+	  grep -q "FAIL $$fault" $(BAD_DEF).log || { echo "check-floorplan-bad: no $$fault failure"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the check failed as expected"
+
+# ============================================================================
+# Continuous integration: flow to global placement
+# ============================================================================
+CI_STAGE = 3_3_place_gp
+
+ci-flow:
+	$(MAKE) flow-to-$(CI_STAGE)
+	$(MAKE) flow-checks-$(CI_STAGE)
+	$(MAKE) eqcheck-$(CI_STAGE)
+	$(MAKE) $(RESULTS)/2_floorplan.def $(RESULTS)/$(CI_STAGE).def
+	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/$(CI_STAGE).def
+	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN)
+	CHECK_DEF=$(RESULTS)/$(CI_STAGE).def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+
+.PHONY: help synth floorplan place picture check-floorplan check-floorplan-bad ci-flow
+
+# ============================================================================
+# Testbench, model and other checks
+# ============================================================================
+# Added by their own include files in tools/.

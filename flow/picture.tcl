@@ -1,0 +1,29 @@
+# ============================================================================
+# picture.tcl : image of a layout from its DEF
+# ============================================================================
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# The viewer draws nothing until the window has had its first events, so
+# the image is tried again after a short pause
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+
+set die  [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
+for {set try 0} {$try < 20 && ![file exists $::env(IMAGE)]} {incr try} {
+    gui::pause 250
+    save_image -area $area -width 2000 $::env(IMAGE)
+}
+if {![file exists $::env(IMAGE)]} {
+    puts "Error: no image written to $::env(IMAGE)"
+    exit 1
+}
+exit

@@ -1,0 +1,12 @@
+# ============================================================================
+# post_cts.tcl : constraints again after the tree, then repair
+# ============================================================================
+# Port budgets count from the mean clock arrival, which exists only once the
+# tree is built, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
