@@ -1,0 +1,132 @@
+# ============================================================================
+# flow.mk : synthesis, layout and equivalence tool commands
+# ============================================================================
+# Included by the top-level Makefile, which sets PROJECT, DESIGN, RTL_FILES,
+# FLOW_BUILD and THREADS.
+
+GATESYN      = gatesyn
+LAYPNR       = /usr/local/bin/laypnr
+EQCHECK      = eqcheck
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+SLOW_LIBS    = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                 $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+               $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+LAYOUT_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+SYNTH_DIR     = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_STAGES  = $(SYNTH_DIR)/stages
+
+$(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) constraints/flow.sdc constraints/func.sdc flow/unit_cells.py
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_STAGES)
+	DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+	  $(GATESYN) tools/synth.tcl $(SYNTH_DIR) constraints/flow.sdc $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-04[0-9]|PROOF-001" $(SYNTH_DIR)/synth.log
+	python3 flow/unit_cells.py $@ $(DESIGN) $(SLOW_LIBS) > $(SYNTH_DIR)/unit_cells.tsv
+	cat $(SYNTH_DIR)/unit_cells.tsv
+
+# ============================================================================
+# Layout
+# ============================================================================
+# Synthesis happens above, so make is told never to remake the flow's own
+# netlist and constraints (-o)
+ORFS_WORK    = $(FLOW_BUILD)
+RESULTS      = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+LOGS         = $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
+REPORTS      = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
+
+FLOW_MAKE    = make --no-print-directory -f $(FLOW_HOME)/Makefile \
+               DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+               WORK_HOME=$(ORFS_WORK) \
+               OPENROAD_EXE=$(LAYPNR) \
+               SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+               -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+# The flow reads the netlist and a one-line SDC that sources the committed
+# constraints, so that they can find their neighbours
+flow-inputs: $(SYNTH_NETLIST)
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(PROJECT)/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+
+flow-to-%: flow-inputs
+	FLOW_MAKE='$(FLOW_MAKE)' RESULTS_DIR=$(RESULTS) flow/stages.sh $*
+
+# laypnr runs a script with the design's databases; OpenROAD reads its
+# layouts only as DEF
+LAYPNR_RUN   = $(LAYPNR) -exit -no_init
+
+.PRECIOUS: $(RESULTS)/%.def $(RESULTS)/%.v
+
+$(RESULTS)/%.def: $(RESULTS)/%.odb
+	echo 'read_db $<; write_def $@' > $@.tcl
+	$(LAYPNR_RUN) $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(RESULTS)/%.v: $(RESULTS)/%.odb
+	echo 'read_db $<; write_verilog -remove_cells {TAPCELL*} $@' > $@.tcl
+	$(LAYPNR_RUN) $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+# ============================================================================
+# Checks in the layout tool
+# ============================================================================
+# Timing at placement: slow corner, functional mode
+place-timing: $(RESULTS)/3_place.odb
+	PLACED_ODB=$< SLOW_LIBS='$(SLOW_LIBS)' SDC=$(PROJECT)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(REPORTS)/3_place_timing.rpt \
+	  $(LAYPNR_RUN) flow/place_timing.tcl > $(LOGS)/3_place_timing.log 2>&1 \
+	  || { tail -20 $(LOGS)/3_place_timing.log; exit 1; }
+	cat $(REPORTS)/3_place_timing.rpt
+
+# Constraints and supplies of a placed database: unconstrained endpoints,
+# names that match nothing and unconnected supply pins all fail
+FLOW_CHECK_SDC = $(PROJECT)/constraints/flow.sdc
+FLOW_CHECK_LOG = $(LOGS)/$*_flow_checks.log
+
+flow-checks-%: $(RESULTS)/%.odb
+	CHECK_ODB=$< SLOW_LIBS='$(SLOW_LIBS)' SDC=$(FLOW_CHECK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR_RUN) flow/flow_checks.tcl > $(FLOW_CHECK_LOG) 2>&1; \
+	  status=$$?; grep -E "^(Check|FAIL)|WARNING STA|rror" $(FLOW_CHECK_LOG) || true; \
+	  if grep -qE "WARNING STA-[0-9]+ .*(not found|does nothing)" $(FLOW_CHECK_LOG); then \
+	    echo "FAIL constraints: a name or exception matches nothing"; exit 1; fi; \
+	  exit $$status
+
+# Floorplan and scan targets, on a DEF
+CHECK_FLOORPLAN = CHECK_CONFIG=$(PROJECT)/flow/config.mk LEFS='$(LAYOUT_LEFS)' $(LAYPNR_RUN) scripts/check_floorplan.tcl
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+# The layout's netlist against the RTL with scan_en held low. scan_out is
+# taken off both sides, since the RTL ties it low and the layout drives it
+# from the chains. eqcheck refuses links and inputs in its own folder, so it
+# runs in the real build folder with the inputs one level below.
+EQ_DIR = $(FLOW_BUILD)/eqcheck
+
+eqcheck-%: $(RESULTS)/%.v $(SYNTH_NETLIST)
+	rm -rf $(EQ_DIR)/$* && mkdir -p $(EQ_DIR)/$*/in
+	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  --blackbox fakeram_256x128 --blackbox fakeregfile_128x64 \
+	  --remove-port scan_out -o $(EQ_DIR)/$*/in/ref.v $(RTL_FILES) \
+	  > $(EQ_DIR)/$*/ref.log 2>&1 || { tail -20 $(EQ_DIR)/$*/ref.log; exit 1; }
+	python3 tools/eqcheck/drop_port.py $(DESIGN) scan_out < $< > $(EQ_DIR)/$*/in/net.v
+	sed -e 's|@REF@|in/ref.v|g; s|@NET@|in/net.v|g; s|@TOP@|$(DESIGN)|g' \
+	    -e 's|@STAGES@|$(SYNTH_STAGES)|; s|@THREADS@|$(THREADS)|' \
+	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
+	    tools/eqcheck/job.yaml > $(EQ_DIR)/$*/job.yaml
+	cd $(EQ_DIR)/$* && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "FAIL: eqcheck exit $$status"; exit 1; fi
+
+.PHONY: flow-inputs place-timing
