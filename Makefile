@@ -26,7 +26,7 @@ help:
 	@echo "picture            image of the placed design"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
-	@echo "ci-flow            flow to global placement with its checks"
+	@echo "ci-flow            flow to placement with its checks"
 
 # Tool commands and their rules; each group adds its own include file
 include $(sort $(wildcard tools/*.mk))
@@ -73,9 +73,14 @@ check-floorplan-bad: $(RESULTS)/3_place.def
 	@echo "check-floorplan-bad: the check failed as expected"
 
 # ============================================================================
-# Continuous integration: flow to global placement
+# Continuous integration: synthesis to placement with its checks
 # ============================================================================
-CI_STAGE = 3_3_place_gp
+# The flow runs through global placement, scan stitching and detailed
+# placement. Its database is then held to the constraints, supplies and
+# macro rules, its netlist proved equal to the RTL, its constraints and taps
+# judged by early sign-off, and its floorplan and chains checked. Each check
+# that the project writes is also run on a broken copy, where it must fail.
+CI_STAGE = 3_place
 
 ci-flow:
 	$(MAKE) flow-to-$(CI_STAGE)
@@ -85,6 +90,7 @@ ci-flow:
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/$(CI_STAGE).def
 	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN)
 	CHECK_DEF=$(RESULTS)/$(CI_STAGE).def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
+	$(MAKE) flow-checks-bad check-floorplan-bad eqcheck-bad
 
 .PHONY: help synth floorplan place picture check-floorplan check-floorplan-bad ci-flow
 

@@ -107,5 +107,5 @@ export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_report.tcl
 # Chains are numbered in this order: 0 to 8 on core_clk, then 9, 10 and 11
 export SCAN_DOMAINS          = core_clk:9 orxa_clk:1 orxb_clk:1 ring_clk:1
 export SCAN_ASYNC_INPUTS     = core_rst_n orxa_rst_n orxb_rst_n ring_rst_n
-export SCAN_EN_FANOUT        = 24
+export SCAN_EN_FANOUT        = 48
 export SCAN_BUFFER_CELL      = BUFx4_ASAP7_75t_L

@@ -44,6 +44,14 @@ foreach group [lsort [sta::path_group_names]] {
 puts $report ""
 puts $report "Design: setup WNS [format %.1f [sta::worst_slack -max]] TNS [format %.1f [sta::total_negative_slack -max]],\
     hold WNS [format %.1f [sta::worst_slack -min]] TNS [format %.1f [sta::total_negative_slack -min]]"
+
+# Standard cells by threshold voltage
+array set flavour {L 0 R 0 SL 0}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} { incr flavour($vt) }
+}
+set cells [expr {$flavour(L) + $flavour(R) + $flavour(SL)}]
+puts $report [format "Cells: %d LVT, %d RVT, %d SLVT (%.1f%% SLVT)" $flavour(L) $flavour(R) $flavour(SL) [expr {100.0 * $flavour(SL) / $cells}]]
 close $report
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $::env(REPORT).paths

@@ -50,7 +50,7 @@ proc source_of {net} {
         if {$driver eq "NULL"} { return none }
         set inst    [$driver getInst]
         set inputs  [input_iterms $inst]
-        set is_wire [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+        set is_wire [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
         if {!$is_wire || [llength $inputs] != 1} { return [list inst $inst] }
         set net [[lindex $inputs 0] getNet]
         if {$net eq "NULL"} { return none }

@@ -461,7 +461,7 @@ proc source_of {net} {
         if {$driver eq "NULL"} { return none }
         set inst [$driver getInst]
         set inputs [input_iterms $inst]
-        if {![regexp {^(BUF|INV|HB)} [master_of $inst]] || [llength $inputs] != 1} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [master_of $inst]] || [llength $inputs] != 1} {
             return [list inst $inst [[$driver getMTerm] getName]]
         }
         set net [[lindex $inputs 0] getNet]
@@ -522,7 +522,7 @@ while {[llength $nets]} {
         if {![$iterm isInputSignal]} continue
         incr loads
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [master_of $inst]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [master_of $inst]]} {
             incr tree_buffers
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
