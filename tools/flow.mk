@@ -95,12 +95,40 @@ FLOW_CHECK_SDC = $(PROJECT)/constraints/flow.sdc
 FLOW_CHECK_LOG = $(LOGS)/$*_flow_checks.log
 
 flow-checks-%: $(RESULTS)/%.odb
-	CHECK_ODB=$< SLOW_LIBS='$(SLOW_LIBS)' SDC=$(FLOW_CHECK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYPNR_RUN) flow/flow_checks.tcl > $(FLOW_CHECK_LOG) 2>&1; \
-	  status=$$?; grep -E "^(Check|FAIL)|WARNING STA|rror" $(FLOW_CHECK_LOG) || true; \
+	status=0; CHECK_ODB=$< SLOW_LIBS='$(SLOW_LIBS)' SDC=$(FLOW_CHECK_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR_RUN) flow/flow_checks.tcl > $(FLOW_CHECK_LOG) 2>&1 || status=$$?; \
+	  grep -E "^(Check|FAIL)|WARNING STA|rror" $(FLOW_CHECK_LOG) || true; \
 	  if grep -qE "WARNING STA-[0-9]+ .*(not found|does nothing)" $(FLOW_CHECK_LOG); then \
 	    echo "FAIL constraints: a name or exception matches nothing"; exit 1; fi; \
 	  exit $$status
+
+# The same checks on a copy with an SRAM on top of another, a cell cut
+# from VDD, scan_en without a delay and an exception on a missing port:
+# each must fail
+BROKEN_DIR = $(FLOW_BUILD)/check_bad
+
+flow-checks-bad: $(RESULTS)/3_place.odb
+	@mkdir -p $(BROKEN_DIR)
+	BREAK_ODB=$< BROKEN_ODB=$(BROKEN_DIR)/broken.odb BROKEN_SDC=$(BROKEN_DIR)/broken.sdc PROJECT=$(PROJECT) \
+	  $(LAYPNR_RUN) flow/break_odb.tcl > $(BROKEN_DIR)/break.log 2>&1 || { tail -20 $(BROKEN_DIR)/break.log; exit 1; }
+	if $(MAKE) --no-print-directory flow-checks-broken RESULTS=$(BROKEN_DIR) LOGS=$(BROKEN_DIR) \
+	     FLOW_CHECK_SDC=$(BROKEN_DIR)/broken.sdc > $(BROKEN_DIR)/checks.log 2>&1; then \
+	  echo "flow-checks-bad: the checks passed a broken database"; exit 1; fi
+	for fault in unconstrained_endpoints macros supply_pins constraints; do \
+	  grep -q "FAIL $$fault" $(BROKEN_DIR)/checks.log || { echo "flow-checks-bad: no $$fault failure"; exit 1; }; \
+	done
+	@echo "flow-checks-bad: the checks failed as expected"
+
+# The equivalence check on a copy of the placed netlist with one AND gate
+# turned into an OR gate: it must fail
+eqcheck-bad: $(RESULTS)/3_place.v $(SYNTH_NETLIST)
+	@mkdir -p $(BROKEN_DIR)
+	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(BROKEN_DIR)/broken.v
+	cmp -s $< $(BROKEN_DIR)/broken.v && { echo "eqcheck-bad: no gate to change"; exit 1; } || true
+	if $(MAKE) --no-print-directory eqcheck-broken RESULTS=$(BROKEN_DIR) > $(BROKEN_DIR)/eqcheck.log 2>&1; then \
+	  echo "eqcheck-bad: the check passed a broken netlist"; exit 1; fi
+	grep -q "FAIL eqcheck: exit 1" $(BROKEN_DIR)/eqcheck.log || { tail -5 $(BROKEN_DIR)/eqcheck.log; echo "eqcheck-bad: no difference found"; exit 1; }
+	@echo "eqcheck-bad: the check failed as expected"
 
 # Floorplan and scan targets, on a DEF
 CHECK_FLOORPLAN = CHECK_CONFIG=$(PROJECT)/flow/config.mk LEFS='$(LAYOUT_LEFS)' $(LAYPNR_RUN) scripts/check_floorplan.tcl
@@ -118,15 +146,15 @@ eqcheck-%: $(RESULTS)/%.v $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)/$* && mkdir -p $(EQ_DIR)/$*/in
 	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  --blackbox fakeram_256x128 --blackbox fakeregfile_128x64 \
-	  --remove-port scan_out -o $(EQ_DIR)/$*/in/ref.v $(RTL_FILES) \
+	  --remove-port scan_out --findings $(EQ_DIR)/$*/ref.findings -o $(EQ_DIR)/$*/in/ref.v $(RTL_FILES) \
 	  > $(EQ_DIR)/$*/ref.log 2>&1 || { tail -20 $(EQ_DIR)/$*/ref.log; exit 1; }
 	python3 tools/eqcheck/drop_port.py $(DESIGN) scan_out < $< > $(EQ_DIR)/$*/in/net.v
 	sed -e 's|@REF@|in/ref.v|g; s|@NET@|in/net.v|g; s|@TOP@|$(DESIGN)|g' \
 	    -e 's|@STAGES@|$(SYNTH_STAGES)|; s|@THREADS@|$(THREADS)|' \
 	    -e "s|@LIBS@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
 	    tools/eqcheck/job.yaml > $(EQ_DIR)/$*/job.yaml
-	cd $(EQ_DIR)/$* && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; tail -5 eqcheck.log; \
-	  if [ $$status -ne 0 ]; then echo "FAIL: eqcheck exit $$status"; exit 1; fi
+	status=0; cd $(EQ_DIR)/$* && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	  grep -E "Verdict|diagnosis" $(EQ_DIR)/$*/eqcheck.log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "FAIL eqcheck: exit $$status"; exit 1; fi
 
-.PHONY: flow-inputs place-timing
+.PHONY: flow-inputs place-timing flow-checks-bad eqcheck-bad
