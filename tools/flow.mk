@@ -119,11 +119,11 @@ flow-checks-bad: $(RESULTS)/3_place.odb
 	done
 	@echo "flow-checks-bad: the checks failed as expected"
 
-# The equivalence check on a copy of the placed netlist with one AND gate
-# turned into an OR gate: it must fail
+# The equivalence check on a copy of the placed netlist whose first output
+# buffer is an inverter: it must fail
 eqcheck-bad: $(RESULTS)/3_place.v $(SYNTH_NETLIST)
 	@mkdir -p $(BROKEN_DIR)
-	sed '0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /' $< > $(BROKEN_DIR)/broken.v
+	sed -E '0,/^( *)BUF[A-Za-z0-9_]* (output[0-9]+ )/s//\1INVx2_ASAP7_75t_R \2/' $< > $(BROKEN_DIR)/broken.v
 	cmp -s $< $(BROKEN_DIR)/broken.v && { echo "eqcheck-bad: no gate to change"; exit 1; } || true
 	if $(MAKE) --no-print-directory eqcheck-broken RESULTS=$(BROKEN_DIR) > $(BROKEN_DIR)/eqcheck.log 2>&1; then \
 	  echo "eqcheck-bad: the check passed a broken netlist"; exit 1; fi
