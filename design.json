@@ -71,7 +71,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "similaun_dpd_tb",
+    "files": [
+      "tb/dpd_case.sv",
+      "tb/similaun_dpd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=fullscale",
+      "+test=align",
+      "+test=bands",
+      "+test=ring",
+      "+test=sweep_start",
+      "+test=core_reset",
+      "+test=lane_reset",
+      "+test=ring_reset",
+      "+test=all_resets +seed=2",
+      "+test=overflow"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/dpd_model.py",
   "macros": [
