@@ -257,7 +257,7 @@ module similaun_dpd_tb;
     bit  ring_check_on     = 1'b0;
     bit  ring_disturbed    = 1'b0;
 
-    // Domains enter reset a fixed number of edges after the pin falls: the
+    // Domains enter reset a fixed number of edges after the pin falls. The
     // coefficient port may finish the writes already in its pipeline for
     // four core edges, and the ring node must be silent from the third ring
     // edge until after release.
@@ -288,8 +288,8 @@ module similaun_dpd_tb;
         end
     endtask
 
-    // Names as strings: a conditional between literals of unequal length
-    // pads the shorter one
+    // Names are built as strings, because a conditional between literals of
+    // unequal length pads the shorter one
     function automatic string domain_name(input int pick);
         string name;
         case (pick)
@@ -627,8 +627,8 @@ module similaun_dpd_tb;
         reg_read(ADDR_STATUS, expect_error, status);
     endtask
 
-    // START, and STATUS in the very next frame; answered tells of the START
-    // frame alone
+    // START, and STATUS in the very next frame. The answered flag covers the
+    // START frame alone.
     task automatic start_with_status(output bit start_error, output logic [15:0] status, output bit answered);
         ring_words   = {header(0, 1, 0, 0, ADDR_CONTROL), 16'h0001, header(0, 0, 0, 0, ADDR_STATUS), 16'h0000};
         ring_lengths = {2, 2};
@@ -1032,8 +1032,8 @@ module similaun_dpd_tb;
     endtask
 
     // The pin falls in mid-traffic and the lane keeps valid samples through
-    // the reset; line 0 goes to the first edge after the domain leaves reset,
-    // two lane edges after release. The other streams stop at the fall.
+    // the reset. Line 0 goes to the first edge after the domain leaves reset,
+    // two lane edges after release, and the other streams stop at the fall.
     task automatic lane_reset_with_sample(input int lane, input dpd_case c, input real hold_ns);
         real fall;
         lanes_run = 1'b1;
@@ -1134,9 +1134,9 @@ module similaun_dpd_tb;
     // ========================================================================
     // One lane A sample is written at lane edge W, and a reset is placed so
     // that the first edge at which its domain is in reset lies step cycles
-    // after W: lane cycles for the lane reset, core cycles for the core reset.
-    // A core reset point runs between two runs, a lane reset point in the
-    // solve of a run, which must go on unharmed.
+    // after W, in lane cycles for the lane reset and in core cycles for the
+    // core reset. A core reset point runs between two runs, a lane reset point
+    // in the solve of a run, which must go on unharmed.
     task automatic lane_fifo_point(input int pick, input int step);
         longint target;
         real    write_edge;
@@ -1250,9 +1250,10 @@ module similaun_dpd_tb;
     // ========================================================================
     // Test: capture alignment and a second solve
     // ========================================================================
-    // Lane FIFO points ride along, and the bands test takes the rest of them:
-    // the core domain in reset from one to six core cycles after the write,
-    // the lane domain from the write edge to three lane cycles after it.
+    // Lane FIFO points ride along, and the bands test takes the rest of them.
+    // Together they put the core domain in reset from one to six core cycles
+    // after the write and the lane domain from the write edge to three lane
+    // cycles after it.
     task automatic test_align();
         dpd_case c;
 
@@ -1273,7 +1274,7 @@ module similaun_dpd_tb;
         if (c.delay_a() == c.delay_b()) fail("case align_d0_d1023 has equal delays");
         run_with_point(c, PICK_LANE_A, 1);
 
-        // No core reset here: R must be cleared by the capture of this run
+        // No core reset here, so R must be cleared by the capture of this run
         case_load("second_solve", c);
         phase = "second_solve";
         run_case(c);
@@ -1613,7 +1614,8 @@ module similaun_dpd_tb;
         case_load("workload_r24", c);
         reset_all(100.0);
 
-        // Lane A in mid-capture: the run ends with LANE_RESET and no coefficients
+        // Lane A reset in mid-capture, which ends the run with LANE_RESET
+        // and no coefficients
         phase = "lane A reset mid-capture";
         case_until(c, "capture");
         coef_armed = 1'b0;
@@ -1632,8 +1634,8 @@ module similaun_dpd_tb;
         case_start(c);
         case_rest(c);
 
-        // Lane B in mid-solve: outside capture the run goes on and the
-        // counters restart together
+        // Lane B reset in mid-solve. Outside capture the run goes on and the
+        // counters restart together.
         phase = "lane B reset mid-solve";
         traffic_start();
         #(3000.0);
@@ -1854,8 +1856,8 @@ module similaun_dpd_tb;
     // ========================================================================
     // Test: lane FIFO overflow
     // ========================================================================
-    // One lane runs at 2 GHz during the capture, faster than the core reads;
-    // coefficient values are not compared, their order and the flags are.
+    // One lane runs at 2 GHz during the capture, faster than the core reads.
+    // Coefficient values are not compared, but their order and the flags are.
     task automatic overflow_run(input dpd_case c, input int lane);
         logic [15:0] status;
         bit          arrived;
