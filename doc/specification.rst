@@ -86,6 +86,14 @@ ring side through a two-flop synchronizer on the 10 ns ring clock (at most
 three ring cycles, 30 ns, after the core domain enters reset), and the core
 reset reaches the lane side of each FIFO within three lane cycles.
 
+A lane takes samples again from the 8th rising edge of its clock after
+``orx*_rst_n`` rises, counting the first edge that samples the pin high as the
+first. Samples on earlier edges are dropped. The lane waits that long because
+its FIFO is released only after the core side's own release has come back
+through a synchronizer, which takes at most four lane cycles. After a core
+reset, the lanes take samples again at most eight lane cycles after the core
+domain leaves reset.
+
 Each crossing is reset by both of its domains. Each side takes a synchronized
 copy of the other side's reset, clears its own pointers or toggle flops, and
 stays idle until both resets are released. A port whose logic is in reset

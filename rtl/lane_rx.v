@@ -49,7 +49,23 @@ module lane_rx (
     // Clearing it at the lane reset alone would let the read side compare its
     // pointer with a jumping Gray value and pop stale entries.
     wire write_clear = read_rst_lane;
-    wire write_block = lane_rst_sync | read_rst_lane;
+
+    // Writes resume a fixed six lane cycles after the lane reset, by which
+    // time the read side's release has come back (at most four cycles at any
+    // core clock above the lane clock), so the first sample taken does not
+    // depend on the phase of the two clocks.
+    reg  [2:0] holdoff_q;
+    wire       holdoff_done = (holdoff_q == 3'd6);
+
+    always @(posedge orx_clk) begin
+        if (lane_rst_sync) begin
+            holdoff_q <= 3'd0;
+        end else if (!holdoff_done) begin
+            holdoff_q <= holdoff_q + 3'd1;
+        end
+    end
+
+    wire write_block = lane_rst_sync | ~holdoff_done | read_rst_lane;
 
     // ------------------------------------------------------------------------
     // Write pointer

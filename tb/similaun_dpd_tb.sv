@@ -1032,8 +1032,10 @@ module similaun_dpd_tb;
     endtask
 
     // The pin falls in mid-traffic and the lane keeps valid samples through
-    // the reset. Line 0 goes to the first edge after the domain leaves reset,
-    // two lane edges after release, and the other streams stop at the fall.
+    // the reset. Line 0 goes to the first edge at which the lane takes
+    // samples again, and the other streams stop at the fall.
+    localparam int LANE_FIRST_EDGE = 8;
+
     task automatic lane_reset_with_sample(input int lane, input dpd_case c, input real hold_ns);
         real fall;
         lanes_run = 1'b1;
@@ -1052,10 +1054,10 @@ module similaun_dpd_tb;
                 @(negedge orxa_clk);
             end
             pins_rise(PICK_LANE_A);
-            {orxa_i, orxa_q} = {filler16(), filler16()};
-            @(negedge orxa_clk);
-            {orxa_i, orxa_q} = {filler16(), filler16()};
-            @(negedge orxa_clk);
+            repeat (LANE_FIRST_EDGE - 1) begin
+                {orxa_i, orxa_q} = {filler16(), filler16()};
+                @(negedge orxa_clk);
+            end
             {orxa_i, orxa_q} = c.lane_a_lines[0];
             @(negedge orxa_clk);
             orxa_valid = 1'b0;
@@ -1069,10 +1071,10 @@ module similaun_dpd_tb;
                 @(negedge orxb_clk);
             end
             pins_rise(PICK_LANE_B);
-            {orxb_i, orxb_q} = {filler16(), filler16()};
-            @(negedge orxb_clk);
-            {orxb_i, orxb_q} = {filler16(), filler16()};
-            @(negedge orxb_clk);
+            repeat (LANE_FIRST_EDGE - 1) begin
+                {orxb_i, orxb_q} = {filler16(), filler16()};
+                @(negedge orxb_clk);
+            end
             {orxb_i, orxb_q} = c.lane_b_lines[0];
             @(negedge orxb_clk);
             orxb_valid = 1'b0;
