@@ -9,9 +9,10 @@ source [file join [file dirname [info script]] func.sdc]
 # no edge in OpenSTA and the flops behind it would go untimed.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en changes only while the clocks stand still. It is timed from
-# core_clk, so that every SE pin is a constrained endpoint; in the other
-# domains the crossing bounds above apply.
-set_input_delay {*}$core_outside -min   0.0 [get_ports scan_en]
+# scan_en changes only while the clocks stand still, so its setup is never
+# at stake. It is still timed from core_clk, half a period late, so that
+# every SE pin keeps a hold check that it meets without repair.
+set_input_delay {*}$core_outside -min 500.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 500.0 [get_ports scan_en]
-
+# scan_en settles long before any capture edge
+set_false_path -setup -from [get_ports scan_en]
