@@ -98,3 +98,16 @@ ci-flow:
 # Testbench, model and other checks
 # ============================================================================
 # Added by their own include files in tools/.
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# The function checks of the sign-off command on the RTL and the bench, then
+# the layout flow to placement with its checks
+CI_FUNCTION_CHECKS = lock,design,bench
+
+ci:
+	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/signoff_function
+	$(MAKE) ci-flow
+
+.PHONY: ci
