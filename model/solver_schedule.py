@@ -27,9 +27,9 @@ CLEAR_CYCLES   = 128
 PARAM_READ     = 1      # R[k][k] address at the SRAM pins
 PARAM_WRITE    = 12     # r' written at the end of this cycle
 PARAM_CS_READY = 13     # first dispatch that can use c and s
-LANE_WRITE     = 5      # R' written at the end of this cycle
-LANE_X_READY   = 4      # first dispatch that may read x' (row store or pivot)
-LANE_R_DONE    = 5      # first parameter dispatch that sees the R row written
+LANE_WRITE     = 6      # R' written at the end of this cycle
+LANE_X_READY   = 5      # first dispatch that may read x' (row store or pivot)
+LANE_R_DONE    = 6      # first parameter dispatch that sees the R row written
 RESERVE_DEPTH  = PARAM_WRITE - LANE_WRITE
 
 PARAM_LATENCY  = PARAM_CS_READY - PARAM_READ

@@ -26,7 +26,7 @@ module param_unit #(
     output wire                  pivot_first_b,
     input  wire [39:0]           pivot_data_b,
 
-    // operation in stage 7, whose r' is written five cycles later
+    // operation in stage 6, whose r' is written six cycles later
     output wire                  reserve_valid,
     output wire [1:0]            reserve_slot,
 
@@ -182,6 +182,9 @@ module param_unit #(
         h0_next_q <= h0_q;
     end
 
+    assign reserve_valid = valid_q[6];
+    assign reserve_slot  = tag_q[6][1:0];
+
     // ------------------------------------------------------------------------
     // Stage 7: g1 = g0 + ((g0 (e1 + 1)) >> 22), h1 alike
     // ------------------------------------------------------------------------
@@ -198,8 +201,6 @@ module param_unit #(
         h1_q <= h1_sum[43:22];
     end
 
-    assign reserve_valid = valid_q[7];
-    assign reserve_slot  = tag_q[7][1:0];
 
     // ------------------------------------------------------------------------
     // Stage 8: e2 = 2^21 - ((g1 h1) >> 22) - 1, within 10 bits

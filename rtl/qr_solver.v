@@ -453,18 +453,20 @@ module qr_solver #(
     // Rotation engines
     // ------------------------------------------------------------------------
     // Engines 0 and 1 take lane 0 in alternate cycles, engine 2 takes lane 1.
-    wire [22*ENGINES-1:0] engine_i;
-    wire [22*ENGINES-1:0] engine_q;
+    // Each result is limited to 20 bits inside the engine.
+    wire [20*ENGINES-1:0] engine_i;
+    wire [20*ENGINES-1:0] engine_q;
+    wire [ENGINES-1:0]    engine_limited;
 
     genvar e;
     generate
         for (e = 0; e < ENGINES; e = e + 1) begin : engine
-            localparam       L    = e / 2;
-            localparam [0:0] UNIT = e % 2;
+            localparam L    = e / 2;
+            localparam UNIT = e % 2;
 
             rotation_engine u_engine (
                 .clk      (gclk),
-                .load     (load[L] & (load_engine[L] == UNIT)),
+                .load     (load[L] & (load_engine[L] == (UNIT == 1))),
                 .r_i      (lane_r[L][19:0]),
                 .r_q      (lane_r[L][39:20]),
                 .x_i      (lane_x[40*L +: 20]),
@@ -472,51 +474,34 @@ module qr_solver #(
                 .c        (lane_c[18*L +: 18]),
                 .s_i      (lane_s_i[19*L +: 19]),
                 .s_q      (lane_s_q[19*L +: 19]),
-                .result_i (engine_i[22*e +: 22]),
-                .result_q (engine_q[22*e +: 22])
+                .result_i (engine_i[20*e +: 20]),
+                .result_q (engine_q[20*e +: 20]),
+                .limited  (engine_limited[e])
             );
         end
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Results limited to 20 bits
+    // Lane results
     // ------------------------------------------------------------------------
-    function [20:0] limit;
-        input signed [21:0] value;
-        begin
-            if (value > 22'sd524287) begin
-                limit = {1'b1, 20'h7FFFF};
-            end else if (value < -22'sd524288) begin
-                limit = {1'b1, 20'h80000};
-            end else begin
-                limit = {1'b0, value[19:0]};
-            end
-        end
-    endfunction
-
-    reg [20:0] r_i_limited [0:LANES-1];
-    reg [20:0] r_q_limited [0:LANES-1];
-    reg [20:0] x_i_limited [0:LANES-1];
-    reg [20:0] x_q_limited [0:LANES-1];
-    reg        lane_sat;
-    integer    r_engine;
-    integer    x_engine;
-    integer    result_lane;
+    // R' leaves an engine in lane stage 5 and x' in stage 6
+    reg [40*LANES-1:0] r_write_data;
+    reg                lane_sat;
+    integer            r_engine;
+    integer            x_engine;
+    integer            result_lane;
 
     always @(*) begin
         lane_sat = 1'b0;
         for (result_lane = 0; result_lane < LANES; result_lane = result_lane + 1) begin
             r_engine = 2 * result_lane + store_r_engine[result_lane];
             x_engine = 2 * result_lane + store_x_engine[result_lane];
-            r_i_limited[result_lane] = limit(engine_i[22*r_engine +: 22]);
-            r_q_limited[result_lane] = limit(engine_q[22*r_engine +: 22]);
-            x_i_limited[result_lane] = limit(engine_i[22*x_engine +: 22]);
-            x_q_limited[result_lane] = limit(engine_q[22*x_engine +: 22]);
-            x_write_data[40*result_lane +: 40] = {x_q_limited[result_lane][19:0], x_i_limited[result_lane][19:0]};
-            if (store_r[result_lane] && (r_i_limited[result_lane][20] || r_q_limited[result_lane][20])) begin
+            r_write_data[40*result_lane +: 40] = {engine_q[20*r_engine +: 20], engine_i[20*r_engine +: 20]};
+            x_write_data[40*result_lane +: 40] = {engine_q[20*x_engine +: 20], engine_i[20*x_engine +: 20]};
+            if (store_r[result_lane] && engine_limited[r_engine]) begin
                 lane_sat = 1'b1;
             end
-            if (store_x[result_lane] && (x_i_limited[result_lane][20] || x_q_limited[result_lane][20])) begin
+            if (store_x[result_lane] && engine_limited[x_engine]) begin
                 lane_sat = 1'b1;
             end
         end
@@ -549,7 +534,7 @@ module qr_solver #(
                     if (store_r[write_lane] && store_r_bank[3*write_lane +: 3] == write_port) begin
                         bank_wr_en_q[write_port]   <= 1'b1;
                         bank_wr_addr_q[write_port] <= store_r_addr[7*write_lane +: 7];
-                        bank_wr_data_q[write_port] <= {r_q_limited[write_lane][19:0], r_i_limited[write_lane][19:0]};
+                        bank_wr_data_q[write_port] <= r_write_data[40*write_lane +: 40];
                     end
                 end
             end

@@ -11,8 +11,9 @@ module rotation_engine (
     input  wire        [17:0] c,
     input  wire signed [18:0] s_i,
     input  wire signed [18:0] s_q,
-    output wire signed [21:0] result_i,
-    output wire signed [21:0] result_q
+    output wire signed [19:0] result_i,
+    output wire signed [19:0] result_q,
+    output wire               limited
 );
 
     // First cycle:  R'I = c RI + sI xI + sQ xQ    R'Q = c RQ + sI xQ - sQ xI
@@ -55,26 +56,33 @@ module rotation_engine (
         end
     end
 
+    wire limited_i;
+    wire limited_q;
+
     dot_product u_dot_i (
-        .clk    (clk),
-        .coef0  ($signed({1'b0, c_q})),
-        .coef1  (s_i_q),
-        .coef2  (s_q_q),
-        .data0  (data_i0_q),
-        .data1  (data_i1_q),
-        .data2  (data_i2_q),
-        .result (result_i)
+        .clk     (clk),
+        .coef0   ($signed({1'b0, c_q})),
+        .coef1   (s_i_q),
+        .coef2   (s_q_q),
+        .data0   (data_i0_q),
+        .data1   (data_i1_q),
+        .data2   (data_i2_q),
+        .result  (result_i),
+        .limited (limited_i)
     );
 
     dot_product u_dot_q (
-        .clk    (clk),
-        .coef0  ($signed({1'b0, c_q})),
-        .coef1  (s_i_q),
-        .coef2  (neg_s_q_q),
-        .data0  (data_q0_q),
-        .data1  (data_q1_q),
-        .data2  (data_q2_q),
-        .result (result_q)
+        .clk     (clk),
+        .coef0   ($signed({1'b0, c_q})),
+        .coef1   (s_i_q),
+        .coef2   (neg_s_q_q),
+        .data0   (data_q0_q),
+        .data1   (data_q1_q),
+        .data2   (data_q2_q),
+        .result  (result_q),
+        .limited (limited_q)
     );
+
+    assign limited = limited_i | limited_q;
 
 endmodule

@@ -45,13 +45,13 @@ module solver_sched #(
     output wire [LANES-1:0]     load_first,
     output wire [LANES-1:0]     load_parity,
 
-    // lane stage 4: R' to its bank
+    // lane stage 5: R' to its bank
     output wire [LANES-1:0]     store_r,
     output wire [LANES-1:0]     store_r_engine,
     output wire [3*LANES-1:0]   store_r_bank,
     output wire [7*LANES-1:0]   store_r_addr,
 
-    // lane stage 5: x' to the row store
+    // lane stage 6: x' to the row store
     output wire [LANES-1:0]     store_x,
     output wire [LANES-1:0]     store_x_engine,
     output wire [2*LANES-1:0]   store_x_slot,
@@ -91,7 +91,7 @@ module solver_sched #(
     // ------------------------------------------------------------------------
     // tag = {engine, slot, step, column, bank, addr}
     localparam TAG = 23;
-    localparam LANE_STAGES = 5;
+    localparam LANE_STAGES = 6;
 
     reg [LANES-1:0] valid_q [1:LANE_STAGES];
     reg [TAG-1:0]   tag_q   [1:LANE_STAGES][0:LANES-1];
@@ -175,7 +175,7 @@ module solver_sched #(
     // Lane dispatch
     // ------------------------------------------------------------------------
     // A lane skips the bank that the parameter unit reads in this cycle and
-    // the bank whose write port the r' of the operation in stage 7 takes
+    // the bank whose write port the r' of the operation in stage 6 takes
     // when this update writes back. The lanes of three engines take distinct
     // slots and banks.
     wire [2:0] reserved_bank = param_bank_q[reserve_slot];
@@ -276,33 +276,33 @@ module solver_sched #(
             assign load_first[l]            = (tag_q[2][l][STEP +: 5] == 5'd0);
             assign load_parity[l]           = tag_q[2][l][STEP];
 
-            assign store_r[l]               = valid_q[4][l];
-            assign store_r_engine[l]        = tag_q[4][l][ENGINE];
-            assign store_r_bank[3*l +: 3]   = tag_q[4][l][BANK +: 3];
-            assign store_r_addr[7*l +: 7]   = tag_q[4][l][ADDR +: 7];
+            assign store_r[l]               = valid_q[5][l];
+            assign store_r_engine[l]        = tag_q[5][l][ENGINE];
+            assign store_r_bank[3*l +: 3]   = tag_q[5][l][BANK +: 3];
+            assign store_r_addr[7*l +: 7]   = tag_q[5][l][ADDR +: 7];
 
-            assign store_x[l]               = valid_q[5][l];
-            assign store_x_engine[l]        = tag_q[5][l][ENGINE];
-            assign store_x_slot[2*l +: 2]   = tag_q[5][l][SLOT +: 2];
-            assign store_x_column[5*l +: 5] = tag_q[5][l][COLUMN +: 5];
-            assign store_x_pivot[l]         = (tag_q[5][l][COLUMN +: 5] == tag_q[5][l][STEP +: 5] + 5'd1);
+            assign store_x[l]               = valid_q[6][l];
+            assign store_x_engine[l]        = tag_q[6][l][ENGINE];
+            assign store_x_slot[2*l +: 2]   = tag_q[6][l][SLOT +: 2];
+            assign store_x_column[5*l +: 5] = tag_q[6][l][COLUMN +: 5];
+            assign store_x_pivot[l]         = (tag_q[6][l][COLUMN +: 5] == tag_q[6][l][STEP +: 5] + 5'd1);
         end
     endgenerate
 
     // ------------------------------------------------------------------------
     // Completions seen by the dispatch
     // ------------------------------------------------------------------------
-    // x' can be read by a dispatch four cycles after its own (stage 3 here),
-    // and a finished R row by a parameter dispatch five cycles after (stage 4).
+    // x' can be read by a dispatch five cycles after its own (stage 4 here),
+    // and a finished R row by a parameter dispatch six cycles after (stage 5).
     reg [3:0] pivot_done;
     reg [3:0] entry_done;
     reg [3:0] row_done;
     reg [3:0] finishing;
-    reg [1:0] slot3;
-    reg [4:0] step3;
-    reg [4:0] column3;
     reg [1:0] slot4;
+    reg [4:0] step4;
     reg [4:0] column4;
+    reg [1:0] slot5;
+    reg [4:0] column5;
     integer   done_lane;
     integer   done_slot;
 
@@ -311,20 +311,20 @@ module solver_sched #(
         entry_done = 4'd0;
         row_done   = 4'd0;
         for (done_lane = 0; done_lane < LANES; done_lane = done_lane + 1) begin
-            slot3   = tag_q[3][done_lane][SLOT +: 2];
-            step3   = tag_q[3][done_lane][STEP +: 5];
-            column3 = tag_q[3][done_lane][COLUMN +: 5];
             slot4   = tag_q[4][done_lane][SLOT +: 2];
+            step4   = tag_q[4][done_lane][STEP +: 5];
             column4 = tag_q[4][done_lane][COLUMN +: 5];
-            if (valid_q[3][done_lane]) begin
-                if (column3 == step3 + 5'd1) begin
-                    pivot_done[slot3] = (column3 != 5'd24);
+            slot5   = tag_q[5][done_lane][SLOT +: 2];
+            column5 = tag_q[5][done_lane][COLUMN +: 5];
+            if (valid_q[4][done_lane]) begin
+                if (column4 == step4 + 5'd1) begin
+                    pivot_done[slot4] = (column4 != 5'd24);
                 end else begin
-                    entry_done[slot3] = 1'b1;
+                    entry_done[slot4] = 1'b1;
                 end
             end
-            if (valid_q[4][done_lane] && column4 == 5'd24) begin
-                row_done[slot4] = 1'b1;
+            if (valid_q[5][done_lane] && column5 == 5'd24) begin
+                row_done[slot5] = 1'b1;
             end
         end
         for (done_slot = 0; done_slot < 4; done_slot = done_slot + 1) begin
