@@ -104,10 +104,10 @@ ci-flow:
 # ============================================================================
 # The function checks of the sign-off command on the RTL and the bench, then
 # the layout flow to placement with its checks
-CI_FUNCTION_CHECKS = lock,design,bench
+CI_FUNCTION_CHECKS = lock,design,bench,mutants
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) --out build/signoff_function
+	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function
 	$(MAKE) ci-flow
 
 .PHONY: ci
