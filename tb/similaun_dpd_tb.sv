@@ -13,6 +13,7 @@ module similaun_dpd_tb;
     localparam int        RING_LATENCY     = 3;             // ring_in cycle to ring_out cycle
     localparam int        FOREVER          = 32'h3FFF_FFFF;
     localparam int        MAX_FAILS        = 25;
+    localparam int        QUIET_MARGIN     = 2000;          // core cycles past the end of a whole run
 
     localparam bit [7:0]  ADDR_ID          = 8'h00;
     localparam bit [7:0]  ADDR_CONTROL     = 8'h01;
@@ -1031,6 +1032,33 @@ module similaun_dpd_tb;
         ref_manual  = 1'b0;
     endtask
 
+    // Valid lane samples on every lane edge while the core pin is low, the
+    // last one up to a lane cycle after the pin rises. The core domain is
+    // then still in reset, so all of them must be dropped.
+    task automatic lane_fill_core_reset(input int lane);
+        if (lane == 0) begin
+            a_manual = 1'b1;
+            @(negedge orxa_clk);
+            while (core_rst_n === 1'b0) begin
+                orxa_valid = 1'b1;
+                {orxa_i, orxa_q} = {filler16(), filler16()};
+                @(negedge orxa_clk);
+            end
+            orxa_valid = 1'b0;
+            a_manual   = 1'b0;
+        end else begin
+            b_manual = 1'b1;
+            @(negedge orxb_clk);
+            while (core_rst_n === 1'b0) begin
+                orxb_valid = 1'b1;
+                {orxb_i, orxb_q} = {filler16(), filler16()};
+                @(negedge orxb_clk);
+            end
+            orxb_valid = 1'b0;
+            b_manual   = 1'b0;
+        end
+    endtask
+
     // The pin falls in mid-traffic and the lane keeps valid samples through
     // the reset. Line 0 goes to the first edge at which the lane takes
     // samples again, and the other streams stop at the fall.
@@ -1095,16 +1123,17 @@ module similaun_dpd_tb;
     endtask
 
     // A lane reset outside capture restarts all three counters together
-    task automatic counts_restart_by_lane_reset();
+    task automatic counts_restart_by_lane_reset(input int lane);
         real fall;
         lanes_run = 1'b1;
-        @(negedge orxa_clk);
+        if (lane == 0) @(negedge orxa_clk);
+        else           @(negedge orxb_clk);
         fall = $realtime;
-        pins_fall(PICK_LANE_A);
+        pins_fall(lane == 0 ? PICK_LANE_A : PICK_LANE_B);
         wait_until(fall + RESET_MIN_NS);
-        pins_rise(PICK_LANE_A);
+        pins_rise(lane == 0 ? PICK_LANE_A : PICK_LANE_B);
         #(100.0);
-        bench_state_after_reset(PICK_LANE_A);
+        bench_state_after_reset(lane == 0 ? PICK_LANE_A : PICK_LANE_B);
     endtask
 
     // Run of a case that is interrupted at the given point
@@ -1484,7 +1513,7 @@ module similaun_dpd_tb;
         deadline = $realtime + run_limit_ns(c);
         while (ref_next < c.pre_ref() + 200 && $realtime < deadline) @(negedge core_clk);
         traffic_halt();
-        counts_restart_by_lane_reset();
+        counts_restart_by_lane_reset(0);
         wait_done(status);
         if (status[8:0] !== 9'b0_1000_0010 || status[15:12] !== 4'(run_number)) begin
             fail($sformatf("STATUS after the probe is %s, expected DONE and LANE_RESET", status_text(status)));
@@ -1566,6 +1595,10 @@ module similaun_dpd_tb;
         fall = $realtime;
         pins_fall(PICK_CORE);
         traffic_halt();
+        fork
+            lane_fill_core_reset(0);
+            lane_fill_core_reset(1);
+        join_none
 
         // While the core is in reset
         wait_until(fall + 60.0);
@@ -1597,12 +1630,64 @@ module similaun_dpd_tb;
         case_finish(c, 6'h3F);
     endtask
 
+    // The last row pair enters the solver a few hundred cycles before the
+    // solve ends, and from then on the solver waits on nothing. Resets are
+    // placed after the capture at steps of 3% of ROWS row pair periods
+    // (1,200 / ENGINES + 40 cycles at the default two engines), so that one
+    // falls between that entry and the end of the solve. No coefficient may
+    // follow until a whole run would have ended.
+    localparam real PAIR_PERIOD_CYCLES = 640.0;
+
+    task automatic core_reset_near_solve_end(input dpd_case c, input real fraction, input longint whole_run_cycles);
+        logic [15:0] status;
+        real         deadline;
+        real         reset_at;
+        real         fall;
+
+        phase = $sformatf("core reset at %0.3f of ROWS row pair periods after the capture", fraction);
+        case_program(c);
+        if (ref_count != a_count || ref_count != b_count) counts_align();
+        streams_restart(c);
+        case_pre(c);
+        case_start(c);
+        traffic_start();
+        deadline = $realtime + run_limit_ns(c);
+        while (!capture_sent && $realtime < deadline) @(negedge core_clk);
+        if (!capture_sent) fail("the capture never ended");
+        reset_at = $realtime + fraction * c.rows() * PAIR_PERIOD_CYCLES * core_period_ns;
+        traffic_halt();
+        lanes_pause();
+        wait_until(reset_at);
+
+        @(negedge core_clk);
+        fall = $realtime;
+        pins_fall(PICK_CORE);
+        wait_until(fall + RESET_MIN_NS);
+        pins_rise(PICK_CORE);
+        wait_until(fall + RESET_MIN_NS + 100.0);
+        bench_state_after_reset(PICK_CORE);
+        status_read(0, status);
+        if (status[CORE_RESET] !== 1'b0 || status[BUSY] !== 1'b0 || status[15:12] !== 4'(run_number) ||
+            (coef_sets == solve_sets_before && status[ABORTED] !== 1'b1)) begin
+            fail($sformatf("STATUS after the core reset is %s, expected ABORTED", status_text(status)));
+        end
+
+        lanes_pause();
+        wait_until($realtime + real'(start_core_cycle + whole_run_cycles + QUIET_MARGIN - core_cycle) * core_period_ns);
+    endtask
+
     task automatic test_core_reset();
         dpd_case c;
+        longint  whole_run_cycles;
+
         case_load("workload_r24", c);
         reset_all(100.0);
         core_reset_during(c, "capture");
+        whole_run_cycles = coef_last_cycle - start_core_cycle;
         core_reset_during(c, "solve");
+        for (int step = 0; step < 5; step++) begin
+            core_reset_near_solve_end(c, 0.88 + 0.03 * step, whole_run_cycles);
+        end
         core_reset_during(c, "coefficients");
     endtask
 
@@ -1612,6 +1697,7 @@ module similaun_dpd_tb;
     task automatic test_lane_reset();
         dpd_case     c;
         logic [15:0] status;
+        longint      whole_run_cycles;
 
         case_load("workload_r24", c);
         reset_all(100.0);
@@ -1653,6 +1739,25 @@ module similaun_dpd_tb;
         case_start(c);
         case_rest(c);
         case_finish(c, 6'h3F);
+
+        // Lane B reset in mid-capture. No row may be formed from the partial
+        // capture, so nothing is written for well over a whole run.
+        phase = "lane B reset mid-capture";
+        whole_run_cycles = coef_last_cycle - start_core_cycle;
+        case_until(c, "capture");
+        coef_armed = 1'b0;
+        traffic_halt();
+        counts_restart_by_lane_reset(1);
+        wait_done(status);
+        if (status[8:0] !== 9'b0_1000_0010 || status[15:12] !== 4'(run_number)) begin
+            fail($sformatf("STATUS after the lane B reset is %s, expected DONE and LANE_RESET", status_text(status)));
+        end
+        lanes_pause();
+        wait_until($realtime + real'(start_core_cycle + whole_run_cycles + QUIET_MARGIN - core_cycle) * core_period_ns);
+        status_read(0, status);
+        if (status[8:0] !== 9'b0_1000_0010 || status[15:12] !== 4'(run_number)) begin
+            fail($sformatf("STATUS a whole run after the lane B reset is %s", status_text(status)));
+        end
     endtask
 
     // ========================================================================
@@ -1885,7 +1990,10 @@ module similaun_dpd_tb;
             fail($sformatf("STATUS after the run is %s, expected the %s overflow alone", status_text(status),
                            domain_name(lane == 0 ? PICK_LANE_A : PICK_LANE_B)));
         end
-        counts_restart_by_lane_reset();
+
+        // The counters restart through the other lane, so the lane that
+        // dropped samples goes into its next run without a reset of its own
+        counts_restart_by_lane_reset(lane == 0 ? 1 : 0);
     endtask
 
     task automatic test_overflow();
@@ -1894,6 +2002,10 @@ module similaun_dpd_tb;
         reset_all(100.0);
         overflow_run(c, 0);
         overflow_run(c, 1);
+
+        // OVERFLOW_A and OVERFLOW_B belong to the run that dropped samples
+        phase = "run after both overflows";
+        run_case(c);
     endtask
 
     // ========================================================================
