@@ -8,8 +8,10 @@ POPPY          = poppy
 CHECK_THREADS  = 2
 CHECK_TIMEOUT  = timeout 900
 
+# Views of each results folder are kept apart, so that a layout built
+# elsewhere (RESULTS=... on the command line) never passes for the flow's
 CHECKS         = $(BUILD_ROOT)/checks
-CHECK_LAYOUT   = $(CHECKS)/layout
+CHECK_LAYOUT   = $(CHECKS)/layout/$(subst /,_,$(patsubst $(BUILD_ROOT)/%,%,$(RESULTS)))
 CHECK_STAGE    = $(if $(wildcard $(RESULTS)/6_final.odb),6_final,3_place)
 
 # ============================================================================
