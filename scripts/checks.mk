@@ -20,8 +20,10 @@ LANE_CORNERS   = SS TT FF
 ROUTED_STAGE   = $(firstword $(foreach stage,6_final 5_route,$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage))))
 CTS_STAGE      = $(firstword $(foreach stage,4_cts 4_1_cts,$(if $(wildcard $(RESULTS)/$(stage).odb),$(stage))))
 
-# Sign-off leaves one SPEF per corner under its own output folder
-find_spef      = $$(find $(BUILD_ROOT)/signoff* -path '*/parasitics/*' -name '*.spef' 2>/dev/null \
+# Sign-off leaves one SPEF per corner under its output folder. The newest
+# of all its folders is taken, unless SIGNOFF_OUT names one.
+SIGNOFF_OUT    = $(BUILD_ROOT)/signoff*
+find_spef      = $$(find $(SIGNOFF_OUT) -path '*/parasitics/*' -name '*.spef' 2>/dev/null \
                    | grep -E "(^|[/_.])$(1)[._]" | xargs -r ls -t | head -n 1)
 
 # The estimate lays clock wires where the flow does
