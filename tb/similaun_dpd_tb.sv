@@ -8,7 +8,7 @@ module similaun_dpd_tb;
     // Constants
     // ========================================================================
     localparam int        LANE_NOMINAL_HPS = 4069;        // 2.0345 ns in half picoseconds
-    localparam real       RING_PERIOD_NS   = 10.0;
+    localparam real       RING_PERIOD_NS   = 10.014;        // see ring_clock
     localparam real       RESET_MIN_NS     = 40.0;
     localparam int        RING_LATENCY     = 3;             // ring_in cycle to ring_out cycle
     localparam int        FOREVER          = 32'h3FFF_FFFF;
@@ -160,6 +160,9 @@ module similaun_dpd_tb;
         end
     end
 
+    // The ring period is 0.14% long, so that it is no whole number of core
+    // periods and the phase between the two clocks drifts through every
+    // value, as between independent oscillators
     initial begin : ring_clock
         wait (clocks_go);
         #(ring_phase_ns);
@@ -1698,6 +1701,7 @@ module similaun_dpd_tb;
         dpd_case     c;
         logic [15:0] status;
         longint      whole_run_cycles;
+        longint      reset_cycle;
 
         case_load("workload_r24", c);
         reset_all(100.0);
@@ -1740,20 +1744,25 @@ module similaun_dpd_tb;
         case_rest(c);
         case_finish(c, 6'h3F);
 
-        // Lane B reset in mid-capture. No row may be formed from the partial
-        // capture, so nothing is written for well over a whole run.
+        // Lane B reset in mid-capture, with the streams going on for a whole
+        // capture window after it. The capture must stay ended and form no
+        // rows, so nothing is written for as long as a whole run takes.
         phase = "lane B reset mid-capture";
         whole_run_cycles = coef_last_cycle - start_core_cycle;
         case_until(c, "capture");
         coef_armed = 1'b0;
         traffic_halt();
+        reset_cycle = core_cycle;
         counts_restart_by_lane_reset(1);
+        traffic_start();
         wait_done(status);
         if (status[8:0] !== 9'b0_1000_0010 || status[15:12] !== 4'(run_number)) begin
             fail($sformatf("STATUS after the lane B reset is %s, expected DONE and LANE_RESET", status_text(status)));
         end
+        while (ref_next < c.ref_window() || a_next < c.a_window() || b_next < c.b_window()) #(100.0);
+        traffic_halt();
         lanes_pause();
-        wait_until($realtime + real'(start_core_cycle + whole_run_cycles + QUIET_MARGIN - core_cycle) * core_period_ns);
+        wait_until($realtime + real'(reset_cycle + whole_run_cycles + QUIET_MARGIN - core_cycle) * core_period_ns);
         status_read(0, status);
         if (status[8:0] !== 9'b0_1000_0010 || status[15:12] !== 4'(run_number)) begin
             fail($sformatf("STATUS a whole run after the lane B reset is %s", status_text(status)));
