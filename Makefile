@@ -22,8 +22,15 @@ help:
 	@echo "synth              synthesis, with the cell count by unit"
 	@echo "floorplan          layout flow to the floorplan"
 	@echo "place              layout flow to detailed placement"
+	@echo "cts                layout flow to the clock trees and their repair"
+	@echo "route              layout flow to detailed routing and fill"
+	@echo "final              layout flow to the final database, DEF and GDS"
 	@echo "place-timing       WNS and TNS per clock at placement"
+	@echo "clock-report       insertion, skew and port arrivals of the final layout"
 	@echo "picture            image of the placed design"
+	@echo "picture-final      image of the routed design"
+	@echo "signoff            rebuild the layout from nothing and run the whole sign-off"
+	@echo "signoff-quick      slack and electrical limits of the layout as built"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
 	@echo "ci-flow            flow to placement with its checks"
@@ -41,12 +48,18 @@ synth: $(SYNTH_NETLIST)
 # ============================================================================
 floorplan: flow-to-2_floorplan
 place: flow-to-3_place
+cts: flow-to-4_cts
+route: flow-to-5_route
+final: flow-to-6_gds
 
 picture: $(REPORTS)/3_place.png
+picture-final: $(REPORTS)/6_final.png
+
+PICTURE_WIDTH = 2000
 
 $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
-	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ \
+	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ WIDTH=$(PICTURE_WIDTH) \
 	  openroad -exit -no_init -gui flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@echo "wrote $@"
 
@@ -92,7 +105,27 @@ ci-flow:
 	CHECK_DEF=$(RESULTS)/$(CI_STAGE).def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
 	$(MAKE) flow-checks-bad check-floorplan-bad eqcheck-bad
 
-.PHONY: help synth floorplan place picture check-floorplan check-floorplan-bad ci-flow
+.PHONY: help synth floorplan place cts route final picture picture-final check-floorplan check-floorplan-bad ci-flow
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The whole sign-off on a layout rebuilt from nothing: the flow's build
+# folder is emptied first, so that no result of an earlier run stands in.
+# signoff-quick judges slack and electrical limits of the layout as it is.
+SIGNOFF_JOBS = 4
+SIGNOFF_OUT  = $(BUILD_ROOT)/signoff_full
+
+signoff:
+	rm -rf $(FLOW_BUILD)
+	$(MAKE) final
+	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+
+signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \
+	  --only slack,electrical --out $(BUILD_ROOT)/signoff_quick
+
+.PHONY: signoff signoff-quick
 
 # ============================================================================
 # Testbench, model and other checks

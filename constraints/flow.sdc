@@ -16,3 +16,10 @@ set_input_delay {*}$core_outside -min 500.0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 500.0 [get_ports scan_en]
 # scan_en settles long before any capture edge
 set_false_path -setup -from [get_ports scan_en]
+
+# Shift mode drives the lane pins from the tester at 0 ps past the mean
+# lane clock arrival, where functional mode gives them 450 ps past the edge
+# at the pin. The layout takes the earlier of the two, so that the lane pin
+# registers get their shift hold repair too.
+set_input_delay {*}[at_mean_arrival orxa_clk] -min 0.0 [get_ports {orxa_i[*] orxa_q[*] orxa_valid}]
+set_input_delay {*}[at_mean_arrival orxb_clk] -min 0.0 [get_ports {orxb_i[*] orxb_q[*] orxb_valid}]

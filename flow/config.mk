@@ -89,12 +89,39 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 # ============================================================================
 # Clock tree and repair
 # ============================================================================
+# core_clk gets a trunk of its own from the southeast pin to the centre of
+# its registers, and the builder balances everything below that root
+export PRE_CTS_TCL           = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_CELL      = BUFx12f_ASAP7_75t_L
+export CLOCK_TRUNK_LEG       = 170
+export CLOCK_TRUNK_NDR       = clock_trunk
+export CLOCK_TRUNK_LAYERS    = M6:M7
+export CLOCK_WIRE_LAYERS     = M6 M5
+export CTS_BUF_LIST          = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW          = 30
+export MIN_CLK_ROUTING_LAYER = M5
+
+export SRAM_CLOCK_CELL       = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_ADVANCE    = 60
+export SRAM_CLOCK_STEP       = 30
+export SRAM_CLOCK_SPAN       = 70
+
 # Port budgets follow the tree, so the constraints are read again after it
 # and timing repair runs in the hook rather than in the stock step
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL          = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN     = 15
 export TNS_END_PERCENT       = 100
+
+# ============================================================================
+# Routing and fill
+# ============================================================================
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_guards.tcl
+export GUARDED_MACRO         = fakeregfile_128x64
+
+# Filler cells alone: decaps placed after routing can break spacing to the
+# wires around them
+override export FILL_CELLS   = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 # ============================================================================
 # Final report

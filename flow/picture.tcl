@@ -20,7 +20,7 @@ set die  [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 for {set try 0} {$try < 20 && ![file exists $::env(IMAGE)]} {incr try} {
     gui::pause 250
-    save_image -area $area -width 2000 $::env(IMAGE)
+    save_image -area $area -width $::env(WIDTH) $::env(IMAGE)
 }
 if {![file exists $::env(IMAGE)]} {
     puts "Error: no image written to $::env(IMAGE)"

@@ -285,7 +285,7 @@ proc buffer_tree {net fanout level} {
     set made 0
     foreach group [split_sinks $sinks $fanout] {
         set name scan_en_tree_${level}_$made
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_out]
         set buffer [odb::dbInst_create $block $buffer_master $name]
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $branch

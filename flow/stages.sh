@@ -33,6 +33,15 @@ stages=(
   "3_4_place_resized|do-3_4_place_resized|3_3_place_gp.odb 2_floorplan.sdc||3_4_place_resized.odb"
   "3_5_place_dp|do-3_5_place_dp|3_4_place_resized.odb||3_5_place_dp.odb"
   "3_place|do-3_place do-3_place.sdc|3_5_place_dp.odb 2_floorplan.sdc||3_place.odb 3_place.sdc"
+  "4_1_cts|do-4_1_cts|3_place.odb 3_place.sdc|flow/clock_trunk.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/scan_order.tcl constraints/flow.sdc constraints/func.sdc|4_1_cts.odb 4_cts.sdc"
+  "4_cts|do-4_cts|4_1_cts.odb||4_cts.odb"
+  "5_1_grt|do-5_1_grt|4_cts.odb 4_cts.sdc|flow/route_guards.tcl|5_1_grt.odb 5_1_grt.sdc"
+  "5_2_route|do-5_2_route|5_1_grt.odb 5_1_grt.sdc||5_2_route.odb"
+  "5_3_fillcell|do-5_3_fillcell|5_2_route.odb 5_1_grt.sdc||5_3_fillcell.odb"
+  "5_route|do-5_route do-5_route.sdc|5_3_fillcell.odb 5_1_grt.sdc||5_route.odb 5_route.sdc"
+  "6_1_fill|do-6_1_fill do-6_1_fill.sdc do-6_final.sdc|5_route.odb 5_route.sdc||6_1_fill.odb 6_1_fill.sdc 6_final.sdc"
+  "6_report|do-6_report|6_1_fill.odb 6_1_fill.sdc|flow/final_report.tcl|6_final.odb 6_final.def 6_final.v"
+  "6_gds|do-gds|6_final.def||6_final.gds"
 )
 
 key_of() {
