@@ -379,3 +379,35 @@ bit from the four input streams and the setup values. The row pair period is
 measured at the ports: the workload test runs the same data at two values of
 ROWS and divides the difference of the cycles from ``START`` to ``coef_last``
 by the difference of ROWS.
+
+10 Implementation targets
+=========================
+
+The block is closed at SS (0.63 V, 100 C) for setup and at SS and FF for hold,
+with 5% OCV derates, setup uncertainty of 3% of each period and hold
+uncertainty of 8 ps. The targets below are those that the layout must meet
+beyond timing. The project's own checks measure each one on the final layout,
+and the clock figures on extracted timing at every corner.
+
+================================================== ============================
+Target                                             Limit
+================================================== ============================
+core_clk insertion, every register and SRAM pin    at most 350 ps
+core_clk skew over the same pins                   at most 80 ps
+Lane clock insertion at the lane's first flops     at most 150 ps
+Lane data-minus-clock arrival spread at those      at most 60 ps per lane
+flops, over all its pins
+Pins to first lane flops                           buffers only
+SLVT share of standard cells                       at most 35%
+Utilization at the floorplan (cells, taps and      54%, within 1 point
+macros over the core)
+Outline                                            1.6:1, long side east-west
+Signal routing layers                              M1 to M7
+Static IR drop per rail                            at most 3%, with 4 mW per
+                                                   256x128 and 1.5 mW per
+                                                   128x64 macro
+Row pair period at ENGINES = 2                     at most 640 cycles
+================================================== ============================
+
+The lane figures use the mean of the early and late arrival at each pin, so
+that the derates cancel, and the insertion is counted from the clock pin.
