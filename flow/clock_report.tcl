@@ -118,30 +118,56 @@ foreach inst [$block getInsts] {
 # ref_* and coef_* registers against the core mean, and for each lane the
 # spread of data arrival less clock arrival at its pin registers
 puts $report ""
-proc port_registers {direction ports} {
-    set pins {}
-    if {$direction eq "in"} {
-        foreach end [get_fanout -from $ports -endpoints_only] {
-            set inst [$end instance]
-            if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
-            foreach clock_pin [get_pins -of_objects $inst -filter "is_clock"] { lappend pins $clock_pin }
-        }
-    } else {
-        foreach start [get_fanin -to $ports -startpoints_only] {
-            if {[get_property $start is_port]} continue
-            set inst [$start instance]
-            if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
-            foreach clock_pin [get_pins -of_objects $inst -filter "is_clock"] { lappend pins $clock_pin }
+
+# Registers that a port reaches, or that reach it, across buffers and at
+# most four levels of logic
+proc port_registers {bterm} {
+    set found {}
+    set inward [expr {[$bterm getIoType] eq "INPUT"}]
+    set nets [list [list [$bterm getNet] 0]]
+    while {[llength $nets]} {
+        set nets [lassign $nets entry]
+        lassign $entry net depth
+        foreach iterm [$net getITerms] {
+            if {$inward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match SDF* [$master getName]]} {
+                lappend found [list $inst [[$iterm getMTerm] getName]]
+                continue
+            }
+            set level [expr {[regexp {^(BUF|HB)} [$master getName]] ? $depth : $depth + 1}]
+            if {[$master isBlock] || $level > 4} continue
+            foreach next [$inst getITerms] {
+                if {[$next getNet] eq "NULL" || [$next isSpecial]} continue
+                if {$inward ? [$next isOutputSignal] : [$next isInputSignal]} {
+                    lappend nets [list [$next getNet] $level]
+                }
+            }
         }
     }
-    lsort -unique $pins
+    return $found
 }
 
-foreach {label direction pattern} {ref in ref_* coef out coef_*} {
+proc matching_ports {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend found $bterm }
+    }
+    return $found
+}
+
+foreach {label pattern} {ref ref_* coef coef_*} {
     set offsets {}
-    foreach pin [port_registers $direction [get_ports $pattern]] {
-        set value [latency $pin]
-        if {$value ne ""} { lappend offsets [expr {$value - $core_mean}] }
+    set seen {}
+    foreach bterm [matching_ports $pattern] {
+        foreach entry [port_registers $bterm] {
+            set inst [lindex $entry 0]
+            if {[dict exists $seen $inst]} continue
+            dict set seen $inst 1
+            set value [latency [get_pins [$inst getName]/CLK]]
+            if {$value ne ""} { lappend offsets [expr {$value - $core_mean}] }
+        }
     }
     if {![llength $offsets]} {
         puts $report [format "%-6s registers: none found" $label]
@@ -153,15 +179,15 @@ foreach {label direction pattern} {ref in ref_* coef out coef_*} {
 
 foreach lane {a b} {
     set offsets {}
-    foreach port [get_ports [list orx${lane}_i* orx${lane}_q* orx${lane}_valid]] {
-        foreach end [get_fanout -from $port -endpoints_only] {
-            if {[get_property $end direction] ne "input"} continue
-            set inst [$end instance]
-            set clock_pin [get_pins -of_objects $inst -filter "is_clock"]
-            set data  [get_property $end arrival_max_rise]
-            set clock [latency $clock_pin]
-            if {$data eq "" || $clock eq ""} continue
-            lappend offsets [expr {$data - $clock}]
+    foreach pattern [list orx${lane}_i* orx${lane}_q* orx${lane}_valid] {
+        foreach bterm [matching_ports $pattern] {
+            foreach entry [port_registers $bterm] {
+                lassign $entry inst pin_name
+                set data  [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
+                set clock [latency [get_pins [$inst getName]/CLK]]
+                if {$data eq "" || $clock eq ""} continue
+                lappend offsets [expr {$data - $clock}]
+            }
         }
     }
     if {![llength $offsets]} {

@@ -123,15 +123,16 @@ puts [format "Clock trunk: %d buffers over %.1f um" [llength $trunk_insts] $leng
 # the router drops a wider rule there altogether. The leg from the pin is
 # made by the builder and gets its rule after the tree.
 create_ndr -name $::env(CLOCK_TRUNK_NDR) -spacing "$::env(CLOCK_TRUNK_LAYERS) *2"
-foreach net $ndr_nets {
-    assign_ndr -ndr $::env(CLOCK_TRUNK_NDR) -net [$net getName]
-    set_net_routing -layers [string map {: -} $::env(CLOCK_TRUNK_LAYERS)] [get_nets [$net getName]]
+set ::trunk_nets [lmap net $ndr_nets { $net getName }]
+foreach net $::trunk_nets {
+    assign_ndr -ndr $::env(CLOCK_TRUNK_NDR) -net $net
 }
+source_env_var_if_exists TRUNK_LAYERS_TCL
 detailed_placement
 foreach name $trunk_insts {
     [$block findInst $name] setPlacementStatus LOCKED
 }
-set_dont_touch [concat $trunk_insts [lmap net $ndr_nets { $net getName }]]
+set_dont_touch [concat $trunk_insts $::trunk_nets]
 
 # ============================================================================
 # Tree builder settings
@@ -139,11 +140,10 @@ set_dont_touch [concat $trunk_insts [lmap net $ndr_nets { $net getName }]]
 # The builder starts at each clock port, keeps the trunk as it stands and
 # balances everything below its root, the branches behind clock gates
 # included. Nets listed with -clk_nets would each get a tree of their own,
-# balanced against nothing else.
+# balanced against nothing else. CTS_TOOL_ARGS holds the tool's own options,
+# among them the bound on skew.
 set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
 
-set ::env(CTS_ARGS) [list \
-    -root_buf $::env(CLOCK_TRUNK_CELL) \
-    -buf_list $::env(CTS_BUF_LIST) \
-    -max_skew $::env(CTS_MAX_SKEW) \
-    -no_inverters]
+set ::env(CTS_ARGS) [concat \
+    [list -root_buf $::env(CLOCK_TRUNK_CELL) -buf_list $::env(CTS_BUF_LIST)] \
+    [env_var_or_empty CTS_TOOL_ARGS]]

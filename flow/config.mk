@@ -98,7 +98,6 @@ export CLOCK_TRUNK_NDR       = clock_trunk
 export CLOCK_TRUNK_LAYERS    = M6:M7
 export CLOCK_WIRE_LAYERS     = M6 M5
 export CTS_BUF_LIST          = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-export CTS_MAX_SKEW          = 30
 export MIN_CLK_ROUTING_LAYER = M5
 
 export SRAM_CLOCK_CELL       = BUFx12f_ASAP7_75t_L

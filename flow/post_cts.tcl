@@ -40,8 +40,9 @@ lassign [centre_of [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]] 
 set core [$block getCoreArea]
 $pin_buffer setLocation [expr {min($pin_x, [$core xMax]) - [[$pin_buffer getMaster] getWidth]}] [expr {max($pin_y, [$core yMin])}]
 $pin_buffer setPlacementStatus PLACED
+set ::trunk_nets [list [$first_leg getName]]
 assign_ndr -ndr $::env(CLOCK_TRUNK_NDR) -net [$first_leg getName]
-set_net_routing -layers [string map {: -} $::env(CLOCK_TRUNK_LAYERS)] [get_nets [$first_leg getName]]
+source_env_var_if_exists TRUNK_LAYERS_TCL
 
 # ============================================================================
 # SRAM clocks and scan order

@@ -33,7 +33,7 @@ stages=(
   "3_4_place_resized|do-3_4_place_resized|3_3_place_gp.odb 2_floorplan.sdc||3_4_place_resized.odb"
   "3_5_place_dp|do-3_5_place_dp|3_4_place_resized.odb||3_5_place_dp.odb"
   "3_place|do-3_place do-3_place.sdc|3_5_place_dp.odb 2_floorplan.sdc||3_place.odb 3_place.sdc"
-  "4_1_cts|do-4_1_cts|3_place.odb 3_place.sdc|flow/clock_trunk.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/scan_order.tcl constraints/flow.sdc constraints/func.sdc|4_1_cts.odb 4_cts.sdc"
+  "4_1_cts|do-4_1_cts|3_place.odb 3_place.sdc|flow/clock_trunk.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/scan_order.tcl constraints/flow.sdc constraints/func.sdc tools/flow.mk tools/trunk_layers.tcl|4_1_cts.odb 4_cts.sdc"
   "4_cts|do-4_cts|4_1_cts.odb||4_cts.odb"
   "5_1_grt|do-5_1_grt|4_cts.odb 4_cts.sdc|flow/route_guards.tcl|5_1_grt.odb 5_1_grt.sdc"
   "5_2_route|do-5_2_route|5_1_grt.odb 5_1_grt.sdc||5_2_route.odb"
