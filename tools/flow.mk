@@ -54,6 +54,12 @@ FLOW_MAKE    = make --no-print-directory -f $(FLOW_HOME)/Makefile \
                SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
                -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
+# Options of the clock tree step that are the tool's own: the bound on
+# skew, without which the builder spends skew on timing, and buffers alone.
+# The hook keeps the trunk legs on their layers.
+export CTS_TOOL_ARGS    = -max_skew 30 -no_inverters
+export TRUNK_LAYERS_TCL = $(PROJECT)/tools/trunk_layers.tcl
+
 # The flow reads the netlist and a one-line SDC that sources the committed
 # constraints, so that they can find their neighbours
 flow-inputs: $(SYNTH_NETLIST)
@@ -88,6 +94,22 @@ place-timing: $(RESULTS)/3_place.odb
 	  $(LAYPNR_RUN) flow/place_timing.tcl > $(LOGS)/3_place_timing.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_place_timing.log; exit 1; }
 	cat $(REPORTS)/3_place_timing.rpt
+
+# Clock insertion, skew and port arrivals of the final layout at each
+# corner, on its extracted parasitics
+CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+                $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
+              $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+              $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+clock-report: $(foreach corner,SS TT FF,$(REPORTS)/6_clocks_$(corner).rpt)
+	cat $^
+
+$(REPORTS)/6_clocks_%.rpt: $(RESULTS)/6_final.odb flow/clock_report.tcl
+	CHECK_ODB=$< SPEF=$(RESULTS)/6_final.spef LIBS='$(call CORNER_LIBS,$*)' CORNER=$* \
+	  SDC=$(PROJECT)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
+	  $(LAYPNR_RUN) flow/clock_report.tcl > $(LOGS)/6_clocks_$*.log 2>&1 \
+	  || { tail -20 $(LOGS)/6_clocks_$*.log; exit 1; }
 
 # Constraints and supplies of a placed database: unconstrained endpoints,
 # names that match nothing and unconnected supply pins all fail
@@ -157,4 +179,4 @@ eqcheck-%: $(RESULTS)/%.v $(SYNTH_NETLIST)
 	  grep -E "Verdict|diagnosis" $(EQ_DIR)/$*/eqcheck.log | cut -c1-400; \
 	  if [ $$status -ne 0 ]; then echo "FAIL eqcheck: exit $$status"; exit 1; fi
 
-.PHONY: flow-inputs place-timing flow-checks-bad eqcheck-bad
+.PHONY: flow-inputs place-timing clock-report flow-checks-bad eqcheck-bad
