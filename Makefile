@@ -56,10 +56,11 @@ picture: $(REPORTS)/3_place.png
 picture-final: $(REPORTS)/6_final.png
 
 PICTURE_WIDTH = 2000
+$(REPORTS)/6_final.png: PICTURE_ROUTING = 1
 
 $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
-	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ WIDTH=$(PICTURE_WIDTH) ROUTING=$(or $(PICTURE_ROUTING),0) \
 	  openroad -exit -no_init -gui flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@echo "wrote $@"
 
@@ -113,13 +114,15 @@ ci-flow:
 # The whole sign-off on a layout rebuilt from nothing: the flow's build
 # folder is emptied first, so that no result of an earlier run stands in.
 # signoff-quick judges slack and electrical limits of the layout as it is.
-SIGNOFF_JOBS = 4
-SIGNOFF_OUT  = $(BUILD_ROOT)/signoff_full
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_JOBS  = 4
+SIGNOFF_OUT   = $(BUILD_ROOT)/signoff_full
+SIGNOFF_FLAGS =
 
 signoff:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \

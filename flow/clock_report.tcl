@@ -82,6 +82,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     lassign [stats $all] low mean high
     puts $report [format "%-10s %-44s %7d %8.1f %8.1f %8.1f %8.1f" $clock all [llength $all] $low $mean $high [expr {$high - $low}]]
     dict set means $clock $mean
+    if {$clock eq "core_clk"} { set core_values $all }
 }
 
 # ============================================================================
@@ -110,6 +111,21 @@ foreach inst [$block getInsts] {
         }
         puts $report [format "%-44s %8.1f %8.1f" [get_full_name $pin] $value [expr {$value - $core_mean}]]
     }
+}
+
+# Registers and SRAM pins together
+set sram_values {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        set value [latency [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+        if {$value ne ""} { lappend sram_values $value }
+    }
+}
+if {[llength $sram_values]} {
+    lassign [stats [concat $core_values $sram_values]] low mean high
+    puts $report [format "core_clk registers and SRAM pins: %8.1f to %8.1f, spread %6.1f" $low $high [expr {$high - $low}]]
 }
 
 # ============================================================================

@@ -100,9 +100,8 @@ export CLOCK_WIRE_LAYERS     = M6 M5
 export CTS_BUF_LIST          = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
 
-export SRAM_CLOCK_CELL       = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_CELLS      = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export SRAM_CLOCK_ADVANCE    = 60
-export SRAM_CLOCK_STEP       = 30
 export SRAM_CLOCK_SPAN       = 70
 
 # Port budgets follow the tree, so the constraints are read again after it

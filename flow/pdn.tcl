@@ -20,8 +20,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch  5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch  5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 21.6 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 16.0 -offset 4.000
+# M7 and M8 run at half the pitch of a plain grid. Fed from the chip's M9
+# straps, the register files in the middle of the die dropped 3.8% with
+# straps every 21.6 and 16 um, and 1.9% at these pitches.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.448 -pitch 10.8 -offset 2.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch  8.0 -offset 4.000
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -4,18 +4,20 @@
 # The pins were taken off core_clk before the tree (clock_trunk.tcl). SRAMs
 # side by side form a group, and each group gets a branch of its own from
 # the trunk's root: a chain of buffers, the first beside the root and the
-# others at the group, then one buffer at each SRAM's clock pin. The chain grows until the SRAMs are clocked about
-# SRAM_CLOCK_ADVANCE ps ahead of the mean register arrival at the slow
-# corner. Every SRAM input needs 50 ps of hold while its setup has over
+# others at the group, then one buffer at each SRAM's clock pin. The chain
+# has the number of stages, and the pin buffers the size, that clocks the
+# SRAMs closest to SRAM_CLOCK_ADVANCE ps ahead of the mean register arrival
+# at the slow corner. Every SRAM input needs 50 ps of hold while its setup has over
 # 500 ps to spare, so the early clock takes the hold buffers off the SRAM
-# inputs, and the read paths gain the same time.
+# inputs, and the read paths gain the same time. The advance is held under
+# the 80 ps that the specification allows between registers and SRAM pins.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 
-set sram_buffer [$db findMaster $::env(SRAM_CLOCK_CELL)]
-if {$sram_buffer eq "NULL"} { utl::error FLW 963 "no cell $::env(SRAM_CLOCK_CELL)" }
+set sram_buffer [$db findMaster [lindex $::env(SRAM_CLOCK_CELLS) 0]]
+if {$sram_buffer eq "NULL"} { utl::error FLW 963 "no cell [lindex $::env(SRAM_CLOCK_CELLS) 0]" }
 
 proc late {pin} { get_property $pin arrival_max_rise }
 
@@ -84,6 +86,15 @@ proc add_buffer {name master x y} {
     return $buffer
 }
 
+# Mean late arrival at the SRAM pins of a group
+proc group_arrival {leaves} {
+    estimate_parasitics -placement
+    set arrivals [lmap leaf $leaves {
+        late [lindex [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"] 0]
+    }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 set index 0
 foreach group $groups {
     incr index
@@ -108,24 +119,47 @@ foreach group $groups {
         lappend leaves $buffer
     }
 
-    # The chain from the root, one stage more while the SRAMs come early
+    # The chain from the root grows while the SRAMs come early, and its last
+    # stage goes again if the group then lies further from the aim
     set chain {}
     set feed  $root_net
     set place [list $root_x $root_y]
+    set last  ""
     while 1 {
         set stage [add_buffer sram_clock_${index}_chain_[llength $chain] $sram_buffer {*}$place]
         [$stage findITerm A] connect $feed
         set feed [[$stage findITerm Y] getNet]
         foreach leaf $leaves { [$leaf findITerm A] connect $feed }
-        set place [list $group_x $group_y]
         lappend chain $stage
-        estimate_parasitics -placement
-        set arrivals [lmap leaf $leaves {
-            late [lindex [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"] 0]
-        }]
-        set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        if {$arrival >= $target - $::env(SRAM_CLOCK_STEP) / 2.0 || [llength $chain] >= 4} break
+        set place [list $group_x $group_y]
+        set arrival [group_arrival $leaves]
+        if {$last ne "" && abs($arrival - $target) > abs($last - $target)} {
+            set feed [[$stage findITerm A] getNet]
+            foreach leaf $leaves { [$leaf findITerm A] connect $feed }
+            set net [[$stage findITerm Y] getNet]
+            odb::dbInst_destroy $stage
+            odb::dbNet_destroy $net
+            set chain [lrange $chain 0 end-1]
+            set arrival $last
+            break
+        }
+        if {$arrival >= $target || [llength $chain] >= 4} break
+        set last $arrival
     }
-    puts [format "SRAM clocks: group %d of %d SRAMs, %d chain buffers, arrives at %.1f ps, %+.1f from the aim" \
-        $index [llength $group] [llength $chain] $arrival [expr {$arrival - $target}]]
+
+    # A group still early takes weaker buffers at its pins, the one that
+    # comes closest to the aim
+    set best [list [expr {abs($arrival - $target)}] $sram_buffer $arrival]
+    foreach name [lrange $::env(SRAM_CLOCK_CELLS) 1 end] {
+        if {$arrival >= $target} break
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} { utl::error FLW 965 "no cell $name" }
+        foreach leaf $leaves { $leaf swapMaster $master }
+        set trial [group_arrival $leaves]
+        if {abs($trial - $target) < [lindex $best 0]} { set best [list [expr {abs($trial - $target)}] $master $trial] }
+    }
+    foreach leaf $leaves { $leaf swapMaster [lindex $best 1] }
+    set arrival [group_arrival $leaves]
+    puts [format "SRAM clocks: group %d of %d SRAMs, %d chain buffers, %s at the pins, arrives at %.1f ps, %+.1f from the aim" \
+        $index [llength $group] [llength $chain] [[lindex $best 1] getName] $arrival [expr {$arrival - $target}]]
 }
