@@ -1,0 +1,222 @@
+.. ============================================================================
+.. layout.rst : Similaun-DPD floorplan, grid and clocks as built
+.. ============================================================================
+
+==========================================
+Similaun-DPD layout
+==========================================
+
+1 Floorplan
+===========
+
+The block is a 224.856 um by 140.400 um die with its long side east-west.
+The ten SRAMs stand along the north edge of the core, and the logic fills
+the rows below and between them. The picture shows the routed block of run
+R13 with its clock nets over the cells. The observation SRAMs are at the
+northwest, the R banks at the north centre and the reference SRAMs at the
+northeast.
+
+.. image:: similaun_dpd_layout.png
+   :width: 100%
+
+The outline follows from the netlist. The core is sized so that the cells,
+with every flop counted as its scan twin, the taps and the macros fill 54%
+of it, and the die has a margin of 1.08 um and an aspect of 1.6. The table
+gives the outline as built.
+
+============================== ===================================
+Item                           Value
+============================== ===================================
+Die                            224.856 x 140.400 um, 31,570 um²
+Core                           222.696 x 138.240 um, 30,785 um²
+Rows                           512 of 0.270 um
+Utilization at the floorplan   54.0% (cells, taps and macros)
+Standard cells after routing   58,114, of which 12,632 scan flops
+                               and 108 clock gates
+Taps, fill                     4,512 taps, fill in every row
+SLVT share of standard cells   13.5% (limit 35%)
+============================== ===================================
+
+Every macro is flush with the north edge of the core and turned so that
+its clock pin faces south. Each signal pin edge faces a channel that it
+shares with a mirrored neighbour. The table lists the macros from west to
+east.
+
+============================= ================== =========== ==========
+Instance                      Macro              x (um)      Turned
+============================= ================== =========== ==========
+u_capture/u_obs_a_mem         fakeram_256x128    1.080       R180
+u_capture/u_obs_b_mem         fakeram_256x128    33.800      MX
+u_solver/u_bank0              fakeregfile_128x64 72.348      R180
+u_solver/u_bank1              fakeregfile_128x64 90.708      MX
+u_solver/u_bank2              fakeregfile_128x64 99.068      R180
+u_solver/u_bank3              fakeregfile_128x64 117.428     MX
+u_solver/u_bank4              fakeregfile_128x64 125.788     R180
+u_solver/u_bank5              fakeregfile_128x64 144.148     MX
+u_capture/u_ref_a_mem         fakeram_256x128    174.336     R180
+u_capture/u_ref_b_mem         fakeram_256x128    207.056     MX
+============================= ================== =========== ==========
+
+The lane pins are on the west edge, each lane clock in the middle of its
+pins. The reference and coefficient ports are on the east edge, with
+``core_clk`` and ``core_rst_n`` at its south end. The ring ports,
+``scan_en`` and each chain's scan pair are on the south edge.
+
+2 Power grid
+============
+
+The grid is fed at the block's supply pins, which are its M8 straps. The
+table gives the straps of each rail.
+
+======= ========== ========== ================================
+Layer   Width (um) Pitch (um) Use
+======= ========== ========== ================================
+M1, M2  0.018      0.54       rails along the rows
+M5      0.120      5.4        core straps
+M5      0.120      2.4        over the SRAMs, to their M4 pins
+M6      0.288      5.4        core straps
+M7      0.544      10.8       core straps
+M8      1.600      8.0        straps and supply pins
+======= ========== ========== ================================
+
+Signals stop at M7, so M8 carries supply alone. The vias from M6 to M7
+stand at a pitch of 78 nm, which keeps them 46 nm apart against the deck's
+45 nm.
+
+The drop is judged as the chip will feed the block. The chip's M9 straps
+are taken to cross the block every 40 um per rail, VDD from x = 10 um and
+VSS 20 um later, and each crossing with an M8 pin of its rail is a feed
+point: 102 for VDD and 85 for VSS. The M7 and M8 pitches are half those of
+a plain grid, because the register files in the middle of the die dropped
+3.8% with the plain one.
+
+3 Clocks
+========
+
+3.1 core_clk
+------------
+
+``core_clk`` enters at the southeast corner. A buffer at the pin drives a
+trunk leg of 166 um on M6 and M7, at twice the spacing, to one LVT BUFx12f
+at the centre of the 11,897 registers (112.3, 55.4 um). The tree builder
+balances everything below that root, the branches behind the 108 clock
+gates included, with LVT buffers and a bound of 30 ps on skew. Each
+register sits behind at most one clock gate.
+
+The limits of the specification are 350 ps of insertion and 80 ps of skew
+over every register and SRAM pin. The insertion is split into stage
+budgets, and the table compares them with the extracted arrivals of R13 at
+SS.
+
+=========================================== =========== ==============
+Stage                                       Budget (ps) R13 at SS (ps)
+=========================================== =========== ==============
+Port and trunk to the root                  80          99.6
+Tree, clock gates and leaves, to the mean   200         181.9
+Latest register over the mean, and OCV      50          8.8 + 14.5
+Reserve                                     20          45.2
+Insertion, latest register                  350         304.8
+=========================================== =========== ==============
+
+The arrivals are midway between early and late, and the 5% late derate
+adds 14.5 ps at the latest register. They count from the port, so the
+port's own driver on its pin wire (about 19 ps) is included. The trunk is
+20 ps over its budget. A second trunk buffer halfway was 9 ps slower than
+one leg, so the trunk stays in one leg and the tree makes up the time. The
+skew budget is 40 ps within a leaf group and 30 ps across groups. The
+widest gated group spreads 12.9 ps and all registers 18.3 ps.
+
+3.2 SRAM clocks
+---------------
+
+The SRAM clock pins are taken off ``core_clk`` before the tree and hung on
+branches of their own from the root afterwards: one for the observation
+SRAMs, one for the six R banks and one for the reference SRAMs. Each
+branch has the number of stages, and its last buffers the size, that clock
+its SRAMs 60 ps ahead of the mean register arrival at SS on placement
+estimates.
+
+The advance is set by two facts. Every SRAM input needs 50 ps of hold,
+while the inputs had 514 ps (256x128) and 687 ps (128x64) of setup slack,
+so an early SRAM clock costs nothing and takes the hold buffers off the
+SRAM inputs. The 80 ps between any register and SRAM pin bounds it: with
+the registers spreading 18 ps at SS, an advance of 60 ps leaves the whole
+set about 62 ps apart.
+
+3.3 Lane and ring clocks
+------------------------
+
+``orxa_clk`` and ``orxb_clk`` get small trees beside their west pins, and
+the lane pin registers stand next to the pins, reached through buffers
+only. Every pin register of a lane gets the same hold buffers, so the
+spread of data less clock arrival over them stays small. ``ring_clk`` gets
+its own tree from its south pin.
+
+3.4 Measured
+------------
+
+The table gives the figures of ``make clock-report`` on the extracted
+layout of R13, with the specification's limits. Arrivals are midway
+between early and late, with the port's driver included, in ps.
+
+===================================== ======= ======= ======= =======
+Figure                                SS      TT      FF      Limit
+===================================== ======= ======= ======= =======
+core_clk insertion, mean              281.5   208.2   167.8
+core_clk insertion, latest register   290.3   213.8   172.6   350
+core_clk skew, registers              18.3    12.2    10.1
+core_clk skew, registers and SRAMs    62.0    42.8    33.5    80
+SRAM pins ahead of the mean           47-53   34-37   27-29
+ref and coef registers off the mean   4.5     1.8     2.6
+orxa_clk insertion                    85.9    60.7    47.1    150
+orxb_clk insertion                    87.1    61.6    47.9    150
+Lane A spread, data less clock        2.6     2.0     1.7     60
+Lane B spread, data less clock        2.9     2.2     1.9     60
+ring_clk insertion                    74.4    52.5    40.9
+===================================== ======= ======= ======= =======
+
+4 Scan and hold
+===============
+
+After the tree each chain is restitched leaf net by leaf net, keeping its
+flops and its last flop, so that most shift paths start and end on one
+leaf. Hold is repaired at the slow and fast corners with a margin of
+15 ps, against the layout's constraints, in which ``scan_en`` is free and
+each input takes the earlier of its functional and shift budgets. The
+margin was chosen from sign-off, which found 13.8 ps of hold slack at FF
+where the repair had aimed at 15. The final netlist holds 890 hold
+buffers, which delay 515 shift inputs, 365 data inputs (mostly those of
+the lane pin registers and the reference port registers) and 10 gates.
+
+5 Routing
+=========
+
+Signals route on M2 to M7. Clock nets that drive no register route on M5
+to M7, and the clock wire is estimated on M5 and M6 in the tree step. The
+M6 and M7 width tables (32, 160, 288 nm and up) admit no wire of twice the
+least width under a via, so the trunk's rule doubles the spacing alone.
+
+The register file's own M4 obstruction stops 100 nm inside its sides,
+where its pins and supply stripe ends lie. For routing it is drawn over
+the whole macro, as the 256x128 SRAM's is, so that every pin is reached
+from outside on M4. The routed layout is checked against the kit's view of
+the macro.
+
+6 Results
+=========
+
+Run R13 rebuilt the layout from nothing and passed the whole sign-off in
+both modes at SS, TT and FF. The table gives its main figures.
+
+===================================== ==============================
+Figure                                Value
+===================================== ==============================
+Setup slack, func at SS               +18.6 ps
+Hold slack, func and shift at FF      +12.5 ps
+Global route overflow                 0
+Router and deck violations            0, 0
+Wire length                           358.7 mm
+Power at the workload                 83.9 mW
+Static drop, VDD and VSS              1.59%, 1.94% (limit 3%)
+Row pair period at ENGINES = 2        602 cycles (goal 640)
+===================================== ==============================

@@ -1,0 +1,48 @@
+.. ============================================================================
+.. runs.rst : layout and sign-off runs of similaun_dpd
+.. ============================================================================
+
+========================
+Similaun-DPD layout runs
+========================
+
+Every run below starts from the synthesis of the RTL at commit 1362f82
+(52,011 cells) and the placement of ``make place``. Slack is in ps at SS for
+setup and at FF for hold. It is a placement or global route estimate up to
+R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
+the worst slack, or the hold buffers that repair inserted. Area is the
+flow's design area, cells and macros, after routing. The records named in
+the last column give the reports and the reasoning.
+
+=== ============================ ========= ======= ===== ============ ======== ====== ========== ====================
+Run Change                       Reached   WNS     TNS   Hold         Overflow DRC    Area (um²) Record
+=== ============================ ========= ======= ===== ============ ======== ====== ========== ====================
+R1  builder's tree from the      tree step +17.5   0     6,541 bufs   --       --     --         hold_repair
+    port, chains by location
+R2  trunk, root and gated nets   tree      --      --    --           --       --     --         clock_trunk
+    listed to the builder
+R3  trunk, nothing listed, one   tree      --      --    --           --       --     --         clock_trunk
+    leg
+R4  SRAM branches, chains        tree step +6.7    0     689 bufs     --       --     --         hold_repair
+    restitched after the tree
+R5  first route                  detailed  +13.2   0     689 + 169    0        768    --         register_file_pins
+                                 route                   bufs
+R6  keep-outs beside the         detailed  --      --    --           0        2,000  --         register_file_pins
+    register file pins           route
+R7  register file obstruction    GDS       --      --    --           0        0      17,102     register_file_pins
+    over the macro
+R8  sign-off of R7, slack only   sign-off  +25.7   0     -8.3         0        0      17,102     lane_shift_hold
+R9  lane pins' shift budget in   sign-off  +24.7   0     +13.1        0        0      17,102     lane_shift_hold
+    the layout constraints
+R10 net names, fill cells only,  sign-off  --      --    --           0        0      17,102     power_grid
+    drop and logic checks
+R11 SRAM advance 50 ps, then     GDS       --      --    1,787 and    0        0      --         hold_repair
+    60 ps with sized branches                            1,063 bufs
+R12 M7 and M8 at half pitch      sign-off  +18.6   0     +12.5        0        0      17,165     power_grid
+R13 ``make signoff``, whole run  sign-off  +18.6   0     +12.5        0        0      17,165     signoff_full_1
+    from a clean build, passed
+=== ============================ ========= ======= ===== ============ ======== ====== ========== ====================
+
+R1 was the tree step's trial on the placement before this series, and is
+listed for its hold count. R2, R3 and R6 were stopped at the step that
+decided them. R10 and R12 ran parts of sign-off only.
