@@ -26,7 +26,8 @@ help:
 	@echo "route              layout flow to detailed routing and fill"
 	@echo "final              layout flow to the final database, DEF and GDS"
 	@echo "place-timing       WNS and TNS per clock at placement"
-	@echo "clock-report       insertion, skew and port arrivals of the final layout"
+	@echo "clock-report       clock insertion, skew and port arrivals of the final layout, held to the limits"
+	@echo "clock-report-bad   the same report on a broken copy, which must fail"
 	@echo "picture            image of the placed design"
 	@echo "picture-final      image of the routed design"
 	@echo "doc-picture        small image of the routed design for the documents"
@@ -52,6 +53,10 @@ place: flow-to-3_place
 cts: flow-to-4_cts
 route: flow-to-5_route
 final: flow-to-6_gds
+
+# The specification's clock limits (section 10), in ps, that clock-report
+# holds the final layout to at every corner
+CLOCK_LIMITS = core_insertion 350 core_skew 80 lane_insertion 150 lane_spread 60
 
 picture: $(REPORTS)/3_place.png
 picture-final: $(REPORTS)/6_final.png

@@ -32,6 +32,16 @@ proc stats {values} {
     list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]
 }
 
+# The specification's limits, in CLOCK_LIMITS as name and ps
+set failures {}
+proc judge {what value name} {
+    global failures
+    set limit [dict get $::env(CLOCK_LIMITS) $name]
+    if {$value > $limit} {
+        lappend failures [format "%s: %.1f ps, limit %s ps" $what $value $limit]
+    }
+}
+
 # Group of a register: the clock gate that drives it, with indices
 # folded, or ungated
 proc group_of {pin} {
@@ -127,6 +137,9 @@ if {[llength $sram_values]} {
     lassign [stats [concat $core_values $sram_values]] low mean high
     puts $report [format "core_clk registers and SRAM pins: %8.1f to %8.1f, spread %6.1f" $low $high [expr {$high - $low}]]
 }
+lassign [stats [concat $core_values $sram_values]] low mean high
+judge "core_clk insertion" $high core_insertion
+judge "core_clk skew over registers and SRAM pins" [expr {$high - $low}] core_skew
 
 # ============================================================================
 # Registers at ports
@@ -136,8 +149,8 @@ if {[llength $sram_values]} {
 puts $report ""
 
 # Registers that a port reaches, or that reach it, across buffers and at
-# most four levels of logic
-proc port_registers {bterm} {
+# most so many levels of logic
+proc port_registers {bterm {levels 4}} {
     set found {}
     set inward [expr {[$bterm getIoType] eq "INPUT"}]
     set nets [list [list [$bterm getNet] 0]]
@@ -153,7 +166,7 @@ proc port_registers {bterm} {
                 continue
             }
             set level [expr {[regexp {^(BUF|HB)} [$master getName]] ? $depth : $depth + 1}]
-            if {[$master isBlock] || $level > 4} continue
+            if {[$master isBlock] || $level > $levels} continue
             foreach next [$inst getITerms] {
                 if {[$next getNet] eq "NULL" || [$next isSpecial]} continue
                 if {$inward ? [$next isOutputSignal] : [$next isInputSignal]} {
@@ -193,26 +206,47 @@ foreach {label pattern} {ref ref_* coef coef_*} {
     puts $report [format "%-6s registers: %4d, from %6.1f to %6.1f ps off the core mean" $label [llength $offsets] $low $high]
 }
 
+# Lane pins reach their registers through buffers alone
 foreach lane {a b} {
     set offsets {}
+    set clocks  {}
     foreach pattern [list orx${lane}_i* orx${lane}_q* orx${lane}_valid] {
         foreach bterm [matching_ports $pattern] {
-            foreach entry [port_registers $bterm] {
+            set entries [port_registers $bterm 0]
+            if {![llength $entries]} {
+                lappend failures "lane $lane: [$bterm getName] reaches no register through buffers alone"
+            }
+            foreach entry $entries {
                 lassign $entry inst pin_name
                 set data  [get_property [get_pins [$inst getName]/$pin_name] arrival_max_rise]
                 set clock [latency [get_pins [$inst getName]/CLK]]
                 if {$data eq "" || $clock eq ""} continue
                 lappend offsets [expr {$data - $clock}]
+                lappend clocks $clock
             }
         }
     }
     if {![llength $offsets]} {
-        puts $report [format "lane %s: no pin register found" $lane]
+        lappend failures "lane $lane: no pin register found"
         continue
     }
     lassign [stats $offsets] low mean high
-    set insertion [dict get $means orx${lane}_clk]
-    puts $report [format "lane %s: %3d pin registers, data less clock %6.1f to %6.1f ps (spread %5.1f), clock insertion %6.1f" \
+    set insertion [tcl::mathfunc::max {*}$clocks]
+    puts $report [format "lane %s: %3d pin registers, data less clock %6.1f to %6.1f ps (spread %5.1f), clock insertion up to %6.1f" \
         $lane [llength $offsets] $low $high [expr {$high - $low}] $insertion]
+    judge "lane $lane clock insertion" $insertion lane_insertion
+    judge "lane $lane data less clock spread" [expr {$high - $low}] lane_spread
+}
+
+# ============================================================================
+# Verdict
+# ============================================================================
+puts $report ""
+foreach failure $failures {
+    puts $report "FAIL $failure"
+}
+if {![llength $failures]} {
+    puts $report "PASS every clock limit at $::env(CORNER)"
 }
 close $report
+if {[llength $failures]} { exit 1 }
