@@ -96,20 +96,39 @@ place-timing: $(RESULTS)/3_place.odb
 	cat $(REPORTS)/3_place_timing.rpt
 
 # Clock insertion, skew and port arrivals of the final layout at each
-# corner, on its extracted parasitics
+# corner, on its extracted parasitics, held to CLOCK_LIMITS
 CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                 $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))) \
               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
               $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-clock-report: $(foreach corner,SS TT FF,$(REPORTS)/6_clocks_$(corner).rpt)
-	cat $^
+# $(1) corner, $(2) database, $(3) parasitics or nothing, $(4) report stem
+define CLOCK_REPORT
+	status=0; CHECK_ODB=$(2) SPEF='$(3)' LIBS='$(call CORNER_LIBS,$(1))' CORNER=$(1) \
+	  CLOCK_LIMITS='$(CLOCK_LIMITS)' SDC=$(PROJECT)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  REPORT=$(4)_$(1).rpt $(LAYPNR_RUN) flow/clock_report.tcl > $(4)_$(1).log 2>&1 || status=$$?; \
+	  cat $(4)_$(1).rpt || { tail -20 $(4)_$(1).log; exit 1; }; \
+	  [ $$status -eq 0 ]
 
-$(REPORTS)/6_clocks_%.rpt: $(RESULTS)/6_final.odb flow/clock_report.tcl
-	CHECK_ODB=$< SPEF=$(RESULTS)/6_final.spef LIBS='$(call CORNER_LIBS,$*)' CORNER=$* \
-	  SDC=$(PROJECT)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) REPORT=$@ \
-	  $(LAYPNR_RUN) flow/clock_report.tcl > $(LOGS)/6_clocks_$*.log 2>&1 \
-	  || { tail -20 $(LOGS)/6_clocks_$*.log; exit 1; }
+endef
+
+clock-report: $(RESULTS)/6_final.odb
+	$(foreach corner,SS TT FF,$(call CLOCK_REPORT,$(corner),$<,$(RESULTS)/6_final.spef,$(REPORTS)/6_clocks))
+
+# The same report on a copy with a register file clocked from the port and
+# an inverter on a lane pin: both faults must fail
+clock-report-bad: $(RESULTS)/6_final.odb
+	@mkdir -p $(BROKEN_DIR)
+	BREAK_ODB=$< BROKEN_ODB=$(BROKEN_DIR)/clocks.odb \
+	  $(LAYPNR_RUN) flow/break_clocks.tcl > $(BROKEN_DIR)/break_clocks.log 2>&1 || { tail -20 $(BROKEN_DIR)/break_clocks.log; exit 1; }
+	if $(MAKE) --no-print-directory clock-report-broken > $(BROKEN_DIR)/clocks.out 2>&1; then \
+	  echo "clock-report-bad: the report passed a broken layout"; exit 1; fi
+	grep -q "FAIL core_clk skew over registers and SRAM pins" $(BROKEN_DIR)/clocks.out || { echo "clock-report-bad: no skew failure"; exit 1; }
+	grep -q "FAIL lane a: orxa_i.0. reaches no register through buffers alone" $(BROKEN_DIR)/clocks.out || { echo "clock-report-bad: no lane pin failure"; exit 1; }
+	@echo "clock-report-bad: the report failed as expected"
+
+clock-report-broken:
+	$(call CLOCK_REPORT,SS,$(BROKEN_DIR)/clocks.odb,,$(BROKEN_DIR)/clocks)
 
 # Constraints and supplies of a placed database: unconstrained endpoints,
 # names that match nothing and unconnected supply pins all fail
@@ -179,4 +198,4 @@ eqcheck-%: $(RESULTS)/%.v $(SYNTH_NETLIST)
 	  grep -E "Verdict|diagnosis" $(EQ_DIR)/$*/eqcheck.log | cut -c1-400; \
 	  if [ $$status -ne 0 ]; then echo "FAIL eqcheck: exit $$status"; exit 1; fi
 
-.PHONY: flow-inputs place-timing clock-report flow-checks-bad eqcheck-bad
+.PHONY: flow-inputs place-timing clock-report clock-report-bad clock-report-broken flow-checks-bad eqcheck-bad
