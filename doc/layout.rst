@@ -169,8 +169,8 @@ core_clk skew, registers              18.3    12.2    10.1
 core_clk skew, registers and SRAMs    62.0    42.8    33.5    80
 SRAM pins ahead of the mean           47-53   34-37   27-29
 ref and coef registers off the mean   4.5     1.8     2.6
-orxa_clk insertion, lane A pin regs    86.6    61.5    48.0    150
-orxb_clk insertion, lane B pin regs    87.5    62.1    48.4    150
+orxa_clk insertion, lane A registers   86.6    61.5    48.0    150
+orxb_clk insertion, lane B registers   87.5    62.1    48.4    150
 Lane A spread, data less clock        2.6     2.0     1.7     60
 Lane B spread, data less clock        2.9     2.2     1.9     60
 ring_clk insertion                    74.4    52.5    40.9

@@ -83,10 +83,15 @@ Row pair period at ENGINES = 2      602 cycles (goal 640)
 The kit's drc deck ran on 69 of the die's 345 windows of 10 um, and left
 out 55,645 markers in rules that stock blocks break too. The rtl check
 rests 734 of its 39,408 compare points on random cycles, not on proof.
-Equivalence and rtl compare with ``scan_en`` at 0, so the scan chains and
-scan outputs were not compared; the chains have not been flushed on the
-final netlist. Power and drop count the SRAMs at their Liberty power and
-the locked macro figures, and the chip's M9 pitch behind the feed points
-is this block's assumption. The lane data spread and forwarded clock
-insertion come from the project's clock report, which sign-off does not
-judge.
+
+Equivalence and rtl compare with ``scan_en`` at 0, so sign-off compared
+neither the scan chains nor the scan outputs. The project's flush bench
+(``make check-scan``) shifted through all 12 chains of the final netlist,
+in the restitched order, with no wrong bit. ``make eqcheck-6_final`` also
+proved the final netlist equal to the RTL, with ``scan_en`` at 0.
+
+Power and drop count the SRAMs at their Liberty power and the locked macro
+figures, and the chip's M9 pitch behind the feed points is this block's
+assumption. The lane data spread and lane clock insertion come from the
+project's clock report (``make clock-report``, passed at all three
+corners), since sign-off does not judge them.
