@@ -65,6 +65,5 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
 estimate_parasitics -placement
 
-if {[info exists ::env(POST_CTS_NO_REPAIR)] && $::env(POST_CTS_NO_REPAIR)} return
 repair_timing_helper
 detailed_placement

@@ -57,6 +57,26 @@ Sign-off's clock figures agree with the project's clock report to within
 17.3 ps, the port registers lie at most 4.4 ps from the mean, and the
 largest clock slew at a register is 32.4 ps at TT (limit 60).
 
+The project's clock report on the same layout gives insertion and skew
+per clock against their budgets, in ps at SS, midway between early and
+late and counted from the port. The other corners are in the layout
+document.
+
+============ ========== ========== ========== ==========================
+Clock        Insertion, Insertion, Skew       Budget
+             mean       latest
+============ ========== ========== ========== ==========================
+core_clk     281.5      290.3      18.3       350 insertion, 80 skew
+core_clk and --         290.3      62.0       80 skew
+SRAM pins
+orxa_clk     85.9       86.6 (1)   1.6        150 insertion
+orxb_clk     87.1       87.5 (1)   2.5        150 insertion
+ring_clk     74.4       75.0       1.6        none
+============ ========== ========== ========== ==========================
+
+(1) At the lane pin registers, where the budget applies. Their data less
+clock arrival spreads 2.6 ps (lane A) and 2.9 ps (lane B) against 60.
+
 4 Layout
 ========
 
