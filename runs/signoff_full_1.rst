@@ -77,6 +77,18 @@ ring_clk     74.4       75.0       1.6        none
 (1) At the lane pin registers, where the budget applies. Their data less
 clock arrival spreads 2.6 ps (lane A) and 2.9 ps (lane B) against 60.
 
+The project's lane report, read on sign-off's own parasitics, agrees
+within 2 ps and passed every figure at every corner:
+
+::
+
+    core_clk insertion                   350.0     291.1     214.8     174.2
+    core_clk skew                         80.0      60.3      41.6      33.2
+    PASS every figure within its limit at every corner
+
+The layout targets passed too: 13.5% SLVT cells, 54.07% utilization at
+the floorplan, and a 1.602:1 die with its long side east-west.
+
 4 Layout
 ========
 
