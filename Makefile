@@ -140,6 +140,8 @@ signoff:
 	rm -rf $(FLOW_BUILD)
 	$(MAKE) final
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) clock-report
+	$(MAKE) own-checks SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \
@@ -150,16 +152,25 @@ signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 # ============================================================================
 # Testbench, model and other checks
 # ============================================================================
-# Added by their own include files in tools/.
+# The simulator's runs come from tools/sim.mk and the own checks from
+# tools/own_checks.mk. The reference model writes the vectors.
+vectors:
+	python3 model/gen_cases.py
+
+check-vectors:
+	python3 model/gen_cases.py --check
+
+.PHONY: vectors check-vectors
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 # The function checks of the sign-off command on the RTL and the bench, then
 # the layout flow to placement with its checks
-CI_FUNCTION_CHECKS = lock,design,bench,mutants
+CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 ci:
+	$(MAKE) check-vectors
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function
 	$(MAKE) ci-flow
 
