@@ -51,3 +51,25 @@ the SRAM enables low under ``scan_en``.
 The share of SLVT cells came out at 15.2% (7,733 of 50,794 standard
 cells), with 10,615 LVT and 32,446 RVT cells. The specification's limit
 of 35% applies to the layout, where repair adds cells of its own.
+
+4 Size parameter
+================
+
+The solver alone was also synthesized at each value of ``ENGINES``, with the
+block's settings, at commit 1362f82. The table gives its cells and the row
+pair period that the workload run measures at the ports.
+
+========= ============= ================== ==========================
+ENGINES   Solver cells  Block, estimated   Row pair period (cycles)
+========= ============= ================== ==========================
+1         28,477        about 46,400       1,204
+2         34,114        52,011 (run R13)   602
+3         49,272        about 67,200       412
+========= ============= ================== ==========================
+
+``ENGINES`` stays at 2. It gives 52,011 cells at synthesis and 58,114 placed,
+and it is the only value that meets both the specification's row pair
+period of 640 cycles and its size of about 50,000 cells. One engine would
+place nearer 50,000 cells (about 52,000) but takes 1,204 cycles a row pair.
+The block estimates for 1 and 3 are the R13 synthesis with the solver's
+count replaced, and were not run as whole blocks.
