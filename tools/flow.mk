@@ -162,14 +162,14 @@ flow-checks-bad: $(RESULTS)/3_place.odb
 
 # The equivalence check on a copy of the placed netlist whose first output
 # buffer is an inverter: it must fail
-eqcheck-bad: $(RESULTS)/3_place.v $(SYNTH_NETLIST)
+equiv-bad: $(RESULTS)/3_place.v $(SYNTH_NETLIST)
 	@mkdir -p $(BROKEN_DIR)
 	sed -E '0,/^( *)BUF[A-Za-z0-9_]* (output[0-9]+ )/s//\1INVx2_ASAP7_75t_R \2/' $< > $(BROKEN_DIR)/broken.v
-	cmp -s $< $(BROKEN_DIR)/broken.v && { echo "eqcheck-bad: no gate to change"; exit 1; } || true
-	if $(MAKE) --no-print-directory eqcheck-broken RESULTS=$(BROKEN_DIR) > $(BROKEN_DIR)/eqcheck.log 2>&1; then \
-	  echo "eqcheck-bad: the check passed a broken netlist"; exit 1; fi
-	grep -q "FAIL eqcheck: exit 1" $(BROKEN_DIR)/eqcheck.log || { tail -5 $(BROKEN_DIR)/eqcheck.log; echo "eqcheck-bad: no difference found"; exit 1; }
-	@echo "eqcheck-bad: the check failed as expected"
+	cmp -s $< $(BROKEN_DIR)/broken.v && { echo "equiv-bad: no gate to change"; exit 1; } || true
+	if $(MAKE) --no-print-directory equiv-broken RESULTS=$(BROKEN_DIR) > $(BROKEN_DIR)/eqcheck.log 2>&1; then \
+	  echo "equiv-bad: the check passed a broken netlist"; exit 1; fi
+	grep -q "FAIL eqcheck: exit 1" $(BROKEN_DIR)/eqcheck.log || { tail -5 $(BROKEN_DIR)/eqcheck.log; echo "equiv-bad: no difference found"; exit 1; }
+	@echo "equiv-bad: the check failed as expected"
 
 # Floorplan and scan targets, on a DEF
 CHECK_FLOORPLAN = CHECK_CONFIG=$(PROJECT)/flow/config.mk LEFS='$(LAYOUT_LEFS)' $(LAYPNR_RUN) scripts/check_floorplan.tcl
@@ -183,7 +183,7 @@ CHECK_FLOORPLAN = CHECK_CONFIG=$(PROJECT)/flow/config.mk LEFS='$(LAYOUT_LEFS)' $
 # runs in the real build folder with the inputs one level below.
 EQ_DIR = $(FLOW_BUILD)/eqcheck
 
-eqcheck-%: $(RESULTS)/%.v $(SYNTH_NETLIST)
+equiv-%: $(RESULTS)/%.v $(SYNTH_NETLIST)
 	rm -rf $(EQ_DIR)/$* && mkdir -p $(EQ_DIR)/$*/in
 	$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
 	  --blackbox fakeram_256x128 --blackbox fakeregfile_128x64 \
@@ -198,4 +198,4 @@ eqcheck-%: $(RESULTS)/%.v $(SYNTH_NETLIST)
 	  grep -E "Verdict|diagnosis" $(EQ_DIR)/$*/eqcheck.log | cut -c1-400; \
 	  if [ $$status -ne 0 ]; then echo "FAIL eqcheck: exit $$status"; exit 1; fi
 
-.PHONY: flow-inputs place-timing clock-report clock-report-bad clock-report-broken flow-checks-bad eqcheck-bad
+.PHONY: flow-inputs place-timing clock-report clock-report-bad clock-report-broken flow-checks-bad equiv-bad
