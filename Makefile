@@ -116,12 +116,12 @@ CI_STAGE = 3_place
 ci-flow:
 	$(MAKE) flow-to-$(CI_STAGE)
 	$(MAKE) flow-checks-$(CI_STAGE)
-	$(MAKE) eqcheck-$(CI_STAGE)
+	$(MAKE) equiv-$(CI_STAGE)
 	$(MAKE) $(RESULTS)/2_floorplan.def $(RESULTS)/$(CI_STAGE).def
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/$(CI_STAGE).def
 	CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_STAGE=floorplan $(CHECK_FLOORPLAN)
 	CHECK_DEF=$(RESULTS)/$(CI_STAGE).def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
-	$(MAKE) flow-checks-bad check-floorplan-bad eqcheck-bad
+	$(MAKE) flow-checks-bad check-floorplan-bad equiv-bad
 
 .PHONY: help synth floorplan place cts route final picture picture-final doc-picture check-floorplan check-floorplan-bad ci-flow
 

@@ -119,7 +119,7 @@ rests 734 of its 39,408 compare points on random cycles, not on proof.
 Equivalence and rtl compare with ``scan_en`` at 0, so sign-off compared
 neither the scan chains nor the scan outputs. The project's flush bench
 (``make check-scan``) shifted through all 12 chains of the final netlist,
-in the restitched order, with no wrong bit. ``make eqcheck-6_final`` also
+in the restitched order, with no wrong bit. ``make equiv-6_final`` also
 proved the final netlist equal to the RTL, with ``scan_en`` at 0.
 
 Power and drop count the SRAMs at their Liberty power and the locked macro
