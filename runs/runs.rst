@@ -41,6 +41,8 @@ R11 SRAM advance 50 ps, then     GDS       --      --    1,787 and    0        0
 R12 M7 and M8 at half pitch      sign-off  +18.6   0     +12.5        0        0      17,165     power_grid
 R13 ``make signoff``, whole run  sign-off  +18.6   0     +12.5        0        0      17,165     signoff_full_1
     from a clean build, passed
+R14 ``make signoff`` in a fresh  sign-off  +18.6   0     +12.5        0        0      17,165     signoff_full_2
+    clone of commit cd5a5d4
 === ============================ ========= ======= ===== ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
