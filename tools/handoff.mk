@@ -31,6 +31,9 @@ handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(R
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	test -s $(CHECKS)/lanes/lane_report.rpt || { echo "handoff: no lane report, run make lane-report after sign-off"; exit 1; }
+	test $(CHECKS)/lanes/lane_report.rpt -nt $(RESULTS)/6_final.odb || { echo "handoff: the lane report is older than the layout"; exit 1; }
+	cp $(CHECKS)/lanes/lane_report.rpt $(HANDOFF)/lane_report.txt
 	@ls -l $(HANDOFF)
 
 .PHONY: handoff
