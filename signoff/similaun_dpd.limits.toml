@@ -87,3 +87,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_row_pair_cycles"   # FIGURE row_pair_cycles, workload run
 max = 640
+
+# Outline at RTL freeze: 224.856 x 140.400 um, 1.6:1, sized at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 31570
