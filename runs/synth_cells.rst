@@ -56,20 +56,36 @@ of 35% applies to the layout, where repair adds cells of its own.
 ================
 
 The solver alone was also synthesized at each value of ``ENGINES``, with the
-block's settings, at commit 1362f82. The table gives its cells and the row
-pair period that the workload run measures at the ports.
+block's settings, at commit 1362f82. The table gives its cells, the block's
+cells with the solver's count replaced, and the row pair period that the
+workload run measures at the ports beside the specification's period for
+the same number of engines (1,200 / ENGINES + 40 cycles).
 
-========= ============= ================== ==========================
-ENGINES   Solver cells  Block, estimated   Row pair period (cycles)
-========= ============= ================== ==========================
-1         28,477        about 46,400       1,204
-2         34,114        52,011 (run R13)   602
-3         49,272        about 67,200       412
-========= ============= ================== ==========================
+======= ======== ================ ================ ======== ==============
+ENGINES Solver   Block,           Block,           Period,  Period,
+        cells    synthesized      placed           measured specification
+======= ======== ================ ================ ======== ==============
+1       28,477   about 46,400     about 52,000     1,204    about 1,240
+2       34,114   52,011 (run R13) 58,114 (run R13) 602      about 640
+3       49,272   about 67,200     about 75,000     412      about 440
+======= ======== ================ ================ ======== ==============
 
-``ENGINES`` stays at 2. It gives 52,011 cells at synthesis and 58,114 placed,
-and it is the only value that meets both the specification's row pair
-period of 640 cycles and its size of about 50,000 cells. One engine would
-place nearer 50,000 cells (about 52,000) but takes 1,204 cycles a row pair.
-The block estimates for 1 and 3 are the R13 synthesis with the solver's
-count replaced, and were not run as whole blocks.
+Every value meets the specification's period for its own number of
+engines, so the period does not decide ``ENGINES``. It is set on the
+synthesized counts against the planned size of about 50,000 cells. Two
+engines gave 50,804 cells at the first synthesis (section 1) and 52,011 at
+the frozen RTL of commit 1362f82, which is 4% over the plan. One engine
+comes to about 46,400 cells (7% under) and three to about 67,200 (34% over),
+so two engines lie nearest and ``ENGINES`` stays at 2.
+
+The counts for one and three engines are estimates from the solver's count
+alone. Each takes the block at two engines and replaces its solver:
+
+::
+
+    ENGINES = 1    52,011 - 34,114 + 28,477 = 46,374
+    ENGINES = 3    52,011 - 34,114 + 49,272 = 67,169
+
+Placement adds about 12% to the synthesized count (58,114 / 52,011 = 1.117
+at two engines). The placed counts for one and three engines apply the same
+factor and were not run. Neither estimate was synthesized as a whole block.
