@@ -67,7 +67,30 @@ the least width and dropped the rule, spacing included, on 167 um of the
 trunk. The rule now doubles the spacing alone, which the router kept on all
 but 2 um next to the pins.
 
-4 Not checked
+4 Routed layout
+===============
+
+On the extracted layout of run R13, and of R14 with the same figures, the
+trunk output arrives 99.6 ps after the edge at SS, 19.6 ps over its stage
+budget of 80 ps (stage budgets in *Similaun-DPD layout*, section 3.1). The
+table gives the trunk and the latest register at each corner, from the
+clock report and from the lane report on sign-off's parasitics, in ps.
+
+================================= ======= ======= ======= =========
+Figure                            SS      TT      FF      Limit
+================================= ======= ======= ======= =========
+Trunk output                      99.6    75.4    62.2    80 budget
+Latest register, clock report     290.3   213.8   172.6   350
+Latest register, lane report      291.1   214.8   174.2   350
+================================= ======= ======= ======= =========
+
+The overrun is absorbed because the tree below the root came in 18.1 ps
+under its 200 ps budget and the latest register with its derate 26.7 ps
+under its 50 ps at SS, which leaves the 20 ps reserve whole (latest
+register 290.3 ps against 350), and because at TT and FF the trunk itself
+stays inside its budget.
+
+5 Not checked
 =============
 
 R2 was neither repaired nor routed. Both runs judge skew on placement
