@@ -9,8 +9,11 @@ Runs R10 and R12: static IR drop
 1 Runs
 ======
 
-Sign-off judged the drop of each rail at the workload's power, 83.9 mW with
-the locked 4 mW for each 256x128 and 1.5 mW for each 128x64 SRAM. The grid
+Sign-off judged the drop of each rail at the workload's power, 83.9 mW.
+Each SRAM counts in it with its view's own power on the workload plus the
+locked 4 mW for each 256x128 and 1.5 mW for each 128x64, which makes
+69.4 mW for the ten SRAMs and leaves 14.6 mW for the logic (*Run R14:
+workload power by SRAM, logic and rail*, sections 2 and 3). The grid
 was fed as the chip will feed it: the block's supply pins are its M8
 straps, and the chip's M9 straps are taken to cross them every 40 um per
 rail, VDD from x = 10 um and VSS 20 um later. Each crossing is one feed
@@ -59,4 +62,5 @@ Power (mW)                     83.9        83.9
 The chip's M9 pitch is an assumption of this block, since the chip's own
 grid is not yet drawn. A wider M9 pitch at the chip puts more current on
 each M8 strap. Current density is not judged by sign-off, and ASAP7 gives
-no limit for it.
+no limit for it. The drop was not run with the SRAMs at the locked figures
+alone, which would put 44.4 mW less on the grid.
