@@ -1,5 +1,5 @@
 .. ============================================================================
-.. design_review.rst : findings of the plan review and their cover
+.. design_review.rst : findings of the design reviews and their cover
 .. ============================================================================
 
 =============================
@@ -130,3 +130,76 @@ was fixed in the specification before the units were written.
    - serious
    - A frame is two words with valid high and at least one idle cycle between frames. After reset a node drops words until valid is low.
    - ``test=ring``, ``test=ring_reset``
+
+3 Layout review
+===============
+
+A review of the layout of run R14 and of its records found the cases below.
+The closing sign-off run R15 and the release run R16 are still to be made,
+so the findings that they cover stay open until then.
+
+.. list-table:: Layout review
+ :header-rows: 1
+ :widths: 6 34 8 32 20
+
+ * - ID
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - L1
+   - The record of the whole sign-off run gives the worst slack of each mode and corner but not the worst paths, so a later run cannot be compared with it path by path.
+   - minor
+   - The worst-path report of the whole sign-off run is added to its record.
+   - the closing sign-off run, R15
+ * - L2
+   - In the functional mode ``scan_out`` of chains 0 to 6, 9 and 10 stays unknown after every reset, because each shows its chain's last flop and no reset clears those flops. The four-state reset check of R14 saw it in all 1,033 samples and passed, since it did not judge ``scan_out``. A chip-level simulation from X carries the unknown into the chip's test logic.
+   - major
+   - Each chain ends on a flop that its domain's reset clears, chosen by a query in the scan stitching. The four-state reset check judges ``scan_out``.
+   - ``make check-reset-x`` on the final netlist of R15, ``runs/scan_out_reset.rst``
+ * - L3
+   - The cell record said that ``ENGINES`` = 2 was the only value meeting both the 640-cycle period and the size. The 640 cycles are the specification's period for two engines, and one engine meets its own period of about 1,240 cycles with 1,204.
+   - minor
+   - ``runs/synth_cells.rst`` states the choice on synthesized counts.
+   - ``runs/synth_cells.rst``
+ * - L4
+   - The records give 69.4 mW for the ten SRAMs, while the specification's figures add to 25 mW, and no record says why.
+   - minor
+   - The power breakdown record splits the SRAM figure into the views' own power and the specification's figures, per macro and per rail.
+   - ``runs/power_breakdown.rst``
+
+4 Hand-off review
+=================
+
+A review of the hand-off package and of the integration notes against what
+the chip needs found the cases below.
+
+.. list-table:: Hand-off review
+ :header-rows: 1
+ :widths: 6 34 8 32 20
+
+ * - ID
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - H1
+   - The hand-off SDCs source a helper of the sign-off command that exists only on this machine and take the reference and coefficient arrivals from it, so no timing tool elsewhere can read them.
+   - major
+   - Per mode and corner SDCs with the port arrivals resolved to plain figures.
+   - ``make handoff-check``, with its failing twin ``make handoff-check-bad``
+ * - H2
+   - The hand-off holds one timing model per corner, written from the func SDC, which drops the setup check from ``scan_in``. Chip scan shift timing then has no setup arc at ``scan_in``.
+   - major
+   - Six Liberty models, func and shift at SS, TT and FF.
+   - ``make handoff``
+ * - H3
+   - The integration notes give only the 350 ps limit of core_clk insertion, not the block's insertion at each corner, which the actuator's clock must match for the synchronous crossing.
+   - major
+   - The notes give core_clk insertion per corner from the release run.
+   - the release run, R16
+ * - H4
+   - The notes name ``build/handoff`` and one SPEF per corner, while ``make handoff`` writes ``build/flow/handoff`` and one SPEF.
+   - minor
+   - The notes name ``build/flow/handoff`` and one SPEF from sign-off's extraction, whose three corners are identical.
+   - ``make handoff``
