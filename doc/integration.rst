@@ -6,81 +6,341 @@
 Similaun-DPD integration notes
 ===============================
 
-1 Hand-off views
-================
+Similaun-DPD is delivered as one hardened macro, ``similaun_dpd``, which the
+chip places four times, once per transmit chain. The measured figures of
+these notes come from the signed-off layout of run R14. Each one that the
+release run will replace is marked ``R14`` in a Run column or stands in a
+sentence that names run R14.
 
-The block is delivered as one hardened macro, ``similaun_dpd``, placed four
-times in the chip, once per transmit chain. ``make handoff`` builds the views
-below from a clean checkout into ``build/handoff``.
+1 Hand-off package
+==================
 
-==================== ==================================== =================================================
-View                 File                                 Use
-==================== ==================================== =================================================
-Layout               ``similaun_dpd.gds``                 chip GDS merge (the SRAM views are fakeram
-                                                          abstracts with no transistor layout)
-Abstract             ``similaun_dpd.lef``                 chip floorplan and routing
-Timing               ``similaun_dpd_{slow,typ,fast}.lib`` chip timing, one file per corner
-Netlist              ``similaun_dpd.v``                   chip netlist and equivalence
-Parasitics           ``similaun_dpd_{slow,typ,fast}.spef`` flat timing of the chip, per corner
-Constraints          ``func.sdc``, ``shift.sdc``          the block's two modes
-Lane report          ``lane_report.txt``                  lane and core clock figures from extracted timing
-==================== ==================================== =================================================
+``make handoff`` writes the package into ``build/flow/handoff``. A later
+target, ``make release``, will build the package of the release run. From
+the release run on the package holds the files below. Until then the rule
+writes one timing model per corner and the two mode SDCs as committed.
 
-Each timing view is written in a session with only its own corner loaded,
-from an SDC without ``set_driving_cell``. With several corners loaded the fast
-view would take the slow clock-to-output delay and hide hold misses at the
-chip level.
+============================================ ================================ ========================================
+File                                         Content                          Use
+============================================ ================================ ========================================
+``similaun_dpd.gds``                         layout                           chip GDS merge (the SRAMs are fakeram
+                                                                              abstracts with no transistor layout)
+``similaun_dpd.lef``                         abstract                         chip floorplan and routing
+``similaun_dpd_func_{ss,tt,ff}.lib``         timing model, functional mode    chip functional timing at each corner,
+                                                                              setup at SS and hold at FF
+``similaun_dpd_shift_{ss,tt,ff}.lib``        timing model, scan shift         chip scan shift timing, which needs the
+                                                                              ``scan_in`` setup arcs that the func
+                                                                              models drop
+``similaun_dpd_{func,shift}_{ss,tt,ff}.sdc`` constraints per mode and corner, flat timing in any STA tool with the
+                                             port arrivals resolved to plain  netlist and the kit's Liberty
+                                             figures against the port clock
+                                             at that corner
+``similaun_dpd.v``                           final netlist                    chip netlist, equivalence, flat timing
+``similaun_dpd.spef``                        parasitics of sign-off's         flat timing at every corner
+                                             extraction
+``lane_report.txt``                          lane report on extracted timing  lane and core clock figures per corner
+manifest                                     list of the package's files      completeness of a delivery
+============================================ ================================ ========================================
+
+The extraction has one RC corner, so its SS, TT and FF files are the same
+and one SPEF serves all three. Each timing model is written in a session
+with only its own corner loaded, from an SDC without ``set_driving_cell``.
+With several corners loaded, the fast model would take the slow
+clock-to-output delay and hide hold misses at the chip level.
 
 2 Placement in the chip
 =======================
 
-The outline is a 1.6:1 rectangle with its long side east-west. The lane pins
-are on the west edge, so the block sits with its west edge towards the
-observation receivers. The reference and coefficient ports are on the east
-edge, facing the actuator. ``core_clk`` enters at the southeast corner from the
-chip clock spine, and the ring and scan pins are on the south edge. The SRAMs
-stand along the north edge, so nothing of the chip should route over them
-below M5.
+The outline is a rectangle of 224.856 by 140.400 um (1.6:1) with its long
+side east-west. The ten SRAMs stand along the north edge. The table gives
+the ports on each edge.
 
-Signals use M1 to M7 inside the block. The supply pins are on the block's top
-strap layer, and the chip feeds them from its own grid above. The specification
-allows 3% static drop per rail for the block alone, so the chip's own share
-of the drop adds to it.
+====== ====================================================================
+Edge   Ports
+====== ====================================================================
+West   lane A and lane B pins, each lane clock in the middle of its pins
+East   ``ref_*`` and ``coef_*``, with ``core_clk`` and ``core_rst_n`` at the
+       south end
+South  ``ring_*``, ``ring_clk``, ``ring_rst_n``, ``scan_en``, ``scan_in``
+       and ``scan_out``
+North  none
+====== ====================================================================
 
-3 Clocks and timing at the boundary
-===================================
+The block therefore sits with its west edge towards the observation
+receivers and its east edge towards the actuator. ``core_clk`` comes from
+the chip's clock spine at the southeast corner. Signals inside the block
+use M2 to M7, and its supply pins are on M8.
 
-``core_clk`` reaches the block's registers with at most 350 ps of insertion
-at SS, which matches the actuator's own insertion, because samples and
-coefficients cross between the two synchronously. The reference and
-coefficient budgets are counted from the mean core clock arrival at the port
-registers: the reference inputs may arrive up to 450 ps after the clock edge,
-and the coefficient outputs are valid 400 ps before the next edge at the
-actuator.
+**Placeholder (routing over the block).** The chip routes over the block
+only on layers that the abstract leaves free. The list of those layers will
+be added here.
+
+3 Clocks
+========
+
+3.1 core_clk
+------------
+
+Reference samples and coefficients cross between the block and the
+actuator synchronously, so the actuator's clock must be balanced to the
+``core_clk`` insertion at the block's port registers (65 reference and 48
+coefficient registers). The table gives that insertion per corner from the
+clock report, in ps from the ``core_clk`` pin, midway between early and late
+arrival and with the port's driver included.
+
+====== ============== ============== ============== ============ ======= =====
+Corner Mean, all      Earliest port  Latest port    Latest       Limit   Run
+       registers      register       register       register
+====== ============== ============== ============== ============ ======= =====
+SS     281.5          277.0          281.0          290.3        350     R14
+TT     208.2          206.4          209.9          213.8        350     R14
+FF     167.8          167.2          170.4          172.6        350     R14
+====== ============== ============== ============== ============ ======= =====
+
+Sign-off counts the port budgets of section 4 from its own mean arrival,
+which was 283.0, 209.7 and 169.2 ps at SS, TT and FF in run R14.
+
+The SRAM clock pins hang on branches of their own from the root of the
+register tree and are clocked earlier than the registers, which takes the
+hold buffers off the SRAM inputs. The table gives the advance and the skew
+that it leaves, in ps.
+
+====== ================= ================= ========== =========== ======= =====
+Corner SRAM clock pins   Ahead of the      Skew,      Skew, with  Limit   Run
+                         mean              registers  SRAM pins
+====== ================= ================= ========== =========== ======= =====
+SS     228.3 to 234.6    47.0 to 53.2      18.3       62.0        80      R14
+TT     170.9 to 174.2    34.0 to 37.3      12.2       42.8        80      R14
+FF     139.1 to 140.5    27.3 to 28.7      10.1       33.5        80      R14
+====== ================= ================= ========== =========== ======= =====
+
+The advance is closed inside the block's own timing. The chip sees it only
+in flat timing, which reads the same arrivals from the netlist and SPEF.
+
+3.2 Lane clocks
+---------------
 
 The lane clocks are forwarded with their data. Each lane's data is stable
-from 450 ps before to 450 ps after every rising edge at the pins, and the block
-keeps its own forwarded-clock insertion within 150 ps and the spread of
-data-minus-clock arrival at its first flops within 60 ps, so the whole window
-stays usable after the board.
+from 450 ps before to 450 ps after every rising edge at the pins. The block
+spends part of that window in the spread of data-minus-clock arrival at its
+first flops, and the rest remains for the board and the chip's lane
+routing. The table gives the figures of the lane report on sign-off's
+parasitics, in ps.
 
-The four clocks are asynchronous. The chip must not time paths between them
-other than the bounds that the block's SDC carries.
+====== ========= ========= ========= ========= ================= =====
+Corner Clock     Clock     Spread    Spread    Window left at    Run
+       insertion insertion lane A    lane B    the pins, A / B
+       lane A    lane B                        (either side)
+====== ========= ========= ========= ========= ================= =====
+SS     86.3      86.8      2.2       2.3       447.8 / 447.7     R14
+TT     61.3      61.6      1.8       1.8       448.2 / 448.2     R14
+FF     47.8      48.1      1.6       1.6       448.4 / 448.4     R14
+Limit  150       150       60        60
+====== ========= ========= ========= ========= ================= =====
 
-4 Reset and start-up
-====================
+3.3 Ring clock and crossings
+----------------------------
 
-Each of the four reset pins is asynchronous and active low and must be held
-low for at least 40 ns with all clocks running. The domains may be released
-in any order. After the last of the core and both lanes is released, the
-sample counters start together, so the delay registers must be calibrated
-again after every core or lane reset.
+``ring_clk`` reached its registers at 74.4, 52.5 and 40.9 ps at SS, TT and
+FF in run R14, and has no insertion limit. The four clocks are
+asynchronous to each other. The chip must time no path between them
+beyond the bounds that the block's SDCs carry.
 
-5 Scan
+4 Boundary budgets
+==================
+
+The chip must meet the budgets below at the block's pins. Every input is
+driven by a ``BUFx4_ASAP7_75t_R`` and every port is loaded with 5 fF in both
+modes. An input figure gives the earliest and latest arrival after the clock
+edge. An output figure gives what the receiving side needs, its hold time
+after the edge (minimum) and its setup time before the next edge (maximum).
+A budget counted from "pin" is taken against the clock edge at the block's
+clock pin, and one counted from "mean" against the mean arrival of that
+clock at the block's registers (section 3). In the hand-off SDCs the second
+kind is resolved into a plain figure against the port clock at each corner.
+
+The table gives the budgets of the functional mode, in ps.
+
+======================================== ========= ====== ============== ==============
+Ports                                    Clock     From   Input          Output
+                                                          (min, max)     (min, max)
+======================================== ========= ====== ============== ==============
+``orxa_i``, ``orxa_q``, ``orxa_valid``   orxa_clk  pin    450, 1,585
+``orxb_i``, ``orxb_q``, ``orxb_valid``   orxb_clk  pin    450, 1,585
+``ref_*``                                core_clk  mean   0, 450
+``coef_*``                               core_clk  mean                  0, 400
+``ring_in_*``, ``ring_out_*``            ring_clk  mean   0, 5,000       0, 5,000
+``scan_in``, ``scan_out`` 0 to 8         core_clk  mean   0, 500 (1)     0, 500 (1)
+``scan_in``, ``scan_out`` 9              orxa_clk  mean   0, 1,017 (1)   0, 1,017 (1)
+``scan_in``, ``scan_out`` 10             orxb_clk  mean   0, 1,017 (1)   0, 1,017 (1)
+``scan_in``, ``scan_out`` 11             ring_clk  mean   0, 5,000 (1)   0, 5,000 (1)
+``*_rst_n``                              own       pin    0 (2)
+``scan_en``                                               held at 0
+======================================== ========= ====== ============== ==============
+
+(1) Only hold is checked in this mode, because the tester drives and reads
+the chains in shift alone.
+
+(2) Each reset pin is asynchronous and bounded by a maximum delay of
+1,000 ps to the first stage of its synchronizer, without a hold check.
+
+In scan shift every clock runs at 100 MHz (10,000 ps). The table gives the
+budgets of the shift mode, in ps.
+
+======================================== ========= ====== ============== ==============
+Ports                                    Clock     From   Input          Output
+                                                          (min, max)     (min, max)
+======================================== ========= ====== ============== ==============
+``ref_*``, ``scan_in`` 0 to 8            core_clk  mean   0, 5,000
+``coef_*``, ``scan_out`` 0 to 8          core_clk  mean                  0, 5,000
+lane A pins, ``scan_in`` 9               orxa_clk  mean   0, 5,000
+``scan_out`` 9                           orxa_clk  mean                  0, 5,000
+lane B pins, ``scan_in`` 10              orxb_clk  mean   0, 5,000
+``scan_out`` 10                          orxb_clk  mean                  0, 5,000
+``ring_in_*``, ``scan_in`` 11            ring_clk  mean   0, 5,000
+``ring_out_*``, ``scan_out`` 11          ring_clk  mean                  0, 5,000
+``*_rst_n``                              own       pin    0 (2)
+``scan_en``                                               held at 1
+======================================== ========= ====== ============== ==============
+
+5 Supply
+========
+
+5.1 Pins
+--------
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal. Its supply
+pins are its M8 straps, which run east-west across the core from x = 1.080
+to 223.776 um. The table gives them as the final layout places them.
+
+===== ===== =========== =========== ====== =========================== =====
+Pin   Layer Width (um)  Pitch (um)  Straps Centres (um)                Run
+===== ===== =========== =========== ====== =========================== =====
+VDD   M8    1.600       8.0         17     y = 7.68 + 8 k, k = 0 to 16 R14
+VSS   M8    1.600       8.0         17     y = 5.08 + 8 k, k = 0 to 16 R14
+===== ===== =========== =========== ====== =========================== =====
+
+**Placeholder (supply pins in the abstract).** The pin layers, widths and
+pitch as the hand-off abstract gives them will be added here, and the table
+above checked against them.
+
+5.2 Feed and drop
+-----------------
+
+The drop figures assume that the chip's M9 straps cross the block every
+40 um per rail, VDD from x = 10 um and VSS 20 um later, and that each
+crossing with an M8 pin of its rail is a feed point. The specification
+allows the block 3% of static drop per rail, and the chip's own drop down
+to its M9 straps comes on top. The table gives the block's drop at the
+workload's power.
+
+===== =========== ========== ========== ======= =====
+Rail  Feed points Drop (%)   Drop (mV)  Share   Run
+===== =========== ========== ========== ======= =====
+VDD   102         1.59       11.2       3%      R14
+VSS   85          1.94       13.6       3%      R14
+===== =========== ========== ========== ======= =====
+
+A wider M9 pitch at the chip puts more current on each M8 strap and was
+not analysed.
+
+5.3 Power
+---------
+
+VDD and VSS carry the same current, because the block has one supply. The
+table gives the workload's power and the current in each rail at 0.7 V and
+TT. The SRAM figures are estimates, because each SRAM is counted at the
+power of its typical-only fakeram view plus the specification's figure for
+the macro (*Run R14: workload power by SRAM, logic and rail*, section 2).
+The drop figures above use the same SRAM figures.
+
+================= =========== ============= ========== =====
+Part              Power (mW)  Current (mA)  Kind       Run
+================= =========== ============= ========== =====
+Logic             14.56       20.8          computed   R14
+SRAMs             69.37       99.1          estimate   R14
+Block             83.92       119.9         estimate   R14
+================= =========== ============= ========== =====
+
+6 Resets
+========
+
+Each of the four reset pins is asynchronous and active low. It must be held
+low for at least 40 ns with all four clocks running, and the domains may
+be released in any order. The table gives what each reset does alone.
+
+============== ======================== =========================================
+Reset          Domain leaves reset      Effect of this reset alone
+============== ======================== =========================================
+``core_rst_n`` 4 core cycles after the  ends any run at once with no further
+               pin rises                coefficient, so ``coef_last`` of an
+                                        interrupted set is never sent. The ring
+                                        side clears BUSY and sets ABORTED.
+``orxa_rst_n`` 2 lane cycles after the  empties the lane's FIFO. A running
+               pin rises                capture ends, and the run finishes with
+                                        LANE_RESET and writes no coefficients.
+``orxb_rst_n`` as lane A                as lane A
+``ring_rst_n`` 2 ring cycles after the  returns the setup registers to their
+               pin rises                reset values and clears STATUS and the
+                                        run number. The core aborts a running
+                                        run as for a core reset.
+============== ======================== =========================================
+
+A lane takes samples again from the 8th rising edge of its clock after its
+reset pin rises. The sample counters of the three streams restart together
+when the last of the core and both lanes leaves reset, so the delay
+registers must be calibrated again after every core or lane reset.
+
+7 Scan
 ======
 
-Twelve chains run from ``scan_in[n]`` to ``scan_out[n]``: chains 0 to 8 on
-``core_clk``, 9 on ``orxa_clk``, 10 on ``orxb_clk`` and 11 on ``ring_clk``. Each
-chain is clocked by one domain only, so the chip's scan controller must clock
-each chain with its own clock at 100 MHz in shift. ``scan_en`` is also the test
-enable of every clock gate and forces the SRAM chip enables low.
+Every flop is a scan flop, and twelve chains run from ``scan_in[n]`` to
+``scan_out[n]``, each within one clock domain. The table gives each chain
+with its length and with the polarity of ``scan_out`` against ``scan_in``,
+from the flush test of the final netlist.
+
+============== ========== ======== ========== =====
+Chain          Clock      Flops    Polarity   Run
+============== ========== ======== ========== =====
+0              core_clk   1,321    inverted   R14
+1 to 8         core_clk   1,322    true       R14
+9              orxa_clk   316      true       R14
+10             orxb_clk   316      true       R14
+11             ring_clk   103      inverted   R14
+============== ========== ======== ========== =====
+
+``scan_en`` high selects the shift path of every scan flop. It is also the
+test enable of every clock gate and holds the SRAM chip enables low, so the
+SRAM contents are kept during shift. To shift, the chip holds ``scan_en``
+high and clocks each chain with its own domain's clock at up to 100 MHz.
+``scan_in`` is sampled on the rising edge and ``scan_out`` changes after
+it. The four clocks may shift together, because no chain crosses a domain
+and none needs a lockup latch. A full load takes 1,322 shift cycles, the
+length of the longest chain in run R14. The flush test shifted every chain
+on one 100 MHz clock with every reset held high. Shifting with a reset
+asserted was not simulated.
+
+In the functional mode each ``scan_out`` shows the last flop of its chain.
+The scan stitching now chooses that flop among flops that their domain's
+reset clears, so every ``scan_out`` is known after reset in either mode.
+In run R14, chains 0 to 6, 9 and 10 still ended on flops that no reset
+clears. The four-state reset check of the closing run R15 will confirm the
+change.
+
+8 Known limits
+==============
+
+The table lists the limits of the results.
+
+========================== ============================================ =====
+Limit                      Effect                                       Run
+========================== ============================================ =====
+Typical-only SRAM views    every SRAM timing arc (derated by 10%) and
+                           every SRAM power figure is an estimate
+DRC windows                the deck ran on 69 of the die's 345 windows  R14
+                           of 10 um
+RTL compare points         734 of 39,408 rest on 64 random runs of      R14
+                           20,000 cycles rather than on proof
+Supply feed                the drop assumes the chip's M9 straps every
+                           40 um per rail (section 5.2)
+========================== ============================================ =====
