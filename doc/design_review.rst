@@ -184,7 +184,7 @@ the chip needs found the cases below.
    - Fix
    - Covered by
  * - H1
-   - The hand-off SDCs source a helper of the sign-off command that exists only on this machine and take the reference and coefficient arrivals from it, so no timing tool elsewhere can read them.
+   - The hand-off SDCs source a Tcl file from the sign-off command's installation, which exists only on this machine, and take the reference, coefficient, ring and scan port arrivals from its procedure, so no timing tool elsewhere can read them.
    - major
    - Per mode and corner SDCs with the port arrivals resolved to plain figures.
    - ``make handoff-check``, with its failing twin ``make handoff-check-bad``
