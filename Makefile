@@ -33,6 +33,7 @@ help:
 	@echo "doc-picture        small image of the routed design for the documents"
 	@echo "signoff            rebuild the layout from nothing and run the whole sign-off"
 	@echo "signoff-quick      slack and electrical limits of the layout as built"
+	@echo "worst-paths        worst endpoints and bounds on sign-off's parasitics, for the run record"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
 	@echo "ci-flow            flow to placement with its checks"
@@ -142,6 +143,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) clock-report
 	$(MAKE) own-checks SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) worst-paths SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \

@@ -98,6 +98,39 @@ lane-report-bad:
 	@echo "lane-report-bad: the report failed as expected"
 
 # ============================================================================
+# Worst paths
+# ============================================================================
+# A report for the run record, not a check: the worst setup endpoints and
+# every bound of func at SS, and the worst hold endpoints of both modes at
+# FF, on sign-off's parasitics
+PATHS_DIR      = $(CHECKS)/paths
+PATHS_RUNS     = func:SS:1:0:1 func:FF:0:1:0 shift:FF:0:1:0 shift:SS:1:0:0
+
+worst-paths:
+	@test -n "$(ROUTED_STAGE)" || { echo "FAIL worst-paths: no routed layout (6_final or 5_route) in $(RESULTS)"; exit 1; }
+	$(MAKE) --no-print-directory $(CHECK_LAYOUT)/$(ROUTED_STAGE).def
+	@mkdir -p $(PATHS_DIR)
+	rm -f $(PATHS_DIR)/*.tsv
+	for run in $(PATHS_RUNS); do \
+	  IFS=: read mode corner setup hold bounds <<< "$$run"; \
+	  spef=$(call find_spef,$$corner); \
+	  test -n "$$spef" || { echo "FAIL worst-paths: no $$corner SPEF from sign-off"; exit 1; }; \
+	  test "$$spef" -nt $(RESULTS)/$(ROUTED_STAGE).odb || { echo "FAIL worst-paths: $$spef is older than the layout"; exit 1; }; \
+	  case $$corner in SS) libs='$(call corner_libs,SS)';; FF) libs='$(call corner_libs,FF)';; esac; \
+	  CORNER=$$corner MODE=$$mode LIBS="$$libs" LEFS='$(CHECK_LEFS)' DEF=$(CHECK_LAYOUT)/$(ROUTED_STAGE).def \
+	    SPEF=$$spef SDC=$(PROJECT)/constraints/$$mode.sdc SETUP=$$setup HOLD=$$hold BOUNDS=$$bounds \
+	    REPORT=$(PATHS_DIR)/$${mode}_$$corner.tsv \
+	    $(CHECK_OPENROAD) scripts/worst_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 & \
+	done; \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	[ $$failed -eq 0 ] || { grep -h FAIL $(PATHS_DIR)/*.log; echo "FAIL worst-paths: a timing run stopped"; exit 1; }
+	for run in $(PATHS_RUNS); do \
+	  IFS=: read mode corner rest <<< "$$run"; \
+	  test -s $(PATHS_DIR)/$${mode}_$$corner.tsv || { echo "FAIL worst-paths: no report for $$mode at $$corner"; exit 1; }; \
+	done
+	cat $(PATHS_DIR)/*.tsv
+
+# ============================================================================
 # Layout targets
 # ============================================================================
 TARGETS_DIR    = $(CHECKS)/targets
@@ -127,6 +160,102 @@ check-targets-bad: $(CHECK_LAYOUT)/2_floorplan.def $(CHECK_LAYOUT)/$(CHECK_STAGE
 	@echo "check-targets-bad: the check failed as expected"
 
 # ============================================================================
+# Hand-off constraints and views
+# ============================================================================
+# Runs are named MODE_CORNER, corners in lower case as in the file names
+corner_of      = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(word 2,$(subst _, ,$(1))))))
+mode_of        = $(word 1,$(subst _, ,$(1)))
+signoff_spef   = $(SIGNOFF_OUT)/parasitics/$(1).spef
+
+# OpenSTA passes no edge through the kit's clock gates while their test
+# enable is held at 1, which leaves the gated registers without a clock in
+# shift mode. Each corner's SEQ views are therefore replaced by copies whose
+# enabled clock arc has no condition, as at sign-off.
+HANDOFF_LIBS   = $(HANDOFF_WORK)/liberty
+handoff_libs   = $(foreach lib,$(call corner_libs,$(1)),\
+                   $(if $(findstring _SEQ_,$(notdir $(lib))),$(HANDOFF_LIBS)/$(notdir $(lib)),$(lib)))
+HANDOFF_GATES  = $(filter $(HANDOFF_LIBS)/%,$(foreach corner,SS TT FF,$(call handoff_libs,$(corner))))
+
+$(HANDOFF_LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/icg_liberty.py $< $@
+
+# Stand-alone constraints: the block's SDC read on the final layout with
+# sign-off's parasitics, its port delays resolved into plain figures
+$(HANDOFF_WORK)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.def scripts/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc \
+                                 $(HANDOFF_GATES)
+	@mkdir -p $(@D)
+	@test -s $(call signoff_spef,$(call corner_of,$*)) || { echo "FAIL handoff-sdc: no $(call signoff_spef,$(call corner_of,$*))"; exit 1; }
+	test $(call signoff_spef,$(call corner_of,$*)) -nt $(RESULTS)/6_final.odb \
+	  || { echo "FAIL handoff-sdc: $(call signoff_spef,$(call corner_of,$*)) is older than the layout"; exit 1; }
+	LEFS='$(CHECK_LEFS)' LIBS='$(call handoff_libs,$(call corner_of,$*))' DEF=$< \
+	  SPEF=$(call signoff_spef,$(call corner_of,$*)) SDC=constraints/$(call mode_of,$*).sdc \
+	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) OUT=$@ \
+	  $(CHECK_TIMEOUT) openroad -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { grep -E "FAIL|rror" $(HANDOFF_WORK)/sdc_$*.log | tail -n 5; echo "FAIL handoff-sdc: $* stopped"; exit 1; }
+	test -s $@
+
+# ============================================================================
+# Hand-off read check
+# ============================================================================
+# Each delivered SDC is read in OpenSTA with the delivered netlist and SPEF
+# and the kit's views alone, and its worst setup and hold slack must come
+# within 2 ps of sign-off's for that mode and corner. The kit's SIMPLE views
+# give ten warnings each on reading (1212, a timing group on an output
+# pin); those lines alone may pass.
+HANDOFF_CHECK  = $(CHECKS)/handoff
+HANDOFF_ALLOW  = '^Warning 1212: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_[A-Z]+_[A-Z]{2}_nldm_[0-9]+\.lib\.gz line [0-9]+, timing group from output port\.$$'
+handoff_spef   = $(firstword $(wildcard $(1)/$(DESIGN)_$(2).spef) $(1)/$(DESIGN).spef)
+
+# One read: RUN, READ_VIEWS (delivered files), READ_SDC and READ_OUT. The
+# comparer judges the log, so a stopped read is not an error here.
+handoff-read:
+	@mkdir -p $(READ_OUT)
+	NETLIST=$(READ_VIEWS)/$(DESIGN).v LIBS='$(call handoff_libs,$(call corner_of,$(RUN)))' \
+	  SPEF=$(call handoff_spef,$(READ_VIEWS),$(word 2,$(subst _, ,$(RUN)))) \
+	  SDC=$(or $(READ_SDC),$(READ_VIEWS)/$(DESIGN)_$(RUN).sdc) DESIGN=$(DESIGN) RESULT=$(READ_OUT)/$(RUN).txt \
+	  $(CHECK_TIMEOUT) sta -no_init -threads 1 -exit scripts/handoff_read.tcl > $(READ_OUT)/$(RUN).log 2>&1 \
+	  || echo "FAIL read: exit $$?" >> $(READ_OUT)/$(RUN).log
+
+handoff-check: $(HANDOFF_GATES)
+	@test -s $(HANDOFF)/manifest.txt || { echo "FAIL handoff-check: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
+	@test $(words $(wildcard $(SIGNOFF_OUT)/report.json)) -eq 1 || { echo "FAIL handoff-check: no single report.json in $(SIGNOFF_OUT)"; exit 1; }
+	rm -rf $(HANDOFF_CHECK)/reads && mkdir -p $(HANDOFF_CHECK)/reads
+	printf '%s\n' $(HANDOFF_RUNS) | xargs -P $(HANDOFF_JOBS) -I RUN \
+	  $(MAKE) --no-print-directory handoff-read RUN=RUN READ_VIEWS=$(HANDOFF) READ_OUT=$(HANDOFF_CHECK)/reads
+	python3 scripts/handoff_compare.py --report $(SIGNOFF_OUT)/report.json --tolerance 2 --allow $(HANDOFF_ALLOW) \
+	  --table $(HANDOFF_CHECK)/slack.txt \
+	  $(foreach run,$(HANDOFF_RUNS),$(call mode_of,$(run)):$(call corner_of,$(run)):$(HANDOFF_CHECK)/reads/$(run).txt:$(HANDOFF_CHECK)/reads/$(run).log)
+
+# Two broken copies of the func SDC at FF: one without core_clk, and one
+# whose ref_* input budget is 600 ps later. Each must fail the check.
+HANDOFF_BAD    = $(HANDOFF_CHECK)/broken
+HANDOFF_BAD_RUN = func_ff
+
+handoff-check-bad: $(HANDOFF_GATES)
+	@test -s $(HANDOFF)/manifest.txt || { echo "FAIL handoff-check-bad: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	grep -v '^create_clock -name core_clk ' $(HANDOFF)/$(DESIGN)_$(HANDOFF_BAD_RUN).sdc > $(HANDOFF_BAD)/no_clock.sdc
+	awk '/^set_input_delay -clock core_clk -max .*get_ports ref_\*/ { $$5 = $$5 + 600; changed++ } { print } \
+	  END { exit changed != 1 }' $(HANDOFF)/$(DESIGN)_$(HANDOFF_BAD_RUN).sdc > $(HANDOFF_BAD)/late_ref.sdc \
+	  || { echo "handoff-check-bad: no ref_* budget to change"; exit 1; }
+	cmp -s $(HANDOFF)/$(DESIGN)_$(HANDOFF_BAD_RUN).sdc $(HANDOFF_BAD)/no_clock.sdc && { echo "handoff-check-bad: no clock to drop"; exit 1; } || true
+	for fault in no_clock late_ref; do \
+	  $(MAKE) --no-print-directory handoff-read RUN=$(HANDOFF_BAD_RUN) READ_VIEWS=$(HANDOFF) \
+	    READ_SDC=$(HANDOFF_BAD)/$$fault.sdc READ_OUT=$(HANDOFF_BAD)/$$fault; \
+	  if python3 scripts/handoff_compare.py --report $(SIGNOFF_OUT)/report.json --tolerance 2 --allow $(HANDOFF_ALLOW) \
+	       $(call mode_of,$(HANDOFF_BAD_RUN)):$(call corner_of,$(HANDOFF_BAD_RUN)):$(HANDOFF_BAD)/$$fault/$(HANDOFF_BAD_RUN).txt:$(HANDOFF_BAD)/$$fault/$(HANDOFF_BAD_RUN).log \
+	       > $(HANDOFF_BAD)/$$fault.out 2>&1; then \
+	    echo "handoff-check-bad: the check passed $$fault"; exit 1; fi; \
+	  grep "^FAIL" $(HANDOFF_BAD)/$$fault.out | head -n 3; \
+	done
+	grep -q "FAIL handoff-check: .*core_clk" $(HANDOFF_BAD)/no_clock.out || { echo "handoff-check-bad: no failure naming core_clk"; exit 1; }
+	grep -q "FAIL handoff-check: func FF setup: " $(HANDOFF_BAD)/late_ref.out || { echo "handoff-check-bad: no setup failure"; exit 1; }
+	@echo "handoff-check-bad: the check failed as expected"
+
+.PHONY: handoff-read handoff-check handoff-check-bad
+
+# ============================================================================
 # All of them
 # ============================================================================
 # Run after sign-off, whose SPEF the lane report reads. Every check runs,
@@ -147,4 +276,4 @@ own-checks:
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: lane-report lane-corner lane-estimate lane-report-bad check-targets check-targets-bad own-checks
+.PHONY: lane-report lane-corner lane-estimate lane-report-bad worst-paths check-targets check-targets-bad own-checks
