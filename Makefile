@@ -33,6 +33,7 @@ help:
 	@echo "doc-picture        small image of the routed design for the documents"
 	@echo "signoff            rebuild the layout from nothing and run the whole sign-off"
 	@echo "signoff-quick      slack and electrical limits of the layout as built"
+	@echo "release            clean rebuild, sign-off with the release bars, own checks and hand-off"
 	@echo "worst-paths        worst endpoints and bounds on sign-off's parasitics, for the run record"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
@@ -150,6 +151,38 @@ signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	  --only slack,electrical --out $(BUILD_ROOT)/signoff_quick
 
 .PHONY: signoff signoff-quick
+
+# ============================================================================
+# Release
+# ============================================================================
+# The release run: from a clean checkout and an emptied build, the layout
+# to GDS, sign-off with the release bars, the clock report, the own checks
+# (lane report included), the worst-path report, the hand-off views and
+# their read check. Any failure or missing file stops it.
+RELEASE_OUT   = $(BUILD_ROOT)/signoff_release
+RELEASE_LOG   = $(BUILD_ROOT)/release.txt
+
+release:
+	@test -z "$$(git status --porcelain)" || { git status --short; echo "FAIL release: the checkout is not clean"; exit 1; }
+	rm -rf $(FLOW_BUILD) $(CHECKS) $(RELEASE_OUT)
+	@mkdir -p $(BUILD_ROOT)
+	echo "release of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(RELEASE_LOG)
+	$(MAKE) final
+	signoff run signoff/$(DESIGN).toml --release -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
+	  2>&1 | tee $(RELEASE_OUT).log
+	grep -q "^SIGNOFF PASS" $(RELEASE_OUT).log
+	$(MAKE) clock-report
+	$(MAKE) own-checks SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) worst-paths SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) handoff SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) handoff-check SIGNOFF_OUT=$(RELEASE_OUT)
+	grep "^SIGNOFF" $(RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(CHECKS)/own_checks.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff/manifest.txt >> $(RELEASE_LOG)
+	echo "release ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(RELEASE_LOG)
+	cat $(RELEASE_LOG)
+
+.PHONY: release
 
 # ============================================================================
 # Testbench, model and other checks
