@@ -10,9 +10,14 @@ from netlist import instances, plain
 from scan_chains import read_chains
 
 
+# An escaped name ends at white space, so it needs one before the bracket
+def connection(net):
+    return net + " " if net.startswith("\\") else net
+
+
 def set_pin(text, cell, pin, net):
     body = text[cell.start:cell.end]
-    changed, count = re.subn(r"(\.%s\s*\()\s*[^()]*?\s*(\))" % pin, lambda m: m.group(1) + net + m.group(2), body)
+    changed, count = re.subn(r"(\.%s\s*\()\s*[^()]*?\s*(\))" % pin, lambda m: m.group(1) + connection(net) + m.group(2), body)
     if count != 1:
         raise ValueError(f"{cell.name} has {count} pins {pin}")
     return text[:cell.start] + changed + text[cell.end:]
@@ -35,16 +40,17 @@ def swap_si(text, args):
 # The flop loads its own state, so no reset reaches it and it keeps the X
 # it starts with
 def hold_flop(text, args):
+    flop = plain(args.flop)
     found = [cell for cell in instances(text)
-             if cell.name == args.flop or cell.name.endswith("/" + args.flop)]
+             if cell.name == flop or cell.name.endswith("/" + flop)]
     if len(found) != 1:
-        raise ValueError(f"{len(found)} instances named {args.flop}")
+        raise ValueError(f"{len(found)} instances named {flop}")
     cell = found[0]
     pins = cell.pins(text)
     if "QN" not in pins or "D" not in pins:
         raise ValueError(f"{cell.name} is a {cell.master} without D and QN")
     hold = "broken_hold_net"
-    inverter = f"\n INVx1_ASAP7_75t_R broken_hold (.A({pins['QN']}), .Y({hold}));"
+    inverter = f"\n INVx1_ASAP7_75t_R broken_hold (.A({connection(pins['QN'])}), .Y({hold}));"
     changed = set_pin(text, cell, "D", hold)
     end = cell.end + len(changed) - len(text)
     text = changed[:cell.start] + f" wire {hold};\n" + changed[cell.start:end] + inverter + changed[end:]

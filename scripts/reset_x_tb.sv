@@ -113,11 +113,6 @@ module reset_x_tb;
     string port_name [PORTS] = '{"coef_valid", "coef_last", "coef_index", "ring_out_valid",
                                  "coef_i", "coef_q", "ring_out_data", "scan_out"};
     bit    control   [PORTS] = '{1, 1, 1, 1, 0, 0, 0, 0};
-
-    // scan_out shows the last flop of each chain, and some chains end on
-    // flops that no reset clears, so in the functional mode it is reported
-    // here but not judged. It is read only while scan_en is high.
-    bit    test_only [PORTS] = '{0, 0, 0, 0, 0, 0, 0, 1};
     int    unknown   [PORTS];
     real   first_x   [PORTS];
     logic [19:0] x_seen [PORTS] = '{default: 20'h00000};
@@ -264,11 +259,11 @@ module reset_x_tb;
         other_x   = 0;
         for (int port = 0; port < PORTS; port++) begin
             $display("%s %s %6d samples  %6d unknown%s", pad(port_name[port], 14),
-                     pad(control[port] ? "control" : test_only[port] ? "test" : "data", 7),
+                     pad(control[port] ? "control" : "data", 7),
                      samples, unknown[port],
                      unknown[port] ? $sformatf(", first at %.3f ns, bits %h", first_x[port], x_seen[port]) : "");
             if (unknown[port] && control[port]) control_x++;
-            if (unknown[port] && !control[port] && !test_only[port]) other_x++;
+            if (unknown[port] && !control[port]) other_x++;
         end
         if (control_x) fail($sformatf("%0d control outputs were unknown after reset", control_x));
         if (other_x) fail($sformatf("%0d other outputs were unknown after reset", other_x));
