@@ -128,8 +128,10 @@ reset-x-run:
 	$(call reset_x,$(RESET_NETLIST),$(RESET_LOG))
 
 # A copy of the synthesized netlist whose coef_valid flop loads its own
-# state, so that its reset is gone. coef_valid must stay unknown.
-check-reset-x-bad: $(CELL_MODELS)
+# state, so that its reset is gone. coef_valid must stay unknown. Once a
+# final netlist exists, a copy of it gets the same fault on the last flop
+# of chain 0, and scan_out bit 0 alone must stay unknown.
+check-reset-x-bad: $(CELL_MODELS) $(foreach stage,$(RESET_STAGE),$(CHECK_LAYOUT)/$(stage).v)
 	@mkdir -p $(RESET_DIR)
 	@test -f $(SYNTH_NETLIST) || { echo "FAIL check-reset-x-bad: no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
 	python3 scripts/break_netlist.py hold-flop --flop 'coef_valid_q$$_DFF_P_' $(SYNTH_NETLIST) $(RESET_DIR)/broken.v
@@ -138,11 +140,26 @@ check-reset-x-bad: $(CELL_MODELS)
 	cat $(RESET_DIR)/broken.out
 	grep -qE "^coef_valid +control +[0-9]+ samples +[1-9]" $(RESET_DIR)/broken.log \
 	  || { echo "check-reset-x-bad: coef_valid was not found unknown"; exit 1; }
+	$(foreach stage,$(RESET_STAGE),$(MAKE) --no-print-directory reset-x-chain-end-bad RESET_FINAL=$(CHECK_LAYOUT)/$(stage).v)
+	@$(if $(RESET_STAGE),true,echo "check-reset-x-bad: no final netlist yet, so the chain end was not broken")
 	@echo "check-reset-x-bad: the check failed as expected"
 
 reset-x-broken:
 	$(call reset_x,$(RESET_DIR)/broken.v,$(RESET_DIR)/broken.log)
 
-.PHONY: check-scan check-scan-bad scan-flush-broken check-reset-x check-reset-x-bad reset-x-run reset-x-broken
+reset-x-chain-end-bad:
+	@test -f $(SCAN_ORDER) || { echo "FAIL check-reset-x-bad: no chain order $(SCAN_ORDER)"; exit 1; }
+	last=$$(awk -F'\t' '!/^#/ && $$1 == 0 { name = $$4 } END { print name }' $(SCAN_ORDER)); \
+	  test -n "$$last" || { echo "FAIL check-reset-x-bad: chain 0 has no flops in $(SCAN_ORDER)"; exit 1; }; \
+	  python3 scripts/break_netlist.py hold-flop --flop "$$last" $(RESET_FINAL) $(RESET_DIR)/broken_end.v
+	if $(MAKE) --no-print-directory reset-x-run RESET_NETLIST=$(RESET_DIR)/broken_end.v \
+	     RESET_LOG=$(RESET_DIR)/broken_end.log > $(RESET_DIR)/broken_end.out 2>&1; then \
+	  cat $(RESET_DIR)/broken_end.out; echo "check-reset-x-bad: the check passed a chain that ends on a flop without reset"; exit 1; fi
+	cat $(RESET_DIR)/broken_end.out
+	grep -qE "^scan_out +data +[0-9]+ samples +[1-9][0-9]* unknown, .* bits 00001$$" $(RESET_DIR)/broken_end.log \
+	  || { echo "check-reset-x-bad: scan_out bit 0 alone was not found unknown"; exit 1; }
+
+.PHONY: check-scan check-scan-bad scan-flush-broken check-reset-x check-reset-x-bad reset-x-run reset-x-broken \
+        reset-x-chain-end-bad
 
 include scripts/checks.mk
