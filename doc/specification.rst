@@ -364,7 +364,9 @@ Every flop becomes a scan flop (SDFH) in the layout, and twelve chains are
 stitched by location: chains 0 to 8 on ``core_clk``, 9 on ``orxa_clk``, 10 on
 ``orxb_clk`` and 11 on ``ring_clk``. Each chain stays in one clock domain, so no
 lockup latch is needed, and no chain ends on the first stage of a synchronizer.
-``scan_en`` selects the shift path and is the test enable of every clock gate.
+Each chain ends on an ungated flop that its domain's reset clears, so every
+``scan_out`` is known after reset in the functional mode as well, where it
+shows that flop. ``scan_en`` selects the shift path and is the test enable of every clock gate.
 SRAM chip enables are forced low while ``scan_en`` is high.
 
 Clock gates (ASAP7 ICG cells) gate the capture writers, the basis generator and

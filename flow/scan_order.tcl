@@ -87,7 +87,8 @@ for {set index 0} {$index < [llength $clocks]} {incr index} {
 # ============================================================================
 # Leaf groups are visited as the chains ran before: up the west half of the
 # strip and down the east half, by the centre of each group. The last flop
-# stays last, since it was chosen as no synchronizer's first stage.
+# stays last, since stitching chose it as one that reset clears and as no
+# synchronizer's first stage.
 set rows {}
 set hops 0
 dict for {index entries} $chains {
