@@ -135,7 +135,7 @@ was fixed in the specification before the units were written.
 ===============
 
 A review of the layout of run R14 and of its records found the cases below.
-The closing sign-off run R15 and the release run R16 are still to be made,
+The closing sign-off run R16 and the release run R17 are still to be made,
 so the findings that they cover stay open until then.
 
 .. list-table:: Layout review
@@ -151,12 +151,12 @@ so the findings that they cover stay open until then.
    - The record of the whole sign-off run gives the worst slack of each mode and corner but not the worst paths, so a later run cannot be compared with it path by path.
    - minor
    - The worst-path report of the whole sign-off run is added to its record.
-   - the closing sign-off run, R15
+   - the closing sign-off run, R16
  * - L2
    - In the functional mode ``scan_out`` of chains 0 to 6, 9 and 10 stays unknown after every reset, because each shows its chain's last flop and no reset clears those flops. The four-state reset check of R14 saw it in all 1,033 samples and passed, since it did not judge ``scan_out``. A chip-level simulation from X carries the unknown into the chip's test logic.
    - major
    - Each chain ends on a flop that its domain's reset clears, chosen by a query in the scan stitching. The four-state reset check judges ``scan_out``.
-   - ``make check-reset-x`` on the final netlist of R15, ``runs/scan_out_reset.rst``
+   - ``make check-reset-x`` on the final netlist of R16, ``runs/scan_out_reset.rst``
  * - L3
    - The cell record said that ``ENGINES`` = 2 was the only value meeting both the 640-cycle period and the size. The 640 cycles are the specification's period for two engines, and one engine meets its own period of about 1,240 cycles with 1,204.
    - minor
@@ -197,7 +197,7 @@ the chip needs found the cases below.
    - The integration notes give only the 350 ps limit of core_clk insertion, not the block's insertion at each corner, which the actuator's clock must match for the synchronous crossing.
    - major
    - The notes give core_clk insertion per corner from the release run.
-   - the release run, R16
+   - the release run, R17
  * - H4
    - The notes name ``build/handoff`` and one SPEF per corner, while ``make handoff`` writes ``build/flow/handoff`` and one SPEF.
    - minor

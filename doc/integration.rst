@@ -324,7 +324,7 @@ In the functional mode each ``scan_out`` shows the last flop of its chain.
 The scan stitching now chooses that flop among flops that their domain's
 reset clears, so every ``scan_out`` is known after reset in either mode.
 In run R14, chains 0 to 6, 9 and 10 still ended on flops that no reset
-clears. The four-state reset check of the closing run R15 will confirm the
+clears. The four-state reset check of the closing run R16 will confirm the
 change.
 
 8 Known limits
