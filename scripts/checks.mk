@@ -199,10 +199,11 @@ $(HANDOFF_WORK)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.def scripts/handoff_sdc.tcl 
 # Hand-off read check
 # ============================================================================
 # Each delivered SDC is read in OpenSTA with the delivered netlist and SPEF
-# and the kit's views alone, and its worst setup and hold slack must come
-# within 2 ps of sign-off's for that mode and corner. The kit's SIMPLE views
-# give ten warnings each on reading (1212, a timing group on an output
-# pin); those lines alone may pass.
+# and the kit's views (SEQ as the clock gate copies above) alone. Its worst
+# setup and hold slack, and its worst slack at the outputs, must come within
+# 2 ps of sign-off's for that mode and corner. The kit's SIMPLE views give
+# ten warnings each on reading (1212, a timing group on an output pin);
+# those lines alone may pass.
 HANDOFF_CHECK  = $(CHECKS)/handoff
 HANDOFF_ALLOW  = '^Warning 1212: $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_[A-Z]+_[A-Z]{2}_nldm_[0-9]+\.lib\.gz line [0-9]+, timing group from output port\.$$'
 handoff_spef   = $(firstword $(wildcard $(1)/$(DESIGN)_$(2).spef) $(1)/$(DESIGN).spef)
@@ -221,8 +222,8 @@ handoff-check: $(HANDOFF_GATES)
 	@test -s $(HANDOFF)/manifest.txt || { echo "FAIL handoff-check: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
 	@test $(words $(wildcard $(SIGNOFF_OUT)/report.json)) -eq 1 || { echo "FAIL handoff-check: no single report.json in $(SIGNOFF_OUT)"; exit 1; }
 	rm -rf $(HANDOFF_CHECK)/reads && mkdir -p $(HANDOFF_CHECK)/reads
-	printf '%s\n' $(HANDOFF_RUNS) | xargs -P $(HANDOFF_JOBS) -I RUN \
-	  $(MAKE) --no-print-directory handoff-read RUN=RUN READ_VIEWS=$(HANDOFF) READ_OUT=$(HANDOFF_CHECK)/reads
+	printf '%s\n' $(HANDOFF_RUNS) | xargs -P $(HANDOFF_JOBS) -I {} \
+	  $(MAKE) --no-print-directory handoff-read RUN={} READ_VIEWS=$(HANDOFF) READ_OUT=$(HANDOFF_CHECK)/reads
 	python3 scripts/handoff_compare.py --report $(SIGNOFF_OUT)/report.json --tolerance 2 --allow $(HANDOFF_ALLOW) \
 	  --table $(HANDOFF_CHECK)/slack.txt \
 	  $(foreach run,$(HANDOFF_RUNS),$(call mode_of,$(run)):$(call corner_of,$(run)):$(HANDOFF_CHECK)/reads/$(run).txt:$(HANDOFF_CHECK)/reads/$(run).log)
