@@ -1,39 +1,78 @@
 # ============================================================================
 # handoff.mk : hand-off views for chip integration
 # ============================================================================
-# Included by the top-level Makefile after tools/flow.mk, whose RESULTS,
-# LOGS, LAYPNR_RUN and CORNER_LIBS it uses.
+# Included by the top-level Makefile after tools/flow.mk, whose RESULTS and
+# LAYPNR it uses. The stand-alone constraints, the clock gate views and the
+# read check are made by scripts/checks.mk.
 
-HANDOFF      = $(FLOW_BUILD)/handoff
-HANDOFF_SDC  = $(HANDOFF)/view.sdc
-VIEW_CORNERS = slow:SS typ:TT fast:FF
+HANDOFF         = $(FLOW_BUILD)/handoff
+HANDOFF_WORK    = $(FLOW_BUILD)/handoff_work
+HANDOFF_JOBS    = 4
+HANDOFF_RUNS    = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 
-handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds flow/handoff_view.tcl
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' constraints/func.sdc > $(HANDOFF_SDC)
-	set -e; for pair in $(VIEW_CORNERS); do \
-	  name=$${pair%%:*}; corner=$${pair##*:}; \
-	  case $$corner in \
-	    SS) libs='$(call CORNER_LIBS,SS)';; \
-	    TT) libs='$(call CORNER_LIBS,TT)';; \
-	    FF) libs='$(call CORNER_LIBS,FF)';; \
-	  esac; \
-	  lef_arg=""; [ $$name = typ ] && lef_arg="VIEW_LEF=$(HANDOFF)/$(DESIGN).lef"; \
-	  env FINAL_ODB=$(RESULTS)/6_final.odb FINAL_SPEF=$(RESULTS)/6_final.spef CORNER_LIBS="$$libs" \
-	    VIEW_SDC=$(HANDOFF_SDC) DESIGN_NAME=$(DESIGN) CORNER_NAME=$$name \
-	    VIEW_LIB=$(HANDOFF)/$(DESIGN)_$$name.lib $$lef_arg \
-	    $(LAYPNR_RUN) flow/handoff_view.tcl > $(HANDOFF)/view_$$name.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/view_$$name.log; exit 1; }; \
-	  test -s $(HANDOFF)/$(DESIGN)_$$name.lib || { echo "handoff: no $$name view"; exit 1; }; \
-	done
-	test -s $(HANDOFF)/$(DESIGN).lef || { echo "handoff: no abstract"; exit 1; }
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(DESIGN).spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+# ============================================================================
+# Timing views and abstract
+# ============================================================================
+# One laypnr session for each mode and corner, on one thread, so that four
+# run side by side. The abstract comes from the func session at TT.
+VIEW_RUN        = $(LAYPNR) -threads 1 -exit -no_init
+
+$(HANDOFF_WORK)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/$(DESIGN)_%.sdc $(RESULTS)/6_final.odb flow/handoff_view.tcl
+	grep -v '^set_driving_cell' $< > $(HANDOFF_WORK)/view_$*.sdc
+	env FINAL_ODB=$(RESULTS)/6_final.odb SPEF=$(call signoff_spef,$(call corner_of,$*)) \
+	  CORNER_LIBS='$(call handoff_libs,$(call corner_of,$*))' VIEW_SDC=$(HANDOFF_WORK)/view_$*.sdc \
+	  DESIGN_NAME=$(DESIGN) VIEW_NAME=$(DESIGN)_$* VIEW_LIB=$@.tmp \
+	  $(if $(filter func_tt,$*),VIEW_LEF=$(HANDOFF_WORK)/$(DESIGN).lef) \
+	  $(CHECK_TIMEOUT) $(VIEW_RUN) flow/handoff_view.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/view_$*.log; echo "FAIL handoff: no $* view"; exit 1; }
+	grep -q "^view: done" $(HANDOFF_WORK)/view_$*.log
+	test -s $@.tmp && mv $@.tmp $@
+
+$(HANDOFF_WORK)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN)_func_tt.lib
+	test -s $@ || { echo "FAIL handoff: no abstract"; exit 1; }
+
+handoff-views: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/$(DESIGN)_$(run).lib $(HANDOFF_WORK)/$(DESIGN)_$(run).sdc) \
+               $(HANDOFF_WORK)/$(DESIGN).lef
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+# Every view is made anew. Sign-off extracts one RC corner, so its three
+# SPEF files are one file when they compare equal. The shift views carry
+# setup arcs from scan_in, the func views none (scan_in setup is false there).
+HANDOFF_FILES   = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v lane_report.txt \
+                  $(foreach run,$(HANDOFF_RUNS),$(DESIGN)_$(run).lib $(DESIGN)_$(run).sdc)
+
+handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	test -s $(CHECKS)/lanes/lane_report.rpt || { echo "handoff: no lane report, run make lane-report after sign-off"; exit 1; }
 	test $(CHECKS)/lanes/lane_report.rpt -nt $(RESULTS)/6_final.odb || { echo "handoff: the lane report is older than the layout"; exit 1; }
+	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
 	cp $(CHECKS)/lanes/lane_report.rpt $(HANDOFF)/lane_report.txt
-	@ls -l $(HANDOFF)
+	cp $(HANDOFF_WORK)/$(DESIGN).lef $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/$(DESIGN)_$(run).lib $(HANDOFF_WORK)/$(DESIGN)_$(run).sdc) $(HANDOFF)/
+	if cmp -s $(call signoff_spef,SS) $(call signoff_spef,TT) && cmp -s $(call signoff_spef,SS) $(call signoff_spef,FF); then \
+	  cp $(call signoff_spef,SS) $(HANDOFF)/$(DESIGN).spef; \
+	else \
+	  for corner in ss tt ff; do cp $(SIGNOFF_OUT)/parasitics/$${corner^^}.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; done; \
+	fi
+	for run in $(HANDOFF_RUNS); do \
+	  lib=$(HANDOFF)/$(DESIGN)_$$run.lib; \
+	  arcs=$$(grep -cE 'timing_type *: *"?setup_rising' $$lib || true); \
+	  scan=$$(awk '/^ *(pin|bus) *\( *"?scan_in/ { inside = 1 } inside && /timing_type *: *"?setup_rising/ { count++ } \
+	              /^ *(pin|bus) *\(/ && !/scan_in/ { inside = 0 } END { print count + 0 }' $$lib); \
+	  echo "$$run: $$arcs setup arcs, $$scan from scan_in"; \
+	  [ $$arcs -gt 0 ] || { echo "FAIL handoff: $$lib has no setup arc"; exit 1; }; \
+	  case $$run in \
+	    shift_*) [ $$scan -gt 0 ] || { echo "FAIL handoff: $$lib has no scan_in setup arc"; exit 1; };; \
+	    func_*)  [ $$scan -eq 0 ] || { echo "FAIL handoff: $$lib has scan_in setup arcs"; exit 1; };; \
+	  esac; \
+	done
+	cd $(HANDOFF) && for file in $(HANDOFF_FILES) $$(ls $(DESIGN)*.spef); do \
+	  test -s $$file || { echo "FAIL handoff: $$file is missing or empty" >&2; exit 1; }; \
+	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64) $$file; \
+	done > manifest.txt
+	cat $(HANDOFF)/manifest.txt
 
-.PHONY: handoff
+.PHONY: handoff handoff-views
