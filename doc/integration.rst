@@ -15,10 +15,9 @@ sentence that names run R14.
 1 Hand-off package
 ==================
 
-``make handoff`` writes the package into ``build/flow/handoff``. A later
-target, ``make release``, will build the package of the release run. From
-the release run on the package holds the files below. Until then the rule
-writes one timing model per corner and the two mode SDCs as committed.
+``make handoff`` writes the package into ``build/flow/handoff`` from the
+final layout and the output of a whole sign-off run, and ``make release``
+builds it as the last step of the release run. The table lists the files.
 
 ============================================ ================================ ========================================
 File                                         Content                          Use
@@ -39,14 +38,49 @@ File                                         Content                          Us
 ``similaun_dpd.spef``                        parasitics of sign-off's         flat timing at every corner
                                              extraction
 ``lane_report.txt``                          lane report on extracted timing  lane and core clock figures per corner
-manifest                                     list of the package's files      completeness of a delivery
+``manifest.txt``                             size and SHA-256 of every file   completeness of a delivery
 ============================================ ================================ ========================================
 
 The extraction has one RC corner, so its SS, TT and FF files are the same
-and one SPEF serves all three. Each timing model is written in a session
-with only its own corner loaded, from an SDC without ``set_driving_cell``.
-With several corners loaded, the fast model would take the slow
-clock-to-output delay and hide hold misses at the chip level.
+and one SPEF serves all three. The rule compares them and writes one file
+per corner if they ever differ. The SPEF divides hierarchical names with
+``|``, because the flat instance names contain ``/``, and OpenSTA matches it
+to the delivered Verilog without any renaming.
+
+Each SDC is generated for its mode and corner from the block's own SDC,
+read on the final layout with sign-off's parasitics. Clocks are
+propagated, and every exception keeps its written reason. A port budget
+that the block's SDC counts from the mean clock arrival (section 4) is
+written as a plain figure against the edge at the block's clock pin. The
+figure is the budget plus the arrival at the register nearest the mean,
+late for ``-max`` and early for ``-min``, so at SS a ``ref_*`` input reads
+``-min 258.686 -max 757.332`` and a ``coef_*`` output ``-min -258.686 -max
+92.668`` in run R14. A negative ``-min`` output delay means that the output
+must not change until that many ps after the edge. ``make handoff-check``
+reads each SDC in OpenSTA with only the delivered netlist and SPEF and the
+kit's Liberty, fails on any warning or error except the kit's own Liberty
+warning 1212, and compares the worst setup and hold slack with sign-off's.
+In run R14 all six agreed within 0.05 ps, against an allowance of 2 ps.
+Its failing twin, ``make handoff-check-bad``, reads a copy without
+``core_clk`` and a copy with the ``ref_*`` budget 600 ps later, and must fail
+on both.
+
+OpenSTA passes no edge through the kit's clock gate cells while their test
+enable is held at 1, so with the kit's SEQ Liberty it leaves every gated
+register unclocked in shift mode. The read check therefore uses copies of
+the SEQ files in which the enabled clock arc of each clock gate has no
+``when`` condition (``scripts/icg_liberty.py`` writes them). The chip's STA
+needs the same edit, or a tool that times through the gate, to time the
+shift mode from the netlist.
+
+Each timing model is written in a session with only its own corner loaded,
+from the stand-alone SDC without ``set_driving_cell``, on sign-off's
+parasitics. With several corners loaded, the fast model would take the
+slow clock-to-output delay and hide hold misses at the chip level. The
+shift models carry the 12 setup arcs of ``scan_in``, which the func models
+drop. The model writer leaves out path exceptions that use ``-through`` or
+``-to``, so a model can be tighter than flat timing. The models were not
+compared with flat timing of the block.
 
 2 Placement in the chip
 =======================
@@ -71,9 +105,17 @@ receivers and its east edge towards the actuator. ``core_clk`` comes from
 the chip's clock spine at the southeast corner. Signals inside the block
 use M2 to M7, and its supply pins are on M8.
 
-**Placeholder (routing over the block).** The chip routes over the block
-only on layers that the abstract leaves free. The list of those layers will
-be added here.
+The abstract blocks M1 to M8 over the whole outline, SRAMs included, so
+the chip routes over the block on M9 only. Signal pins are 0.024 um wide
+and 0.084 um deep. The table gives them by edge.
+
+====== ====== ======= ======== ======================== ===================
+Edge   Layer  Inputs  Outputs  Span (um)                Closest pitch (um)
+====== ====== ======= ======== ======================== ===================
+East   M4     67      48       y = 2.076 to 51.324      0.192
+West   M4     70      0        y = 16.284 to 51.324     0.480
+South  M5     32      29       x = 3.084 to 217.596     0.192
+====== ====== ======= ======== ======================== ===================
 
 3 Clocks
 ========
@@ -220,9 +262,8 @@ VDD   M8    1.600       8.0         17     y = 7.68 + 8 k, k = 0 to 16 R14
 VSS   M8    1.600       8.0         17     y = 5.08 + 8 k, k = 0 to 16 R14
 ===== ===== =========== =========== ====== =========================== =====
 
-**Placeholder (supply pins in the abstract).** The pin layers, widths and
-pitch as the hand-off abstract gives them will be added here, and the table
-above checked against them.
+The abstract gives the same pins: 17 of each net on M8, 1.6 um wide and
+222.696 um long, at a pitch of 8.0 um.
 
 5.2 Feed and drop
 -----------------
