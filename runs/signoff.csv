@@ -1,15 +1,15 @@
 name,figure,value
 similaun_dpd,bench_row_pair_cycles,602
-similaun_dpd,cell_area_um2,9729.86
+similaun_dpd,cell_area_um2,9726.51
 similaun_dpd,core_area_um2,30785.5
 similaun_dpd,die_area_um2,31569.8
 similaun_dpd,excepted_endpoints,552
 similaun_dpd,exceptions,32
-similaun_dpd,hold_slack_ns,0.012454
+similaun_dpd,hold_slack_ns,0.013136
 similaun_dpd,max_delays_ns,1
 similaun_dpd,period_ns,1
-similaun_dpd,power_mw,83.9243
-similaun_dpd,setup_slack_ns,0.018621
+similaun_dpd,power_mw,83.8894
+similaun_dpd,setup_slack_ns,0.025
 similaun_dpd,synth_cells,52011
 similaun_dpd,timed_endpoints,52632
-similaun_dpd,wire_length_um,358731
+similaun_dpd,wire_length_um,357463
