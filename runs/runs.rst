@@ -43,9 +43,12 @@ R13 ``make signoff``, whole run  sign-off  +18.6   0     +12.5        0        0
     from a clean build, passed
 R14 ``make signoff`` in a fresh  sign-off  +18.6   0     +12.5        0        0      17,165     signoff_full_2
     clone of commit cd5a5d4
-R15 chains end on flops that    sign-off  +25.0   0     +13.1        0        0      --         scan_out_reset
+R15 chains end on flops that     sign-off  +25.0   0     +13.1        0        0      --         scan_out_reset
     reset clears (31cedab),
     slack and electrical only
+R16 ``make signoff`` in a fresh  sign-off  +25.0   0     +13.1        0        0      17,161     signoff_full_3
+    clone of commit 95bd349,
+    closing run, passed
 === ============================ ========= ======= ===== ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
