@@ -12,7 +12,7 @@ Similaun-DPD layout
 The block is a 224.856 um by 140.400 um die with its long side east-west.
 The ten SRAMs stand along the north edge of the core, and the logic fills
 the rows below and between them. The picture shows the routed block of run
-R13 with its clock nets over the cells. The observation SRAMs are at the
+R16 with its clock nets over the cells. The observation SRAMs are at the
 northwest, the R banks at the north centre and the reference SRAMs at the
 northeast.
 
@@ -31,10 +31,10 @@ Die                            224.856 x 140.400 um, 31,570 um²
 Core                           222.696 x 138.240 um, 30,785 um²
 Rows                           512 of 0.270 um
 Utilization at the floorplan   54.0% (cells, taps and macros)
-Standard cells after routing   58,114, of which 12,632 scan flops
+Standard cells after routing   57,769, of which 12,632 scan flops
                                and 108 clock gates
 Taps, fill                     4,512 taps, fill in every row
-SLVT share of standard cells   13.5% (limit 35%)
+SLVT share of standard cells   12.6% (limit 35%)
 ============================== ===================================
 
 Every macro is flush with the north edge of the core and turned so that
@@ -98,33 +98,35 @@ a plain grid, because the register files in the middle of the die dropped
 
 ``core_clk`` enters at the southeast corner. A buffer at the pin drives a
 trunk leg of 166 um on M6 and M7, at twice the spacing, to one LVT BUFx12f
-at the centre of the 11,897 registers (112.3, 55.4 um). The tree builder
+at the centre of the 11,897 registers (112.2, 55.5 um). The tree builder
 balances everything below that root, the branches behind the 108 clock
 gates included, with LVT buffers and a bound of 30 ps on skew. Each
 register sits behind at most one clock gate.
 
 The limits of the specification are 350 ps of insertion and 80 ps of skew
 over every register and SRAM pin. The insertion is split into stage
-budgets, and the table compares them with the extracted arrivals of R13 at
+budgets, and the table compares them with the extracted arrivals of R16 at
 SS.
 
 =========================================== =========== ==============
-Stage                                       Budget (ps) R13 at SS (ps)
+Stage                                       Budget (ps) R16 at SS (ps)
 =========================================== =========== ==============
-Port and trunk to the root                  80          99.6
-Tree, clock gates and leaves, to the mean   200         181.9
-Latest register over the mean, and OCV      50          8.8 + 14.5
-Reserve                                     20          45.2
-Insertion, latest register                  350         304.8
+Port and trunk to the root                  80          105.1
+Tree, clock gates and leaves, to the mean   200         168.3
+Latest register over the mean, and OCV      50          7.4 + 14.0
+Reserve                                     20          55.2
+Insertion, latest register                  350         294.8
 =========================================== =========== ==============
 
 The arrivals are midway between early and late, and the 5% late derate
-adds 14.5 ps at the latest register. They count from the port, so the
+adds 14.0 ps at the latest register. They count from the port, so the
 port's own driver on its pin wire (about 19 ps) is included. The trunk is
-20 ps over its budget. A second trunk buffer halfway was 9 ps slower than
+25 ps over its budget, which the tree and the reserve absorb at every
+corner (the latest register is 280.8, 208.7 and 169.5 ps at SS, TT and FF
+against 350). A second trunk buffer halfway was 9 ps slower than
 one leg, so the trunk stays in one leg and the tree makes up the time. The
 skew budget is 40 ps within a leaf group and 30 ps across groups. The
-widest gated group spreads 12.9 ps and all registers 18.3 ps.
+widest gated group spreads 11.6 ps and all registers 16.0 ps.
 
 3.2 SRAM clocks
 ---------------
@@ -140,8 +142,8 @@ The advance is set by two facts. Every SRAM input needs 50 ps of hold,
 while the inputs had 514 ps (256x128) and 687 ps (128x64) of setup slack,
 so an early SRAM clock costs nothing and takes the hold buffers off the
 SRAM inputs. The 80 ps between any register and SRAM pin bounds it: with
-the registers spreading 18 ps at SS, an advance of 60 ps leaves the whole
-set about 62 ps apart.
+the registers spreading 16 ps at SS, an advance of 60 ps leaves the whole
+set about 65 ps apart.
 
 3.3 Lane and ring clocks
 ------------------------
@@ -156,38 +158,41 @@ its own tree from its south pin.
 ------------
 
 The table gives the figures of ``make clock-report`` on the extracted
-layout of R13, with the specification's limits, which the report holds
+layout of R16, with the specification's limits, which the report holds
 the layout to at every corner. Arrivals are midway between early and late,
 with the port's driver included, in ps.
 
 ===================================== ======= ======= ======= =======
 Figure                                SS      TT      FF      Limit
 ===================================== ======= ======= ======= =======
-core_clk insertion, mean              281.5   208.2   167.8
-core_clk insertion, latest register   290.3   213.8   172.6   350
-core_clk skew, registers              18.3    12.2    10.1
-core_clk skew, registers and SRAMs    62.0    42.8    33.5    80
-SRAM pins ahead of the mean           47-53   34-37   27-29
-ref and coef registers off the mean   4.5     1.8     2.6
-orxa_clk insertion, lane A registers   86.6    61.5    48.0    150
-orxb_clk insertion, lane B registers   87.5    62.1    48.4    150
-Lane A spread, data less clock        2.6     2.0     1.7     60
-Lane B spread, data less clock        2.9     2.2     1.9     60
-ring_clk insertion                    74.4    52.5    40.9
+core_clk insertion, mean              273.4   202.0   162.6
+core_clk insertion, latest register   280.8   208.7   169.5   350
+core_clk skew, registers              16.0    11.8    12.8
+core_clk skew, registers and SRAMs    65.4    49.0    40.7    80
+SRAM pins ahead of the mean           47-58   34-42   27-34
+ref and coef registers off the mean   2.8     2.6     4.1
+orxa_clk insertion, lane A registers   83.3    59.1    46.5    150
+orxb_clk insertion, lane B registers   85.6    60.6    47.7    150
+Lane A spread, data less clock        2.8     2.1     1.6     60
+Lane B spread, data less clock        2.2     1.4     1.2     60
+ring_clk insertion                    75.8    53.2    41.1
 ===================================== ======= ======= ======= =======
 
 4 Scan and hold
 ===============
 
+At stitching each chain ends on an ungated flop that its domain's reset
+clears, found by a logic query of the placed netlist with the resets held
+at 0, so that ``scan_out`` is known after reset in the functional mode too.
 After the tree each chain is restitched leaf net by leaf net, keeping its
 flops and its last flop, so that most shift paths start and end on one
 leaf. Hold is repaired at the slow and fast corners with a margin of
 15 ps, against the layout's constraints, in which ``scan_en`` is free and
 each input takes the earlier of its functional and shift budgets. The
 margin was chosen from sign-off, which found 13.8 ps of hold slack at FF
-where the repair had aimed at 15. The final netlist holds 890 hold
-buffers, which delay 515 shift inputs, 365 data inputs (mostly those of
-the lane pin registers and the reference port registers) and 10 gates.
+where the repair had aimed at 15. The final netlist of R16 holds 937 hold
+buffers, in front of 453 shift inputs and 167 data inputs, most of the
+latter on the lane pin registers and the reference port registers.
 
 5 Routing
 =========
@@ -206,17 +211,17 @@ the macro.
 6 Results
 =========
 
-Run R13 rebuilt the layout from nothing and passed the whole sign-off in
+Run R16 rebuilt the layout from nothing and passed the whole sign-off in
 both modes at SS, TT and FF. The table gives its main figures.
 
 ===================================== ==============================
 Figure                                Value
 ===================================== ==============================
-Setup slack, func at SS               +18.6 ps
-Hold slack, func and shift at FF      +12.5 ps
+Setup slack, func at SS               +25.0 ps
+Hold slack, func and shift at FF      +13.1 ps
 Global route overflow                 0
 Router and deck violations            0, 0
-Wire length                           358.7 mm
+Wire length                           357.5 mm
 Power at the workload                 83.9 mW
 Static drop, VDD and VSS              1.59%, 1.94% (limit 3%)
 Row pair period at ENGINES = 2        602 cycles (goal 640)
