@@ -34,8 +34,9 @@ foreach line [split $annotation \n] {
     set pin [get_pins -quiet $name]
     if {![llength $pin]} { set pin [get_ports -quiet $name] }
     if {![llength $pin]} { fail "unannotated driver $name not found in the netlist" }
+    # A driver pin left unconnected has no net at all
     set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net]} {
+    if {[llength $net] && $net ne "NULL"} {
         set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
         set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
         if {[llength $loads] || [llength $ports]} { fail "driver $name has loads and no parasitics" }
