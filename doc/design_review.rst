@@ -135,8 +135,8 @@ was fixed in the specification before the units were written.
 ===============
 
 A review of the layout of run R14 and of its records found the cases below.
-The closing sign-off run R16 and the release run R17 are still to be made,
-so the findings that they cover stay open until then.
+The closing sign-off run R16 and the release run R17, both passed, cover
+the findings below as the table names.
 
 .. list-table:: Layout review
  :header-rows: 1

@@ -8,9 +8,9 @@ Similaun-DPD integration notes
 
 Similaun-DPD is delivered as one hardened macro, ``similaun_dpd``, which the
 chip places four times, once per transmit chain. The measured figures of
-these notes come from the signed-off layout of run R14. Each one that the
-release run will replace is marked ``R14`` in a Run column or stands in a
-sentence that names run R14.
+these notes come from the release run R17 (``make release`` on commit
+d5d0fee), whose layout and figures equal those of the closing sign-off run
+R16. Each figure that a later layout will change is marked with its run.
 
 1 Hand-off package
 ==================
@@ -54,13 +54,13 @@ that the block's SDC counts from the mean clock arrival (section 4) is
 written as a plain figure against the edge at the block's clock pin. The
 figure is the budget plus the arrival at the register nearest the mean,
 late for ``-max`` and early for ``-min``, so at SS a ``ref_*`` input reads
-``-min 258.686 -max 757.332`` and a ``coef_*`` output ``-min -258.686 -max
-92.668`` in run R14. A negative ``-min`` output delay means that the output
+``-min 252.226 -max 750.339`` and a ``coef_*`` output ``-min -252.226 -max
+99.661`` in run R17. A negative ``-min`` output delay means that the output
 must not change until that many ps after the edge. ``make handoff-check``
 reads each SDC in OpenSTA with only the delivered netlist and SPEF and the
 kit's Liberty, fails on any warning or error except the kit's own Liberty
 warning 1212, and compares the worst setup and hold slack with sign-off's.
-In run R14 all six agreed within 0.05 ps, against an allowance of 2 ps.
+In run R17 all six agreed within 0.05 ps, against an allowance of 2 ps.
 Its failing twin, ``make handoff-check-bad``, reads a copy without
 ``core_clk`` and a copy with the ``ref_*`` budget 600 ps later, and must fail
 on both.
@@ -134,13 +134,13 @@ arrival and with the port's driver included.
 Corner Mean, all      Earliest port  Latest port    Latest       Limit   Run
        registers      register       register       register
 ====== ============== ============== ============== ============ ======= =====
-SS     281.5          277.0          281.0          290.3        350     R14
-TT     208.2          206.4          209.9          213.8        350     R14
-FF     167.8          167.2          170.4          172.6        350     R14
+SS     273.4          270.6          272.8          280.8        350     R17
+TT     202.0          201.3          204.6          208.7        350     R17
+FF     162.6          162.7          166.7          169.5        350     R17
 ====== ============== ============== ============== ============ ======= =====
 
 Sign-off counts the port budgets of section 4 from its own mean arrival,
-which was 283.0, 209.7 and 169.2 ps at SS, TT and FF in run R14.
+which was 276.3, 204.4 and 164.8 ps at SS, TT and FF in run R17.
 
 The SRAM clock pins hang on branches of their own from the root of the
 register tree and are clocked earlier than the registers, which takes the
@@ -151,9 +151,9 @@ that it leaves, in ps.
 Corner SRAM clock pins   Ahead of the      Skew,      Skew, with  Limit   Run
                          mean              registers  SRAM pins
 ====== ================= ================= ========== =========== ======= =====
-SS     228.3 to 234.6    47.0 to 53.2      18.3       62.0        80      R14
-TT     170.9 to 174.2    34.0 to 37.3      12.2       42.8        80      R14
-FF     139.1 to 140.5    27.3 to 28.7      10.1       33.5        80      R14
+SS     215.4 to 225.9    47.4 to 57.9      16.0       65.4        80      R17
+TT     159.7 to 168.0    34.0 to 42.3      11.8       49.0        80      R17
+FF     128.8 to 135.9    26.7 to 33.8      12.8       40.7        80      R17
 ====== ================= ================= ========== =========== ======= =====
 
 The advance is closed inside the block's own timing. The chip sees it only
@@ -174,17 +174,17 @@ Corner Clock     Clock     Spread    Spread    Window left at    Run
        insertion insertion lane A    lane B    the pins, A / B
        lane A    lane B                        (either side)
 ====== ========= ========= ========= ========= ================= =====
-SS     86.3      86.8      2.2       2.3       447.8 / 447.7     R14
-TT     61.3      61.6      1.8       1.8       448.2 / 448.2     R14
-FF     47.8      48.1      1.6       1.6       448.4 / 448.4     R14
+SS     82.7      85.2      2.3       1.8       447.7 / 448.2     R17
+TT     58.6      60.4      1.7       1.2       448.3 / 448.8     R17
+FF     46.1      47.5      1.4       1.1       448.6 / 448.9     R17
 Limit  150       150       60        60
 ====== ========= ========= ========= ========= ================= =====
 
 3.3 Ring clock and crossings
 ----------------------------
 
-``ring_clk`` reached its registers at 74.4, 52.5 and 40.9 ps at SS, TT and
-FF in run R14, and has no insertion limit. The four clocks are
+``ring_clk`` reaches its registers at up to 75.8, 53.2 and 41.1 ps at SS,
+TT and FF in run R17, and has no insertion limit. The four clocks are
 asynchronous to each other. The chip must time no path between them
 beyond the bounds that the block's SDCs carry.
 
@@ -258,8 +258,8 @@ to 223.776 um. The table gives them as the final layout places them.
 ===== ===== =========== =========== ====== =========================== =====
 Pin   Layer Width (um)  Pitch (um)  Straps Centres (um)                Run
 ===== ===== =========== =========== ====== =========================== =====
-VDD   M8    1.600       8.0         17     y = 7.68 + 8 k, k = 0 to 16 R14
-VSS   M8    1.600       8.0         17     y = 5.08 + 8 k, k = 0 to 16 R14
+VDD   M8    1.600       8.0         17     y = 7.68 + 8 k, k = 0 to 16 R17
+VSS   M8    1.600       8.0         17     y = 5.08 + 8 k, k = 0 to 16 R17
 ===== ===== =========== =========== ====== =========================== =====
 
 The abstract gives the same pins: 17 of each net on M8, 1.6 um wide and
@@ -278,8 +278,8 @@ workload's power.
 ===== =========== ========== ========== ======= =====
 Rail  Feed points Drop (%)   Drop (mV)  Share   Run
 ===== =========== ========== ========== ======= =====
-VDD   102         1.59       11.2       3%      R14
-VSS   85          1.94       13.6       3%      R14
+VDD   102         1.59       11.2       3%      R17
+VSS   85          1.94       13.6       3%      R17
 ===== =========== ========== ========== ======= =====
 
 A wider M9 pitch at the chip puts more current on each M8 strap and was
@@ -298,9 +298,9 @@ The drop figures above use the same SRAM figures.
 ================= =========== ============= ========== =====
 Part              Power (mW)  Current (mA)  Kind       Run
 ================= =========== ============= ========== =====
-Logic             14.56       20.8          computed   R14
-SRAMs             69.37       99.1          estimate   R14
-Block             83.92       119.9         estimate   R14
+Logic             14.52       20.7          computed   R17
+SRAMs             69.37       99.1          estimate   R17
+Block             83.89       119.8         estimate   R17
 ================= =========== ============= ========== =====
 
 6 Resets
@@ -343,11 +343,11 @@ from the flush test of the final netlist.
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
 ============== ========== ======== ========== =====
-0              core_clk   1,321    inverted   R14
-1 to 8         core_clk   1,322    true       R14
-9              orxa_clk   316      true       R14
-10             orxb_clk   316      true       R14
-11             ring_clk   103      inverted   R14
+0              core_clk   1,321    inverted   R17
+1 to 8         core_clk   1,322    true       R17
+9              orxa_clk   316      true       R17
+10             orxb_clk   316      true       R17
+11             ring_clk   103      inverted   R17
 ============== ========== ======== ========== =====
 
 ``scan_en`` high selects the shift path of every scan flop. It is also the
@@ -357,16 +357,15 @@ high and clocks each chain with its own domain's clock at up to 100 MHz.
 ``scan_in`` is sampled on the rising edge and ``scan_out`` changes after
 it. The four clocks may shift together, because no chain crosses a domain
 and none needs a lockup latch. A full load takes 1,322 shift cycles, the
-length of the longest chain in run R14. The flush test shifted every chain
+length of the longest chain in run R17. The flush test shifted every chain
 on one 100 MHz clock with every reset held high. Shifting with a reset
 asserted was not simulated.
 
 In the functional mode each ``scan_out`` shows the last flop of its chain.
-The scan stitching now chooses that flop among flops that their domain's
-reset clears, so every ``scan_out`` is known after reset in either mode.
-In run R14, chains 0 to 6, 9 and 10 still ended on flops that no reset
-clears. The four-state reset check of the closing run R16 will confirm the
-change.
+The scan stitching chooses that flop among ungated flops that their
+domain's reset clears, so every ``scan_out`` is known after reset in either
+mode. The four-state reset check of runs R16 and R17 judged ``scan_out``
+like every other output and found no unknown bit after reset.
 
 8 Known limits
 ==============
@@ -378,9 +377,9 @@ Limit                      Effect                                       Run
 ========================== ============================================ =====
 Typical-only SRAM views    every SRAM timing arc (derated by 10%) and
                            every SRAM power figure is an estimate
-DRC windows                the deck ran on 69 of the die's 345 windows  R14
+DRC windows                the deck ran on 69 of the die's 345 windows  R17
                            of 10 um
-RTL compare points         734 of 39,408 rest on 64 random runs of      R14
+RTL compare points         734 of 39,408 rest on 64 random runs of      R17
                            20,000 cycles rather than on proof
 Supply feed                the drop assumes the chip's M9 straps every
                            40 um per rail (section 5.2)

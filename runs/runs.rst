@@ -49,6 +49,9 @@ R15 chains end on flops that     sign-off  +25.0   0     +13.1        0        0
 R16 ``make signoff`` in a fresh  sign-off  +25.0   0     +13.1        0        0      17,161     signoff_full_3
     clone of commit 95bd349,
     closing run, passed
+R17 ``make release`` in a fresh  sign-off  +25.0   0     +13.1        0        0      17,161     release_1_0
+    clone of commit d5d0fee,
+    release bars, passed
 === ============================ ========= ======= ===== ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
