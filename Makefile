@@ -31,9 +31,10 @@ help:
 	@echo "picture            image of the placed design"
 	@echo "picture-final      image of the routed design"
 	@echo "doc-picture        small image of the routed design for the documents"
-	@echo "signoff            rebuild the layout from nothing and run the whole sign-off"
+	@echo "eco                release 1.1: the logic change on the base layout, to its final DEF and GDS"
+	@echo "signoff            rebuild the base layout and the release 1.1 change from nothing, and sign off both"
 	@echo "signoff-quick      slack and electrical limits of the layout as built"
-	@echo "release            clean rebuild, sign-off with the release bars, own checks and hand-off"
+	@echo "release            clean rebuild of both, sign-off (release bars on release 1.1), own checks and hand-off"
 	@echo "worst-paths        worst endpoints and bounds on sign-off's parasitics, for the run record"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
@@ -128,61 +129,120 @@ ci-flow:
 .PHONY: help synth floorplan place cts route final picture picture-final doc-picture check-floorplan check-floorplan-bad ci-flow
 
 # ============================================================================
+# Release 1.1 change
+# ============================================================================
+# The design of record is release 1.1: the release 1.0 layout (make final,
+# the base) with the logic change applied by the layout change script. Its
+# own sign-off configuration, checks and hand-off use the variables below.
+ECO_CONFIG      = signoff/$(DESIGN)_eco.toml
+ECO_CHECKS      = $(BUILD_ROOT)/checks_eco
+ECO_REPORTS     = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/eco
+ECO_VARS        = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHECKS=$(ECO_CHECKS) \
+                  SYNTH_NETLIST=$(ECO_SYNTH) RESET_TB=$(ECO_SRC)/scripts/reset_x_tb.sv
+
+eco: eco-final
+
+.PHONY: eco
+
+# ============================================================================
 # Sign-off
 # ============================================================================
-# The whole sign-off on a layout rebuilt from nothing: the flow's build
-# folder is emptied first, so that no result of an earlier run stands in.
-# signoff-quick judges slack and electrical limits of the layout as it is.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-SIGNOFF_JOBS  = 4
-SIGNOFF_OUT   = $(BUILD_ROOT)/signoff_full
-SIGNOFF_FLAGS =
+# The whole sign-off of both configurations on layouts rebuilt from nothing:
+# the build folders are emptied first, so that no result of an earlier run
+# stands in. The base and the change are signed off side by side once the
+# base layout exists. signoff-quick judges slack and electrical limits of a
+# layout as it is. SIGNOFF_FLAGS=--record writes the runs' figures to
+# runs/signoff.csv.
+SIGNOFF_JOBS    = 4
+SIGNOFF_OUT     = $(BUILD_ROOT)/signoff_full
+ECO_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_eco
+SIGNOFF_FLAGS   =
 
 signoff:
-	rm -rf $(FLOW_BUILD)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(CHECKS) $(ECO_CHECKS)
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) -j 2 signoff-base signoff-eco
+
+signoff-base:
+	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_OUT).log 2>&1 || { tail -40 $(SIGNOFF_OUT).log; exit 1; }
+	tail -40 $(SIGNOFF_OUT).log
 	$(MAKE) clock-report
 	$(MAKE) own-checks SIGNOFF_OUT=$(SIGNOFF_OUT)
 	$(MAKE) worst-paths SIGNOFF_OUT=$(SIGNOFF_OUT)
+
+signoff-eco:
+	$(MAKE) eco-final
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(ECO_SIGNOFF_OUT).log 2>&1 || { tail -40 $(ECO_SIGNOFF_OUT).log; exit 1; }
+	tail -40 $(ECO_SIGNOFF_OUT).log
+	$(MAKE) clock-report $(ECO_VARS)
+	$(MAKE) own-checks $(ECO_VARS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
+	$(MAKE) worst-paths $(ECO_VARS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \
 	  --only slack,electrical --out $(BUILD_ROOT)/signoff_quick
 
-.PHONY: signoff signoff-quick
+eco-signoff-quick: $(ECO_RESULTS)/6_final.gds
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,goals,slack,electrical --out $(BUILD_ROOT)/signoff_eco_quick
+
+.PHONY: signoff signoff-base signoff-eco signoff-quick eco-signoff-quick
 
 # ============================================================================
 # Release
 # ============================================================================
-# The release run: from a clean checkout and an emptied build, the layout
-# to GDS, sign-off with the release bars, the clock report, the own checks
-# (lane report included), the worst-path report, the hand-off views and
-# their read check. Any failure or missing file stops it.
-RELEASE_OUT   = $(BUILD_ROOT)/signoff_release
-RELEASE_LOG   = $(BUILD_ROOT)/release.txt
+# The release run: from a clean checkout and an emptied build, the base
+# layout to GDS and its sign-off, and side by side the release 1.1 change
+# with the release bars, each with the clock report, the own checks (lane
+# report included) and the worst-path report. The hand-off views come from
+# the release 1.1 layout, with their read check and their comparison with
+# flat timing. Any failure or missing file stops it.
+RELEASE_OUT     = $(BUILD_ROOT)/signoff_release_base
+ECO_RELEASE_OUT = $(BUILD_ROOT)/signoff_release
+RELEASE_LOG     = $(BUILD_ROOT)/release.txt
 
 release:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "FAIL release: the checkout is not clean"; exit 1; }
-	rm -rf $(FLOW_BUILD) $(CHECKS) $(RELEASE_OUT)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(CHECKS) $(ECO_CHECKS) $(RELEASE_OUT) $(ECO_RELEASE_OUT)
 	@mkdir -p $(BUILD_ROOT)
 	echo "release of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(RELEASE_LOG)
 	$(MAKE) final
-	signoff run signoff/$(DESIGN).toml --release -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
-	  2>&1 | tee $(RELEASE_OUT).log
-	grep -q "^SIGNOFF PASS" $(RELEASE_OUT).log
-	$(MAKE) clock-report
-	$(MAKE) own-checks SIGNOFF_OUT=$(RELEASE_OUT)
-	$(MAKE) worst-paths SIGNOFF_OUT=$(RELEASE_OUT)
-	$(MAKE) handoff SIGNOFF_OUT=$(RELEASE_OUT)
-	$(MAKE) handoff-check SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) -j 2 release-base release-eco
+	$(MAKE) handoff $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(MAKE) handoff-check $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(MAKE) handoff-models $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(MAKE) handoff-models-bad $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	echo "base (release 1.0 layout, signoff/$(DESIGN).toml):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(RELEASE_OUT).log >> $(RELEASE_LOG)
 	cat $(CHECKS)/own_checks.txt >> $(RELEASE_LOG)
+	echo "release 1.1 ($(ECO_CONFIG), --release):" >> $(RELEASE_LOG)
+	grep "^SIGNOFF" $(ECO_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(ECO_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff/manifest.txt >> $(RELEASE_LOG)
 	echo "release ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(RELEASE_LOG)
 	cat $(RELEASE_LOG)
 
-.PHONY: release
+release-base:
+	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
+	  > $(RELEASE_OUT).log 2>&1 || { tail -40 $(RELEASE_OUT).log; exit 1; }
+	tail -40 $(RELEASE_OUT).log
+	grep -q "^SIGNOFF PASS" $(RELEASE_OUT).log
+	$(MAKE) clock-report
+	$(MAKE) own-checks SIGNOFF_OUT=$(RELEASE_OUT)
+	$(MAKE) worst-paths SIGNOFF_OUT=$(RELEASE_OUT)
+
+release-eco:
+	$(MAKE) eco-final
+	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_RELEASE_OUT) \
+	  > $(ECO_RELEASE_OUT).log 2>&1 || { tail -40 $(ECO_RELEASE_OUT).log; exit 1; }
+	tail -40 $(ECO_RELEASE_OUT).log
+	grep -q "^SIGNOFF PASS" $(ECO_RELEASE_OUT).log
+	$(MAKE) clock-report $(ECO_VARS)
+	$(MAKE) own-checks $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(MAKE) worst-paths $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+
+.PHONY: release release-base release-eco
 
 # ============================================================================
 # Testbench, model and other checks
@@ -200,13 +260,16 @@ check-vectors:
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# The function checks of the sign-off command on the RTL and the bench, then
-# the layout flow to placement with its checks
+# The function checks of the sign-off command on the RTL and the bench, of
+# the base and of the patched copy of release 1.1, then the base's layout
+# flow to placement with its checks
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 
 ci:
 	$(MAKE) check-vectors
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function
+	$(MAKE) eco-src
+	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function_eco
 	$(MAKE) ci-flow
 
 .PHONY: ci

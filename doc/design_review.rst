@@ -203,3 +203,56 @@ the chip needs found the cases below.
    - minor
    - The notes name ``build/flow/handoff`` and one SPEF from sign-off's extraction, whose three corners are identical.
    - ``make handoff``
+
+5 Release 1.1 change
+====================
+
+The plan for the release 1.1 change (lane reset status and START refusal,
+made on the release 1.0 layout) was reviewed before the change was written,
+and the project's own documents were read for the release. The findings and
+their cover are below.
+
+.. list-table:: Release 1.1 review
+ :header-rows: 1
+ :widths: 6 34 8 32 20
+
+ * - ID
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - E1
+   - The register bank has no lane input, and the lane's own synchronized reset leaves ``lane_rx`` only as its core-clock copy. Wiring that copy in makes the crossing core to ring, so new lane-to-ring exceptions would match no path, and taking the lane synchronizer's second stage adds a load to the last flops of chains 9 and 10.
+   - serious
+   - The bits take the reset pins themselves into the ring domain through two-flop synchronizers in the register bank. The change touches ``reg_bank.v`` and the two pin nets in ``similaun_dpd.v``, nothing in ``lane_rx.v``. No SDC exception is added, since the reset-pin bound covers the new paths, and each new first stage is listed under its pin's reset crossing.
+   - sign-off's ``equiv``, ``rtl``, ``crossings`` and ``exceptions`` on the release 1.1 layout
+ * - E2
+   - Rebuilding the base from the version history with the sources edited in place breaks the ECO form and the build from a clean checkout: a checkout without the release commit builds nothing, and the flow in continuous integration would lay out the changed RTL from scratch, which is not the release.
+   - serious
+   - The RTL and flow scripts of release 1.0 stay as released, so ``make final`` rebuilds the base. The RTL, testbench and own-check changes are patches in ``eco/`` applied to a copy. The change has its own sign-off configuration with a ``[frozen]`` table and its own goals. Continuous integration stays on the base flow and adds the function checks of the patched copy.
+   - ``make signoff`` and ``make release`` from a clean checkout, ``make ci``
+ * - E3
+   - The bits miss the case they are for if they are built on the lane synchronizer. With the lane clock stopped and its pin low, the lane synchronizer never clocks, so such a bit reads 0, START is accepted and the capture waits until a core or ring reset, and from power-up with the clock off the bit is unknown. The plan also said that a lane in reset ends a run 0.6 ms after START, while it is about 40 ns.
+   - serious
+   - The bits sample the reset pins on the ring clock, and START is refused while either is 1. The rationale is corrected. A lane clock that stops with its pin high stays a listed limit of the specification.
+   - testbench runs with the pin low and the lane clock stopped, START refused; the four-state reset check with a lane clock off
+ * - E4
+   - The own checks hard-code release 1.0. The reset check expects ID 0x5D01 and fails on the changed netlist, and the scan check's chain table comes from stitching, so four new flops would be on no chain.
+   - minor
+   - A patch in ``eco/`` updates the reset check. The layout change script rewrites the chain table, with chain 11 still ending on a flop that the ring reset clears.
+   - own checks on the release 1.1 layout
+ * - E5
+   - The hand-off comparison covered SS and FF only, while six views ship, so a TT view written with another corner loaded would pass.
+   - minor
+   - Every delivered view is compared with flat timing. The failing twin breaks a TT view among its cases.
+   - ``make handoff-models`` and its failing twin ``make handoff-models-bad``
+ * - E6
+   - Two of the project's own scripts give the same clock figures differently. For release 1.0 the README gave core_clk latest register 283.2 ps, skew 65.1 ps and lane insertion 82.7 / 85.2 ps at SS (lane report), the integration notes 280.8, 65.4 and 83.3 / 85.6 ps (clock report).
+   - minor
+   - The lane report's figures, on sign-off's extraction that the chip receives, are the figures of record in the README and the integration notes. The clock report reads the flow's own extraction, which gives the clock trunk less capacitance, and takes lane insertion at the latest lane register (the FIFO), not at the first flops. The notes say so once.
+   - the release run
+ * - E7
+   - The block carries no spare cells, so a logic change after tape-out needs new base layers.
+   - minor
+   - Listed as a known limit in the README and the integration notes. No spares are added in this release.
+   - none (listed limit)

@@ -40,7 +40,9 @@ note "base cells: [dict size $base_status]"
 # ============================================================================
 # The patch names base nets and instances as the base netlist writes them;
 # ports are found by their terminals. Clock pins are joined to a leaf of
-# their clock further down.
+# their clock further down. A new load on an input port goes behind the
+# port's own input buffer, so the pin's load seen by the chip stays as the
+# base's.
 set new_insts {}
 set touched_nets {}
 set clock_pins {}
@@ -48,7 +50,17 @@ set removed_names {}
 
 proc base_net {name} {
     set bterm [$::block findBTerm $name]
-    if {$bterm ne "NULL"} { return [$bterm getNet] }
+    if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+        set loads [$net getITerms]
+        if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1} {
+            set buffer [[lindex $loads 0] getInst]
+            if {[string match BUF* [[$buffer getMaster] getName]]} {
+                return [[$buffer findITerm Y] getNet]
+            }
+        }
+        return $net
+    }
     set net [$::block findNet $name]
     if {$net eq "NULL"} { utl::error ECO 2 "net $name of the patch is not in the base" }
     return $net
@@ -123,13 +135,23 @@ note "nets left empty and deleted: $deleted_nets"
 # Placement of the new cells
 # ============================================================================
 # Each new cell goes to the mean of the cells that it connects to, over nets
-# of at most 16 pins (clock and scan enable nets are left out). Port nets
-# are not counted, so the synchronizers sit by the register bank and the
-# long wire is the reset pin's. Cells that connect only to new cells take
+# of at most 16 pins (clock and scan enable nets are left out). Nets from a
+# port, directly or through its input buffer, are not counted, so the
+# synchronizers sit by the register bank and the long wire is the pin's. Cells that connect only to new cells take
 # the mean of those, in a few rounds.
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc from_port {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set input [[$iterm getInst] findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL" && [llength [[$input getNet] getBTerms]]} { return 1 }
+    }
+    return 0
 }
 
 set targets {}
@@ -141,7 +163,7 @@ for {set round 0} {$round < 6} {incr round} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-            if {[llength [$net getITerms]] > 16 || [llength [$net getBTerms]]} continue
+            if {[llength [$net getITerms]] > 16 || [from_port $net]} continue
             foreach other [$net getITerms] {
                 set other_inst [$other getInst]
                 if {$other_inst eq $inst} continue
