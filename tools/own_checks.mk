@@ -103,13 +103,14 @@ scan-flush-broken:
 # The synthesized netlist, and the final one once it exists. Another stage
 # can be named on the command line (RESET_STAGE=3_place).
 RESET_DIR      = $(CHECKS)/reset
+RESET_TB       = scripts/reset_x_tb.sv
 RESET_STAGE    = $(if $(wildcard $(RESULTS)/6_final.odb),6_final)
 RESET_NETLISTS = $(SYNTH_NETLIST) $(foreach stage,$(RESET_STAGE),$(CHECK_LAYOUT)/$(stage).v)
 
 # $(1) netlist, $(2) log
 define reset_x
 	@test -f $(1) || { echo "FAIL check-reset-x: no netlist $(1)"; exit 1; }
-	status=0; $(CHECK_SIM) --top reset_x_tb scripts/reset_x_tb.sv $(1) > $(2) 2>&1 || status=$$?; \
+	status=0; $(CHECK_SIM) --top reset_x_tb $(RESET_TB) $(1) > $(2) 2>&1 || status=$$?; \
 	  grep -vE "^ *Time:|^$$" $(2) | tail -n 16; \
 	  [ $$status -eq 0 ] && grep -q "^RESET X PASS" $(2)
 endef

@@ -89,6 +89,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.odb $(RESULTS)/6_fi
 	  || { tail -30 $(ECO_RESULTS)/eco.log; exit 1; }
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/2_floorplan.odb
 	mv $@.tmp $@
 	cat $(ECO_RESULTS)/eco_report.txt
 
