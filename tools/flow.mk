@@ -112,8 +112,13 @@ define CLOCK_REPORT
 
 endef
 
+# The flow's own extraction by default; CLOCK_SPEF_DIR=.../parasitics takes
+# sign-off's, whose figures are the ones of record
+CLOCK_SPEF_DIR =
+clock_spef     = $(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef,$(RESULTS)/6_final.spef)
+
 clock-report: $(RESULTS)/6_final.odb
-	$(foreach corner,SS TT FF,$(call CLOCK_REPORT,$(corner),$<,$(RESULTS)/6_final.spef,$(REPORTS)/6_clocks))
+	$(foreach corner,SS TT FF,$(call CLOCK_REPORT,$(corner),$<,$(call clock_spef,$(corner)),$(REPORTS)/6_clocks))
 
 # The same report on a copy with a register file clocked from the port and
 # an inverter on a lane pin: both faults must fail
