@@ -42,6 +42,7 @@ help:
 
 # Tool commands and their rules; each group adds its own include file
 include $(sort $(wildcard tools/*.mk))
+include eco/model_check.mk
 
 # ============================================================================
 # Synthesis
@@ -167,7 +168,7 @@ signoff-base:
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT).log 2>&1 || { tail -40 $(SIGNOFF_OUT).log; exit 1; }
 	tail -40 $(SIGNOFF_OUT).log
-	$(MAKE) clock-report
+	$(MAKE) clock-report CLOCK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	$(MAKE) own-checks SIGNOFF_OUT=$(SIGNOFF_OUT)
 	$(MAKE) worst-paths SIGNOFF_OUT=$(SIGNOFF_OUT)
 
@@ -176,7 +177,7 @@ signoff-eco:
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  > $(ECO_SIGNOFF_OUT).log 2>&1 || { tail -40 $(ECO_SIGNOFF_OUT).log; exit 1; }
 	tail -40 $(ECO_SIGNOFF_OUT).log
-	$(MAKE) clock-report $(ECO_VARS)
+	$(MAKE) clock-report $(ECO_VARS) CLOCK_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
 	$(MAKE) own-checks $(ECO_VARS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 	$(MAKE) worst-paths $(ECO_VARS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
@@ -228,7 +229,7 @@ release-base:
 	  > $(RELEASE_OUT).log 2>&1 || { tail -40 $(RELEASE_OUT).log; exit 1; }
 	tail -40 $(RELEASE_OUT).log
 	grep -q "^SIGNOFF PASS" $(RELEASE_OUT).log
-	$(MAKE) clock-report
+	$(MAKE) clock-report CLOCK_SPEF_DIR=$(RELEASE_OUT)/parasitics
 	$(MAKE) own-checks SIGNOFF_OUT=$(RELEASE_OUT)
 	$(MAKE) worst-paths SIGNOFF_OUT=$(RELEASE_OUT)
 
@@ -238,7 +239,7 @@ release-eco:
 	  > $(ECO_RELEASE_OUT).log 2>&1 || { tail -40 $(ECO_RELEASE_OUT).log; exit 1; }
 	tail -40 $(ECO_RELEASE_OUT).log
 	grep -q "^SIGNOFF PASS" $(ECO_RELEASE_OUT).log
-	$(MAKE) clock-report $(ECO_VARS)
+	$(MAKE) clock-report $(ECO_VARS) CLOCK_SPEF_DIR=$(ECO_RELEASE_OUT)/parasitics
 	$(MAKE) own-checks $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
 	$(MAKE) worst-paths $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
 

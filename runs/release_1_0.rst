@@ -100,8 +100,9 @@ every register within 280.8, 208.7 and 169.5 ps.
 
 The release bars ran the DRC deck on the same 69 of the die's 345 windows
 as the plain run, and did not judge 56,388 markers of the 15 rules that
-stock blocks break. The rtl check rests 734 of its 39,408 compare points
-on random runs. Every SRAM timing and power figure rests on typical-only
+stock blocks break. The rtl check rests 746 of its 39,408 compare points
+on random runs (an earlier version of this record gave 734, the figure of
+R14's netlist). Every SRAM timing and power figure rests on typical-only
 fakeram views. The timing models were not compared with flat timing of the
 block, and no STA tool other than OpenSTA read the SDCs. The failing twin
 of the read check, ``make handoff-check-bad``, is not part of the release

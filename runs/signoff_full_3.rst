@@ -199,8 +199,9 @@ chains 9 to 11 ending on the second stage of their reset synchronizers.
 =============
 
 The DRC deck ran on 69 of the die's 345 windows, and 56,388 markers of the
-15 rules that stock blocks break were not judged. The rtl check rests 734
-of its 39,408 compare points on random runs. Every SRAM timing and power
+15 rules that stock blocks break were not judged. The rtl check rests 746
+of its 39,408 compare points on random runs (an earlier version of this
+record gave 734, the figure of R14's netlist). Every SRAM timing and power
 figure rests on typical-only fakeram views and is an estimate. The worst
 path report was made in OpenROAD on sign-off's parasitics and is not part
 of sign-off. Shifting with a reset asserted was not simulated.
