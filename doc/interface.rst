@@ -86,7 +86,7 @@ ERROR set, and writes to them are refused.
 ======= ========== ===== ========= ==================================================
 Address Name       Type  Reset     Function
 ======= ========== ===== ========= ==================================================
-0x00    ID         R     0x5D01    block identifier
+0x00    ID         R     0x5D02    block identifier (release 1.0 read 0x5D01)
 0x01    CONTROL    W     0x0000    bit 0 START: write 1 to start a run; reads return 0
 0x02    STATUS     R     0x0000    run status, see below
 0x03    DELAY_A    RW    0x0000    bits 9:0, observed A delay in samples (0 to 1,023)
@@ -109,12 +109,19 @@ Bit    Name         Meaning
 7      LANE_RESET   a lane reset ended the last capture; no coefficients were written
 8      ABORTED      the last run was ended by a core or ring reset
 9      CORE_RESET   the core domain is in reset now
-11:10  (zero)
+10     LANE_A_RESET the lane A reset pin ``orxa_rst_n`` is low now
+11     LANE_B_RESET the lane B reset pin ``orxb_rst_n`` is low now
 15:12  RUN          run number, incremented as START is accepted (modulo 16)
 ====== ============ ====================================================================
 
 Bits 2 to 7 are reported together as the run finishes, and bits 1 to 8 are
-cleared as START is accepted.
+cleared as START is accepted. Bits 9 to 11 show the resets as they stand:
+START does not clear them, and a ring reset does not either, so ``STATUS``
+reads its reset value 0x0000 after a ring reset only with both lane reset pins
+high. Bits 10 and 11 take the pins through a two-flop synchronizer on
+``ring_clk`` and need no lane clock; they change one to two ring cycles after
+the pin, and a read executed more than two ring cycles after a pin change
+returns its new level (specification, section 2.4).
 
 4 Outcomes where requests meet
 ==============================
@@ -129,7 +136,9 @@ Write to DELAY_A, DELAY_B or ROWS while BUSY             refused: ERROR set, reg
 Write of ROWS outside 24 to 1,021                        refused: ERROR set, register unchanged
 START while BUSY                                         refused: ERROR set, the running run goes on
 START while the core is in reset                         refused: ERROR set
-Access to CONTROL or STATUS while the core is in reset   ERROR set; a STATUS read still returns the status
+START while LANE_A_RESET or LANE_B_RESET is 1            refused: ERROR set
+Access to CONTROL or STATUS while the core is in reset   ERROR set; a STATUS read still returns the status,
+                                                         LANE_A_RESET and LANE_B_RESET included
 Setup writes in back-to-back frames                      each executed in order; the later one wins
 STATUS read in the frame right after START               BUSY = 1, DONE = 0, RUN incremented
 Ring frame while the ring domain is in reset             dropped; ``ring_out_valid`` stays 0
@@ -142,9 +151,14 @@ Reference sample while the core is in reset              dropped
 Core reset in the middle of a coefficient set            no further write and no ``coef_last``; the actuator keeps
                                                          its active set; ABORTED set
 Ring reset during a run                                  the core aborts as for a core reset; setup and status
-                                                         return to their reset values
+                                                         return to their reset values, except that
+                                                         LANE_A_RESET and LANE_B_RESET show the pins
 Lane reset during capture                                capture ends; the run finishes with LANE_RESET and
                                                          writes no coefficients
 Lane reset outside capture                               the sample counters restart together when the lane
                                                          leaves reset
+Lane reset pin low while its lane clock is stopped       LANE_A_RESET or LANE_B_RESET is 1 and START is refused;
+                                                         the lane domain enters reset when its clock runs
+START while a lane clock is stopped with its pin high    accepted; the capture waits with BUSY set (a stated
+                                                         limit, specification, section 2.4)
 ======================================================== ==========================================================

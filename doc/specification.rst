@@ -80,11 +80,20 @@ ring_rst_n    2 ring cycles after the ring node, setup registers, status, the
               pin rises               ring side of the handshake
 ============= ======================= =========================================
 
+Each lane reset pin also passes a two-flop synchronizer of its own on
+``ring_clk``, without reset and without the lane clock, which gives
+``STATUS.LANE_A_RESET`` or ``LANE_B_RESET`` (section 2.4).
+
 Every reset must be held low for at least 40 ns while all four clocks run. This
 covers the slowest path that a reset must clear: a core reset is seen by the
 ring side through a two-flop synchronizer on the 10 ns ring clock (at most
 three ring cycles, 30 ns, after the core domain enters reset), and the core
 reset reaches the lane side of each FIFO within three lane cycles.
+
+A lane reset pin may also be low while its lane clock is stopped, as when the
+receiver is switched off. The lane domain enters reset only on edges of its
+own clock, so the 40 ns count from the time that the lane clock runs again,
+and the pin must stay low that long before it rises.
 
 A lane takes samples again from the 8th rising edge of its clock after
 ``orx*_rst_n`` rises, counting the first edge that samples the pin high as the
@@ -106,12 +115,16 @@ A reset of one domain alone has these effects:
   ``coef_last`` of an interrupted set is never sent. The ring side sees the
   core enter reset, clears ``BUSY`` and sets ``ABORTED``. While the core is in
   reset, ``STATUS.CORE_RESET`` is 1 and accesses to ``CONTROL`` and ``STATUS``
-  answer with the error bit.
+  answer with the error bit. A ``STATUS`` read still returns the status,
+  ``LANE_A_RESET`` and ``LANE_B_RESET`` included.
 - ``orxa_rst_n`` or ``orxb_rst_n`` empties that lane's FIFO. If a capture is
   running, it ends, the run finishes with ``LANE_RESET`` set and no
-  coefficients are written.
+  coefficients are written. While the pin is low, ``STATUS.LANE_A_RESET``
+  (``LANE_B_RESET`` for lane B) is 1 and START is refused.
 - ``ring_rst_n`` returns the setup registers to their reset values and clears
-  ``STATUS`` and the run number. The core sees the ring domain enter reset and
+  ``STATUS`` and the run number, apart from the bits that show resets as they
+  stand (``CORE_RESET``, ``LANE_A_RESET``, ``LANE_B_RESET``). The core sees the
+  ring domain enter reset and
   aborts a running run as a core reset would, without writing further
   coefficients.
 
@@ -126,6 +139,61 @@ either lane is in reset, so they start together when the last of the three
 domains leaves reset. The offset between the counts of matching reference and
 observed samples is then fixed for as long as the three domains stay out of
 reset, and the delay registers calibrate it.
+
+2.4 Lane reset bits
+-------------------
+
+``STATUS.LANE_A_RESET`` and ``LANE_B_RESET`` (interface document, section 3)
+are 1 while ``orxa_rst_n`` or ``orxb_rst_n`` is low. Each pin is taken into the
+ring domain by the two-flop synchronizer of section 2.2, which does not need
+the lane clock, so a lane whose clock has stopped still shows its reset. The
+bits show the pins as they stand, as ``CORE_RESET`` shows the core: START does
+not clear them. While either bit is 1, START is refused with the error bit, as
+it is while the core is in reset.
+
+With the clocks running, a bit follows its pin as below, counted from the pin
+change.
+
+=========== ========================================= ==========================
+Pin         Bit                                       Earliest STATUS read to
+                                                      return the new level
+=========== ========================================= ==========================
+falls       becomes 1 on the second ring edge after   executed 20 to 30 ns (2 to
+            the fall, 10 to 20 ns (1 to 2 ring        3 ring cycles) after the
+            cycles) after it                          fall
+rises       becomes 0 on the second ring edge after   executed 20 to 30 ns (2 to
+            the rise, 10 to 20 ns (1 to 2 ring        3 ring cycles) after the
+            cycles) after it                          rise
+=========== ========================================= ==========================
+
+The first ring edge after the pin change samples the pin, 0 to 10 ns after the
+change, and the second flop passes it on one ring cycle later. A ``STATUS``
+read returns the bits as they stand in the ring cycle before the edge that
+executes the frame, the edge that takes the idle cycle after its data word. A
+read executed more than two ring cycles (20 ns) after a pin change therefore
+returns the new level, and a read executed less than two ring cycles after it
+returns the old one. A pin change inside the setup window of a ring edge may
+be taken one edge later, which adds that window to each bound.
+
+The lane domain leaves reset two lane cycles after its pin rises, at most
+4.1 ns, and the capture sees that release within three core cycles more. A
+bit falls at least 10 ns after its pin rises, so it never reads 0 while its
+lane is still in reset from its pin, and a START accepted once it reads 0 is
+not ended by that reset.
+
+While the core is in reset, a ``STATUS`` read answers with the error bit and
+still returns both bits. The synchronizers have no reset, so a ring reset does
+not clear the bits: from the first frame after a ring reset they show the pins.
+When all four pins rise together, the bits fall within one ring edge of the
+ring domain's release, before the first frame after it can be executed, so
+they read 0 from that frame.
+
+A lane reset acts in the lane domain only on edges of the lane clock. A lane
+clock that stops while its pin is high is a stated limit: the bit reads 0,
+START is accepted and the capture waits with ``BUSY`` set. If the pin then
+falls while the clock is stopped, the bit reads 1 and further STARTs are
+refused, but the running capture waits on until the lane clock runs again and
+the lane reset ends it with ``LANE_RESET``, or until a core or ring reset.
 
 3 Capture
 =========
