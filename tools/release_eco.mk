@@ -76,7 +76,9 @@ eco-patch: $(ECO_PATCH)
 # Layout change
 # ============================================================================
 # The patch on the base's final database, then the flow's own final report
-# and GDS merge on the result, as a flow variant of its own
+# and GDS merge on the result, as a flow variant of its own. The two flow
+# steps run one after the other, since the merge reads the report's DEF and
+# a parallel make would start both.
 ECO_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.tsv eco/eco.tcl
@@ -95,7 +97,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.odb $(RESULTS)/6_fi
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb flow/final_report.tcl
 	rm -f $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
-	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-gds
 
 eco-final: $(ECO_RESULTS)/6_final.gds
 
