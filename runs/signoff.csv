@@ -13,3 +13,17 @@ similaun_dpd,setup_slack_ns,0.025
 similaun_dpd,synth_cells,52011
 similaun_dpd,timed_endpoints,52632
 similaun_dpd,wire_length_um,357463
+similaun_dpd_eco,bench_row_pair_cycles,602
+similaun_dpd_eco,cell_area_um2,9730.21
+similaun_dpd_eco,core_area_um2,30785.5
+similaun_dpd_eco,die_area_um2,31569.8
+similaun_dpd_eco,excepted_endpoints,560
+similaun_dpd_eco,exceptions,32
+similaun_dpd_eco,hold_slack_ns,0.011367
+similaun_dpd_eco,max_delays_ns,1
+similaun_dpd_eco,period_ns,1
+similaun_dpd_eco,power_mw,83.89
+similaun_dpd_eco,setup_slack_ns,0.025
+similaun_dpd_eco,synth_cells,51583
+similaun_dpd_eco,timed_endpoints,52648
+similaun_dpd_eco,wire_length_um,357854
