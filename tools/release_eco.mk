@@ -79,6 +79,9 @@ eco-patch: $(ECO_PATCH)
 # and GDS merge on the result, as a flow variant of its own. The two flow
 # steps run one after the other, since the merge reads the report's DEF and
 # a parallel make would start both.
+# The change's results folder also takes the base's floorplan and clock tree
+# stages, which are its own, for the checks that read them (layout targets,
+# the lane report's failing twin)
 ECO_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.tsv eco/eco.tcl
@@ -91,7 +94,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.odb $(RESULTS)/6_fi
 	  || { tail -30 $(ECO_RESULTS)/eco.log; exit 1; }
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(RESULTS)/2_floorplan.odb $(ECO_RESULTS)/2_floorplan.odb
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/4_cts.odb $(ECO_RESULTS)/
 	mv $@.tmp $@
 	cat $(ECO_RESULTS)/eco_report.txt
 
