@@ -7,10 +7,13 @@ Similaun-DPD integration notes
 ===============================
 
 Similaun-DPD is delivered as one hardened macro, ``similaun_dpd``, which the
-chip places four times, once per transmit chain. The measured figures of
-these notes come from the release run R17 (``make release`` on commit
-d5d0fee), whose layout and figures equal those of the closing sign-off run
-R16. Each figure that a later layout will change is marked with its run.
+chip places four times, once per transmit chain. The delivery is release
+1.1: the release 1.0 layout with the lane reset status bits and the START
+refusal added by a layout change that moved no cell (``doc/interface.rst``
+gives the registers, ID 0x5D02). The measured figures of these notes come
+from the release run R19 (``make release``), which signed off the release
+1.1 layout. Each figure that a later layout will change is marked with its
+run.
 
 1 Hand-off package
 ==================
@@ -79,8 +82,26 @@ parasitics. With several corners loaded, the fast model would take the
 slow clock-to-output delay and hide hold misses at the chip level. The
 shift models carry the 12 setup arcs of ``scan_in``, which the func models
 drop. The model writer leaves out path exceptions that use ``-through`` or
-``-to``, so a model can be tighter than flat timing. The models were not
-compared with flat timing of the block.
+``-to``, so a model can be tighter than flat timing.
+
+``make handoff-models`` compares each of the six models with flat timing of
+the delivered netlist, SPEF and SDC. Both sides read the view's own SDC, the
+model in a one-cell wrapper, and the worst slack of every port group is
+compared for input setup and hold and for clock-to-output late and early.
+The tolerance of a group is 1.5 ps, for reading the tables between their
+index points, plus the largest Elmore delay of the group's boundary nets,
+because a model holds each boundary net as a lumped load driven from an
+ideal source. Its failing twin, ``make handoff-models-bad``, breaks a func TT
+view (the FF model under the TT name), a shift TT output table and a shift
+FF constraint table, and must fail on exactly those.
+
+A setup arc cannot carry the reset pins' bound of 1,000 ps, which the SDC
+sets with ``-ignore_clock_latency``, because the arc is measured from the
+block's clock pin with the insertion taken off. Read from the models, the
+reset pins show 30 to 240 ps more slack than the block has (``core_rst_n``
+the most, at SS). The chip must time the reset pins from the SDC and the
+netlist, or allow that margin. The comparison therefore holds the reset
+pins to slack plus the target clock delay on both sides.
 
 2 Placement in the chip
 =======================
@@ -127,20 +148,27 @@ Reference samples and coefficients cross between the block and the
 actuator synchronously, so the actuator's clock must be balanced to the
 ``core_clk`` insertion at the block's port registers (65 reference and 48
 coefficient registers). The table gives that insertion per corner from the
-clock report, in ps from the ``core_clk`` pin, midway between early and late
-arrival and with the port's driver included.
+clock report on sign-off's extraction, in ps from the ``core_clk`` pin,
+midway between early and late arrival and with the port's driver included.
 
 ====== ============== ============== ============== ============ ======= =====
 Corner Mean, all      Earliest port  Latest port    Latest       Limit   Run
        registers      register       register       register
 ====== ============== ============== ============== ============ ======= =====
-SS     273.4          270.6          272.8          280.8        350     R17
-TT     202.0          201.3          204.6          208.7        350     R17
-FF     162.6          162.7          166.7          169.5        350     R17
+SS     276.3          274.5          276.1          283.1        350     R19
+TT     204.5          204.6          207.4          211.3        350     R19
+FF     164.9          165.6          169.5          171.9        350     R19
 ====== ============== ============== ============== ============ ======= =====
 
+The lane report, on the same extraction, gives the latest register as
+283.2, 211.3 and 171.8 ps. It is the figure of record (README), and the two
+differ only in rounding. Release 1.0's notes took the clock report on the
+flow's own extraction, which gives the clock trunk about 2 fF less and every
+``core_clk`` arrival about 2.3 ps less (280.8 ps latest at SS in run R17);
+the port registers there read 270.6 to 272.8 ps at SS, 3 to 4 ps early.
+
 Sign-off counts the port budgets of section 4 from its own mean arrival,
-which was 276.3, 204.4 and 164.8 ps at SS, TT and FF in run R17.
+which was 276.3, 204.4 and 164.8 ps at SS, TT and FF in run R19.
 
 The SRAM clock pins hang on branches of their own from the root of the
 register tree and are clocked earlier than the registers, which takes the
@@ -151,9 +179,9 @@ that it leaves, in ps.
 Corner SRAM clock pins   Ahead of the      Skew,      Skew, with  Limit   Run
                          mean              registers  SRAM pins
 ====== ================= ================= ========== =========== ======= =====
-SS     215.4 to 225.9    47.4 to 57.9      16.0       65.4        80      R17
-TT     159.7 to 168.0    34.0 to 42.3      11.8       49.0        80      R17
-FF     128.8 to 135.9    26.7 to 33.8      12.8       40.7        80      R17
+SS     218.1 to 230.1    46.2 to 58.1      14.3       65.1        80      R19
+TT     161.9 to 171.8    32.7 to 42.6      11.9       49.4        80      R19
+FF     130.8 to 139.4    25.5 to 34.1      13.1       41.2        80      R19
 ====== ================= ================= ========== =========== ======= =====
 
 The advance is closed inside the block's own timing. The chip sees it only
@@ -174,17 +202,21 @@ Corner Clock     Clock     Spread    Spread    Window left at    Run
        insertion insertion lane A    lane B    the pins, A / B
        lane A    lane B                        (either side)
 ====== ========= ========= ========= ========= ================= =====
-SS     82.7      85.2      2.3       1.8       447.7 / 448.2     R17
-TT     58.6      60.4      1.7       1.2       448.3 / 448.8     R17
-FF     46.1      47.5      1.4       1.1       448.6 / 448.9     R17
+SS     82.7      85.2      2.3       1.8       447.7 / 448.2     R19
+TT     58.6      60.4      1.7       1.2       448.3 / 448.8     R19
+FF     46.1      47.5      1.4       1.1       448.6 / 448.9     R19
 Limit  150       150       60        60
 ====== ========= ========= ========= ========= ================= =====
 
 3.3 Ring clock and crossings
 ----------------------------
 
-``ring_clk`` reaches its registers at up to 75.8, 53.2 and 41.1 ps at SS,
-TT and FF in run R17, and has no insertion limit. The four clocks are
+``ring_clk`` reaches its registers at up to 78.0, 54.7 and 42.3 ps at SS, TT
+and FF
+in run R19, and has no insertion limit. The lane report's lane insertion is
+taken at each lane's first flops, as the specification defines it. The
+clock report's figure for a lane clock is its latest register, a FIFO
+register about 0.5 ps later. The four clocks are
 asynchronous to each other. The chip must time no path between them
 beyond the bounds that the block's SDCs carry.
 
@@ -327,6 +359,14 @@ Reset          Domain leaves reset      Effect of this reset alone
                                         run as for a core reset.
 ============== ======================== =========================================
 
+A receiver that is switched off should hold its lane's reset pin low. The
+pin is sampled on ``ring_clk`` into STATUS bit 10 (lane A) or 11 (lane B),
+whether or not the lane clock runs, and START is refused with ERROR set
+while either bit is 1. A lane clock that stops while its pin is high is not
+seen, and a capture then waits until a core or ring reset. The pin's load
+is unchanged from release 1.0, because the new synchronizer is fed behind
+the pin's input buffer.
+
 A lane takes samples again from the 8th rising edge of its clock after its
 reset pin rises. The sample counters of the three streams restart together
 when the last of the core and both lanes leaves reset, so the delay
@@ -343,11 +383,11 @@ from the flush test of the final netlist.
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
 ============== ========== ======== ========== =====
-0              core_clk   1,321    inverted   R17
-1 to 8         core_clk   1,322    true       R17
-9              orxa_clk   316      true       R17
-10             orxb_clk   316      true       R17
-11             ring_clk   103      inverted   R17
+0              core_clk   1,321    inverted   R19
+1 to 8         core_clk   1,322    true       R19
+9              orxa_clk   316      true       R19
+10             orxb_clk   316      true       R19
+11             ring_clk   107      inverted   R19
 ============== ========== ======== ========== =====
 
 ``scan_en`` high selects the shift path of every scan flop. It is also the
@@ -357,15 +397,17 @@ high and clocks each chain with its own domain's clock at up to 100 MHz.
 ``scan_in`` is sampled on the rising edge and ``scan_out`` changes after
 it. The four clocks may shift together, because no chain crosses a domain
 and none needs a lockup latch. A full load takes 1,322 shift cycles, the
-length of the longest chain in run R17. The flush test shifted every chain
+length of the longest chain in run R19. Chain 11 takes the four new
+synchronizer flops of release 1.1 and still ends on the ring reset
+synchronizer's second stage. The flush test shifted every chain
 on one 100 MHz clock with every reset held high. Shifting with a reset
 asserted was not simulated.
 
 In the functional mode each ``scan_out`` shows the last flop of its chain.
 The scan stitching chooses that flop among ungated flops that their
 domain's reset clears, so every ``scan_out`` is known after reset in either
-mode. The four-state reset check of runs R16 and R17 judged ``scan_out``
-like every other output and found no unknown bit after reset.
+mode. The four-state reset check of runs R16, R17 and R19 judged
+``scan_out`` like every other output and found no unknown bit after reset.
 
 8 Known limits
 ==============
@@ -377,10 +419,18 @@ Limit                      Effect                                       Run
 ========================== ============================================ =====
 Typical-only SRAM views    every SRAM timing arc (derated by 10%) and
                            every SRAM power figure is an estimate
-DRC windows                the deck ran on 69 of the die's 345 windows  R17
+DRC windows                the deck ran on 69 of the die's 345 windows  R19
                            of 10 um
-RTL compare points         734 of 39,408 rest on 64 random runs of      R17
-                           20,000 cycles rather than on proof
+RTL compare points         742 of 39,420 rest on 64 random runs of      R19
+                           20,000 cycles rather than on proof; the
+                           count is fixed for one netlist, and moved
+                           from 734 (R14) to 746 (R15 to R17) with the
+                           netlist
+Reset pins in the models   the timing models show the reset pins 30 to
+                           240 ps more slack than the block has
+                           (section 1)
+No spare cells             a logic change after tape-out needs new base
+                           layers, since the block has no spare cells
 Supply feed                the drop assumes the chip's M9 straps every
                            40 um per rail (section 5.2)
 ========================== ============================================ =====

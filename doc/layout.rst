@@ -226,3 +226,29 @@ Power at the workload                 83.9 mW
 Static drop, VDD and VSS              1.59%, 1.94% (limit 3%)
 Row pair period at ENGINES = 2        602 cycles (goal 640)
 ===================================== ==============================
+
+7 Release 1.1 change
+====================
+
+Release 1.1 is the layout above with a logic change applied to its final
+database, so that no cell of it moved. The change adds 63 cells (four
+synchronizer flops beside the register bank, at about x = 45 um, y = 17 um,
+and 59 gates), removes 31 gates of the old cones, and routes 178 nets anew.
+The four flops join chain 11 and hang on the ``ring_clk`` leaf nearest
+them. The new loads of the lane reset pins are joined behind each pin's
+input buffer, so that the pins' load is unchanged, and their nets run 68
+and 50 um from the west edge to the register bank. The table gives the
+figures of the release 1.1 layout in run R19 that differ from R16's.
+
+===================================== ==============================
+Figure                                Value
+===================================== ==============================
+Standard cells placed                 57,801 (57,769 in R16)
+Hold slack, func and shift at FF      +11.4 ps
+Wire length                           357.9 mm
+Chain 11                              107 flops
+===================================== ==============================
+
+The worst hold path at FF is now ``scan_in[11]`` to the first flop of
+chain 11, ``u_ring/second_data_q[1]``, which stands among the new cells
+(13.5 ps in R16, where the worst was 13.1 ps on an SRAM address input). ``runs/release_1_1.rst`` has the details.
