@@ -6,6 +6,9 @@
 # of the sources and on the base layout's final database.
 
 ECO_BUILD      = $(BUILD_ROOT)/eco
+# The base's results, fixed, since the change's own rules run with RESULTS
+# set to the change's folder
+BASE_RESULTS   = $(FLOW_BUILD)/results/asap7/$(DESIGN)/base
 ECO_SRC        = $(ECO_BUILD)/src
 ECO_SRC_PREFIX = build/eco/src
 ECO_PATCHES    = eco/rtl.patch $(wildcard eco/bench.patch eco/checks.patch)
@@ -58,7 +61,7 @@ $(ECO_FLAT): $(ECO_SYNTH) eco/flat_netlist.tcl
 	NETLIST=$< FLAT_NETLIST=$@ LIBS='$(SLOW_LIBS)' PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) \
 	  $(LAYPNR_RUN) eco/flat_netlist.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
-$(ECO_BASE_NET): $(RESULTS)/6_final.odb
+$(ECO_BASE_NET): $(BASE_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $@.tcl
 	$(LAYPNR_RUN) $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
@@ -84,17 +87,17 @@ eco-patch: $(ECO_PATCH)
 # the lane report's failing twin)
 ECO_FILL_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(RESULTS)/scan_chains.tsv eco/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_RESULTS)/scan_chains.tsv eco/eco.tcl
 	@mkdir -p $(@D)
-	env BASE_ODB=$(RESULTS)/6_final.odb BASE_SDC=$(RESULTS)/6_final.sdc PATCH=$(ECO_PATCH) \
-	  CHAINS_IN=$(RESULTS)/scan_chains.tsv CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv SCAN_CHAIN=11 \
+	env BASE_ODB=$(BASE_RESULTS)/6_final.odb BASE_SDC=$(BASE_RESULTS)/6_final.sdc PATCH=$(ECO_PATCH) \
+	  CHAINS_IN=$(BASE_RESULTS)/scan_chains.tsv CHAINS_OUT=$(ECO_RESULTS)/scan_chains.tsv SCAN_CHAIN=11 \
 	  RESULT_ODB=$@.tmp REPORT=$(ECO_RESULTS)/eco_report.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIBS='$(call CORNER_LIBS,SS)' FAST_LIBS='$(call CORNER_LIBS,FF)' FILL_CELLS='$(ECO_FILL_CELLS)' \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) eco/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1 \
 	  || { tail -30 $(ECO_RESULTS)/eco.log; exit 1; }
-	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/4_cts.odb $(ECO_RESULTS)/
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(BASE_RESULTS)/2_floorplan.odb $(BASE_RESULTS)/4_cts.odb $(ECO_RESULTS)/
 	mv $@.tmp $@
 	cat $(ECO_RESULTS)/eco_report.txt
 
