@@ -63,7 +63,7 @@ must not change until that many ps after the edge. ``make handoff-check``
 reads each SDC in OpenSTA with only the delivered netlist and SPEF and the
 kit's Liberty, fails on any warning or error except the kit's own Liberty
 warning 1212, and compares the worst setup and hold slack with sign-off's.
-In run R17 all six agreed within 0.05 ps, against an allowance of 2 ps.
+In run R19 all six agreed within 0.05 ps, against an allowance of 2 ps.
 Its failing twin, ``make handoff-check-bad``, reads a copy without
 ``core_clk`` and a copy with the ``ref_*`` budget 600 ps later, and must fail
 on both.
@@ -99,7 +99,10 @@ A setup arc cannot carry the reset pins' bound of 1,000 ps, which the SDC
 sets with ``-ignore_clock_latency``, because the arc is measured from the
 block's clock pin with the insertion taken off. Read from the models, the
 reset pins show 30 to 240 ps more slack than the block has (``core_rst_n``
-the most, at SS). The chip must time the reset pins from the SDC and the
+the most, at SS). In release 1.1 the models also lack the arcs from
+``orxa_rst_n`` and ``orxb_rst_n`` to ``ring_clk``, which the new
+synchronizers add (run R19, a listed miss), so those two pins must be timed
+flat. The chip must time the reset pins from the SDC and the
 netlist, or allow that margin. The comparison therefore holds the reset
 pins to slack plus the target clock delay on both sides.
 

@@ -7,7 +7,8 @@ Similaun-DPD layout runs
 ========================
 
 Every run below starts from the synthesis of the RTL at commit 1362f82
-(52,011 cells) and the placement of ``make place``. Slack is in ps at SS for
+(52,011 cells) and the placement of ``make place``. R18 and R19 add the
+release 1.1 change to that layout. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
 the worst slack, or the hold buffers that repair inserted. Area is the
@@ -52,6 +53,15 @@ R16 ``make signoff`` in a fresh  sign-off  +25.0   0     +13.1        0        0
 R17 ``make release`` in a fresh  sign-off  +25.0   0     +13.1        0        0      17,161     release_1_0
     clone of commit d5d0fee,
     release bars, passed
+R18 release 1.1 change on the    sign-off  +25.0   0     +11.4        0        0      17,165     release_1_1
+    base (a4e27d4), whole
+    sign-off of the change,
+    --record, passed
+R19 ``make release`` in a fresh  sign-off  +25.0   0     +11.4        0        0      17,165     release_1_1
+    clone of commit 2ab12c9:
+    base and release 1.1,
+    both passed; hand-off
+    steps run by hand
 === ============================ ========= ======= ===== ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
