@@ -147,46 +147,58 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # Inputs: every path from the group's ports, by the clock that captures it.
 # Outputs: every path to the group's ports, by the clock of the output delay.
 # One path per endpoint, enough endpoints to hold them all.
+#
+# Inputs are asked for one capture clock at a time. In the model an input
+# that reaches flops of two clocks is one endpoint with a check arc to each
+# clock, and one path per endpoint would keep only the worse of the two
+# (the lane reset pins, which reach their lane's and the ring's flops).
 set out [open $::env(OUT).tmp w]
 puts $out [join {view side group kind clock ends slack port figure ignored latency} \t]
 
 proc seconds_to_ps {value} { expr {$value * 1e12} }
 
+# Each search frees the paths of the one before, so they are taken at once
+proc take_ends {ends direction} {
+    upvar worst worst
+    foreach end $ends {
+        set clk [$end target_clk]
+        if {$clk eq "NULL" || $clk eq ""} { set clk_name none } else { set clk_name [get_name $clk] }
+        set path [$end path]
+        if {$direction eq "input"} {
+            set port [get_full_name [[$path start_path] pin]]
+        } else {
+            set port [get_full_name [$end pin]]
+        }
+        set slack [seconds_to_ps [$end slack]]
+        set latency [seconds_to_ps [$end target_clk_delay]]
+        set ignored [expr {[$end is_path_delay] && [dict exists $::ignore_latency $port]}]
+        set figure [expr {$ignored ? $slack + $latency : $slack}]
+        if {![dict exists $worst $clk_name]} {
+            dict set worst $clk_name [list 0 $slack $port $figure $ignored $latency]
+        }
+        lassign [dict get $worst $clk_name] count w_slack w_port w_figure w_ignored w_latency
+        incr count
+        if {$figure < $w_figure} {
+            dict set worst $clk_name [list $count $slack $port $figure $ignored $latency]
+        } else {
+            dict set worst $clk_name [list $count $w_slack $w_port $w_figure $w_ignored $w_latency]
+        }
+    }
+}
+
 dict for {key ports} $groups {
     lassign $key group direction
     foreach {kind path_delay} [expr {$direction eq "input" ? {input_setup max input_hold min} \
                                                           : {output_max max output_min min}}] {
-        if {$direction eq "input"} {
-            set ends [find_timing_paths -from $ports -path_delay $path_delay \
-                        -group_path_count 1000 -endpoint_path_count 1]
-        } else {
-            set ends [find_timing_paths -to $ports -path_delay $path_delay \
-                        -group_path_count 1000 -endpoint_path_count 1]
-        }
         set worst {}
-        foreach end $ends {
-            set clk [$end target_clk]
-            if {$clk eq "NULL" || $clk eq ""} { set clk_name none } else { set clk_name [get_name $clk] }
-            set path [$end path]
-            if {$direction eq "input"} {
-                set port [get_full_name [[$path start_path] pin]]
-            } else {
-                set port [get_full_name [$end pin]]
+        if {$direction eq "input"} {
+            foreach clk [all_clocks] {
+                take_ends [find_timing_paths -from $ports -to $clk -path_delay $path_delay \
+                             -group_path_count 1000 -endpoint_path_count 1] input
             }
-            set slack [seconds_to_ps [$end slack]]
-            set latency [seconds_to_ps [$end target_clk_delay]]
-            set ignored [expr {[$end is_path_delay] && [dict exists $ignore_latency $port]}]
-            set figure [expr {$ignored ? $slack + $latency : $slack}]
-            if {![dict exists $worst $clk_name]} {
-                dict set worst $clk_name [list 0 $slack $port $figure $ignored $latency]
-            }
-            lassign [dict get $worst $clk_name] count w_slack w_port w_figure w_ignored w_latency
-            incr count
-            if {$figure < $w_figure} {
-                dict set worst $clk_name [list $count $slack $port $figure $ignored $latency]
-            } else {
-                dict set worst $clk_name [list $count $w_slack $w_port $w_figure $w_ignored $w_latency]
-            }
+        } else {
+            take_ends [find_timing_paths -to $ports -path_delay $path_delay \
+                         -group_path_count 1000 -endpoint_path_count 1] output
         }
         if {![dict size $worst]} {
             puts $out [join [list $::env(VIEW) $side $group $kind - 0 - - - 0 -] \t]
