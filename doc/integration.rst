@@ -11,7 +11,7 @@ chip places four times, once per transmit chain. The delivery is release
 1.1: the release 1.0 layout with the lane reset status bits and the START
 refusal added by a layout change that moved no cell (``doc/interface.rst``
 gives the registers, ID 0x5D02). The measured figures of these notes come
-from the release run R19 (``make release``), which signed off the release
+from the release run R20 (``make release``), which signed off the release
 1.1 layout. Each figure that a later layout will change is marked with its
 run.
 
@@ -63,7 +63,7 @@ must not change until that many ps after the edge. ``make handoff-check``
 reads each SDC in OpenSTA with only the delivered netlist and SPEF and the
 kit's Liberty, fails on any warning or error except the kit's own Liberty
 warning 1212, and compares the worst setup and hold slack with sign-off's.
-In run R19 all six agreed within 0.05 ps, against an allowance of 2 ps.
+In run R20 all six agreed within 0.04 ps, against an allowance of 2 ps.
 Its failing twin, ``make handoff-check-bad``, reads a copy without
 ``core_clk`` and a copy with the ``ref_*`` budget 600 ps later, and must fail
 on both.
@@ -99,12 +99,12 @@ A setup arc cannot carry the reset pins' bound of 1,000 ps, which the SDC
 sets with ``-ignore_clock_latency``, because the arc is measured from the
 block's clock pin with the insertion taken off. Read from the models, the
 reset pins show 30 to 240 ps more slack than the block has (``core_rst_n``
-the most, at SS). In release 1.1 the models also lack the arcs from
-``orxa_rst_n`` and ``orxb_rst_n`` to ``ring_clk``, which the new
-synchronizers add (run R19, a listed miss), so those two pins must be timed
-flat. The chip must time the reset pins from the SDC and the
+the most, at SS). The chip must time the reset pins from the SDC and the
 netlist, or allow that margin. The comparison therefore holds the reset
-pins to slack plus the target clock delay on both sides.
+pins to slack plus the target clock delay on both sides. In release 1.1
+``orxa_rst_n`` and ``orxb_rst_n`` reach flops of two clocks, their lane's
+reset synchronizer and the new status synchronizers on ``ring_clk``, and
+each model carries a setup arc to both clocks on these pins.
 
 2 Placement in the chip
 =======================
@@ -158,9 +158,9 @@ midway between early and late arrival and with the port's driver included.
 Corner Mean, all      Earliest port  Latest port    Latest       Limit   Run
        registers      register       register       register
 ====== ============== ============== ============== ============ ======= =====
-SS     276.3          274.5          276.1          283.1        350     R19
-TT     204.5          204.6          207.4          211.3        350     R19
-FF     164.9          165.6          169.5          171.9        350     R19
+SS     276.3          274.5          276.1          283.1        350     R20
+TT     204.5          204.6          207.4          211.3        350     R20
+FF     164.9          165.6          169.5          171.9        350     R20
 ====== ============== ============== ============== ============ ======= =====
 
 The lane report, on the same extraction, gives the latest register as
@@ -171,7 +171,7 @@ flow's own extraction, which gives the clock trunk about 2 fF less and every
 the port registers there read 270.6 to 272.8 ps at SS, 3 to 4 ps early.
 
 Sign-off counts the port budgets of section 4 from its own mean arrival,
-which was 276.3, 204.4 and 164.8 ps at SS, TT and FF in run R19.
+which was 276.3, 204.4 and 164.8 ps at SS, TT and FF in run R20.
 
 The SRAM clock pins hang on branches of their own from the root of the
 register tree and are clocked earlier than the registers, which takes the
@@ -182,9 +182,9 @@ that it leaves, in ps.
 Corner SRAM clock pins   Ahead of the      Skew,      Skew, with  Limit   Run
                          mean              registers  SRAM pins
 ====== ================= ================= ========== =========== ======= =====
-SS     218.1 to 230.1    46.2 to 58.1      14.3       65.1        80      R19
-TT     161.9 to 171.8    32.7 to 42.6      11.9       49.4        80      R19
-FF     130.8 to 139.4    25.5 to 34.1      13.1       41.2        80      R19
+SS     218.1 to 230.1    46.2 to 58.1      14.3       65.1        80      R20
+TT     161.9 to 171.8    32.7 to 42.6      11.9       49.4        80      R20
+FF     130.8 to 139.4    25.5 to 34.1      13.1       41.2        80      R20
 ====== ================= ================= ========== =========== ======= =====
 
 The advance is closed inside the block's own timing. The chip sees it only
@@ -205,9 +205,9 @@ Corner Clock     Clock     Spread    Spread    Window left at    Run
        insertion insertion lane A    lane B    the pins, A / B
        lane A    lane B                        (either side)
 ====== ========= ========= ========= ========= ================= =====
-SS     82.7      85.2      2.3       1.8       447.7 / 448.2     R19
-TT     58.6      60.4      1.7       1.2       448.3 / 448.8     R19
-FF     46.1      47.5      1.4       1.1       448.6 / 448.9     R19
+SS     82.7      85.2      2.3       1.8       447.7 / 448.2     R20
+TT     58.6      60.4      1.7       1.2       448.3 / 448.8     R20
+FF     46.1      47.5      1.4       1.1       448.6 / 448.9     R20
 Limit  150       150       60        60
 ====== ========= ========= ========= ========= ================= =====
 
@@ -216,7 +216,7 @@ Limit  150       150       60        60
 
 ``ring_clk`` reaches its registers at up to 78.0, 54.7 and 42.3 ps at SS, TT
 and FF
-in run R19, and has no insertion limit. The lane report's lane insertion is
+in run R20, and has no insertion limit. The lane report's lane insertion is
 taken at each lane's first flops, as the specification defines it. The
 clock report's figure for a lane clock is its latest register, a FIFO
 register about 0.5 ps later. The four clocks are
@@ -386,11 +386,11 @@ from the flush test of the final netlist.
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
 ============== ========== ======== ========== =====
-0              core_clk   1,321    inverted   R19
-1 to 8         core_clk   1,322    true       R19
-9              orxa_clk   316      true       R19
-10             orxb_clk   316      true       R19
-11             ring_clk   107      inverted   R19
+0              core_clk   1,321    inverted   R20
+1 to 8         core_clk   1,322    true       R20
+9              orxa_clk   316      true       R20
+10             orxb_clk   316      true       R20
+11             ring_clk   107      inverted   R20
 ============== ========== ======== ========== =====
 
 ``scan_en`` high selects the shift path of every scan flop. It is also the
@@ -400,7 +400,7 @@ high and clocks each chain with its own domain's clock at up to 100 MHz.
 ``scan_in`` is sampled on the rising edge and ``scan_out`` changes after
 it. The four clocks may shift together, because no chain crosses a domain
 and none needs a lockup latch. A full load takes 1,322 shift cycles, the
-length of the longest chain in run R19. Chain 11 takes the four new
+length of the longest chain in run R20. Chain 11 takes the four new
 synchronizer flops of release 1.1 and still ends on the ring reset
 synchronizer's second stage. The flush test shifted every chain
 on one 100 MHz clock with every reset held high. Shifting with a reset
@@ -409,7 +409,7 @@ asserted was not simulated.
 In the functional mode each ``scan_out`` shows the last flop of its chain.
 The scan stitching chooses that flop among ungated flops that their
 domain's reset clears, so every ``scan_out`` is known after reset in either
-mode. The four-state reset check of runs R16, R17 and R19 judged
+mode. The four-state reset check of runs R16, R17, R19 and R20 judged
 ``scan_out`` like every other output and found no unknown bit after reset.
 
 8 Known limits
@@ -422,9 +422,9 @@ Limit                      Effect                                       Run
 ========================== ============================================ =====
 Typical-only SRAM views    every SRAM timing arc (derated by 10%) and
                            every SRAM power figure is an estimate
-DRC windows                the deck ran on 69 of the die's 345 windows  R19
+DRC windows                the deck ran on 69 of the die's 345 windows  R20
                            of 10 um
-RTL compare points         742 of 39,420 rest on 64 random runs of      R19
+RTL compare points         742 of 39,420 rest on 64 random runs of      R20
                            20,000 cycles rather than on proof; the
                            count is fixed for one netlist, and moved
                            from 734 (R14) to 746 (R15 to R17) with the

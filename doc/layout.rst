@@ -238,7 +238,7 @@ The four flops join chain 11 and hang on the ``ring_clk`` leaf nearest
 them. The new loads of the lane reset pins are joined behind each pin's
 input buffer, so that the pins' load is unchanged, and their nets run 68
 and 50 um from the west edge to the register bank. The table gives the
-figures of the release 1.1 layout in run R19 that differ from R16's.
+figures of the release 1.1 layout in runs R19 and R20 that differ from R16's.
 
 ===================================== ==============================
 Figure                                Value

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release_1_1.rst : runs R18 and R19, release 1.1 by a layout change
+.. release_1_1.rst : runs R18 to R20, release 1.1 by a layout change
 .. ============================================================================
 
-==============================================
-Runs R18 and R19: release 1.1 by layout change
-==============================================
+=============================================
+Runs R18 to R20: release 1.1 by layout change
+=============================================
 
 1 Change
 ========
@@ -274,10 +274,10 @@ layout and sign-off output:
   synchronizers in the register bank (950 to 985 ps of slack against
   ``ring_clk``), while the models carry no arc from those pins to
   ``ring_clk`` (in func FF none for ``orxb_rst_n`` to ``orxb_clk`` either).
-  The model writer keeps one related clock for a reset pin that now reaches
-  two domains. This is a miss of release 1.1's hand-off, listed in
-  ``tb/pending``; the chip must time those two pins flat from the SDC
-  and netlist until the models carry the arcs.
+  It was taken at the time for a model that keeps one related clock for a
+  reset pin that now reaches two domains, and listed as a miss in
+  ``tb/pending``. That reading was wrong: the models carry both arcs, and
+  the comparison's own search lost one of them (section 7).
 - ``make handoff-models-bad`` therefore failed as well, since its untouched
   views fail on the same 12 figures; on release 1.0's package it failed as
   it must.
@@ -291,21 +291,97 @@ layout and sign-off output:
        662736  5296cf42...  similaun_dpd_func_ss.lib
     107428075  0abdcab6...  similaun_dpd.spef
 
-7 Not checked
+7 Release run (R20)
+===================
+
+The model comparison of R19 failed for a fault of its own search, not of
+the models. The R19 models hold a setup arc from ``orxa_rst_n`` and
+``orxb_rst_n`` to each of the two clocks (``orxa_clk`` or ``orxb_clk``, and
+``ring_clk``). In the one-cell wrapper both arcs end at the same pin, and
+the comparison asked for one path per endpoint, so only the worse of the
+two came back (the lane clock's, or in func FF ``ring_clk``'s for
+``orxb_rst_n``). In the flat netlist the two arcs end at different flops,
+so both were found. Commit cfa1baf searches the inputs one capture clock
+at a time and reads each search's paths before the next, since a search
+frees the paths of the one before. Run on R19's package, the comparison
+then passed with 54 figures per func view and 62 per shift view, and its
+failing twin failed on the three broken views as designed.
+
+``make release`` then ran in a fresh clone of commit cfa1baf with an empty
+build folder, from 15:30 to 16:49 UTC (79 min, both sign-offs on 4 cores
+each, side by side), and passed every step:
+
+::
+
+    SIGNOFF PASS similaun_dpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS similaun_dpd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS handoff-check: 6 reads within 2 ps of sign-off
+    PASS handoff-models: every group of every view within its tolerance of flat timing
+    handoff-models-bad: the check failed as expected
+
+The own checks passed 8 of 8 on each layout, each failing twin included.
+Every figure of both sign-off reports, the lane reports and the worst-path
+reports equals R19's. Only the simulators' run times differ, and the GDS
+and the SPEF, whose headers carry the date. The SDC read check matched
+sign-off within 0.04 ps (shift TT and FF output setup), and every other
+read to 0.01 ps.
+
+The model comparison's worst difference per view, in ps, with the group
+that comes nearest its tolerance:
+
+::
+
+    func_ss     +2.414 ps  ref_valid input_hold core_clk   39.5 % of tolerance: coef_index output_max core_clk  (54 figures)
+    func_tt     +2.774 ps  ref_valid input_hold core_clk   36.8 % of tolerance: ring_in_valid input_setup ring_clk  (54 figures)
+    func_ff     +2.229 ps  ref_valid input_hold core_clk   20.4 % of tolerance: ref_valid input_hold core_clk  (54 figures)
+    shift_ss    +2.414 ps  ref_valid input_hold core_clk   39.5 % of tolerance: scan_out output_max core_clk  (62 figures)
+    shift_tt    +2.774 ps  ref_valid input_hold core_clk   36.8 % of tolerance: ring_in_valid input_setup ring_clk  (62 figures)
+    shift_ff    +2.229 ps  ref_valid input_hold core_clk   23.1 % of tolerance: scan_out output_max core_clk  (62 figures)
+
+The lane reset pins at SS, func, as the comparison gives them (slack plus
+the target clock delay, flat and model, with the tolerance):
+
+::
+
+    orxa_rst_n  input_setup  orxa_clk   939.985   939.829   -0.156   1.510  ok
+    orxa_rst_n  input_setup  ring_clk   949.921   949.842   -0.079   1.510  ok
+    orxb_rst_n  input_setup  orxb_clk   964.088   963.976   -0.112   1.508  ok
+    orxb_rst_n  input_setup  ring_clk   970.374   970.299   -0.075   1.508  ok
+
+The twin failed on 46 figures of the func TT view (the FF model under the
+TT name), 2 of shift TT (``coef_q`` clock-to-output scaled by 1.03) and 2
+of shift FF (``ref_b_q`` constraints scaled by 1.10), and on nothing else.
+The package manifest of R20:
+
+::
+
+    112908444  d9f8c17c...  similaun_dpd.gds
+        39457  f7cccb6f...  similaun_dpd.lef
+     13080600  624b184e...  similaun_dpd.v
+         2348  9b2af668...  lane_report.txt
+       662736  5296cf42...  similaun_dpd_func_ss.lib
+    107428075  07008a2c...  similaun_dpd.spef
+
+The netlist, abstract LEF, models and SDCs equal R19's byte for byte, and
+the lane report differs only in the paths of the parasitics that it names.
+
+8 Not checked
 =============
 
-The release target of R19 did not run through in one piece (section 6),
-and no repeat of it was run after the fix. The DRC deck ran on 69 of the
-die's 345 windows, and 56,388 markers of the 15 rules that stock blocks
-break were not judged. The rtl check rests 742 of its 39,420 compare points
-on random runs. Every SRAM timing and power figure rests on typical-only
-fakeram views and is an estimate. The logic patch's signature step is no
-proof by itself; the change's equivalence with the patched RTL rests on
-sign-off's ``equiv`` and ``rtl``. The new pin nets run 68 and 50 um
-unbuffered behind BUFx2 input buffers; their slew and capacitance passed
-sign-off's electrical check, and no repeater was tried. The bench's bounds
-on the new bits' latency are not judged within 0.1 ns of the 20 ns bound,
-and three phases of the read against the pin change are tested rather
-than all (rows added to ``tb/pending`` by the bench patch). Power-up with a
-lane clock that never starts was simulated on the synthesized netlist
-only, outside the reset check. The block has no spare cells.
+The DRC deck ran on 69 of the die's 345 windows, and 56,388 markers of the
+15 rules that stock blocks break were not judged. The rtl check rests 742
+of its 39,420 compare points on random runs. Every SRAM timing and power
+figure rests on typical-only fakeram views and is an estimate. The logic
+patch's signature step is no proof by itself; the change's equivalence
+with the patched RTL rests on sign-off's ``equiv`` and ``rtl``. The new pin
+nets run 68 and 50 um unbuffered behind BUFx2 input buffers; their slew and
+capacitance passed sign-off's electrical check, and no repeater was tried.
+The bench's bounds on the new bits' latency are not judged within 0.1 ns of
+the 20 ns bound, and three phases of the read against the pin change are
+tested rather than all (rows added to ``tb/pending`` by the bench patch).
+Power-up with a lane clock that never starts was simulated on the
+synthesized netlist only, outside the reset check. The model comparison
+judges each port group's worst slack per clock, not every port of a group.
+The block has no spare cells.

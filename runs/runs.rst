@@ -7,7 +7,7 @@ Similaun-DPD layout runs
 ========================
 
 Every run below starts from the synthesis of the RTL at commit 1362f82
-(52,011 cells) and the placement of ``make place``. R18 and R19 add the
+(52,011 cells) and the placement of ``make place``. R18 to R20 add the
 release 1.1 change to that layout. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
@@ -62,6 +62,11 @@ R19 ``make release`` in a fresh  sign-off  +25.0   0     +11.4        0        0
     base and release 1.1,
     both passed; hand-off
     steps run by hand
+R20 ``make release`` in a fresh  sign-off  +25.0   0     +11.4        0        0      17,165     release_1_1
+    clone of commit cfa1baf:
+    base and release 1.1
+    passed, hand-off and
+    model comparison passed
 === ============================ ========= ======= ===== ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
