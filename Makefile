@@ -31,6 +31,7 @@ help:
 	@echo "picture            image of the placed design"
 	@echo "picture-final      image of the routed design"
 	@echo "doc-picture        small image of the routed design for the documents"
+	@echo "doc-picture-eco    the same image from the release 1.1 layout"
 	@echo "eco                release 1.1: the logic change on the base layout, to its final DEF and GDS"
 	@echo "signoff            rebuild the base layout and the release 1.1 change from nothing, and sign off both"
 	@echo "signoff-quick      slack and electrical limits of the layout as built"
