@@ -256,8 +256,8 @@ base's folder in those rules. The four hand-off steps of the release
 target (``handoff``, ``handoff-check``, ``handoff-models``,
 ``handoff-models-bad``) were then run by hand in the same clone on the
 same layout and sign-off output, with the release target's own variables.
-A repeat of the whole release target on commit 8a2385c was not run, for
-want of time in the session.
+The whole release target was repeated later as R20, on commit cfa1baf
+(section 7).
 
 The hand-off steps, run by hand in the R19 clone on its release 1.1
 layout and sign-off output:
