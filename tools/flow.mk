@@ -42,16 +42,22 @@ $(SYNTH_NETLIST): tools/synth.tcl design.json $(RTL_FILES) constraints/flow.sdc 
 # ============================================================================
 # Synthesis happens above, so make is told never to remake the flow's own
 # netlist and constraints (-o)
+# A speed grade names its own settings, constraints folder and flow
+# variant; the base takes the defaults below
 ORFS_WORK    = $(FLOW_BUILD)
-RESULTS      = $(ORFS_WORK)/results/asap7/$(DESIGN)/base
-LOGS         = $(ORFS_WORK)/logs/asap7/$(DESIGN)/base
-REPORTS      = $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
+FLOW_VARIANT = base
+FLOW_CONFIG  = $(PROJECT)/flow/config.mk
+SDC_DIR      = constraints
+RESULTS      = $(ORFS_WORK)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
+LOGS         = $(ORFS_WORK)/logs/asap7/$(DESIGN)/$(FLOW_VARIANT)
+REPORTS      = $(ORFS_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 
 FLOW_MAKE    = make --no-print-directory -f $(FLOW_HOME)/Makefile \
-               DESIGN_CONFIG=$(PROJECT)/flow/config.mk \
+               DESIGN_CONFIG=$(FLOW_CONFIG) \
                WORK_HOME=$(ORFS_WORK) \
                OPENROAD_EXE=$(LAYPNR) \
                SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) \
+               $(if $(filter-out base,$(FLOW_VARIANT)),FLOW_VARIANT=$(FLOW_VARIANT)) \
                -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 # Options of the clock tree step that are the tool's own: the bound on
@@ -65,10 +71,10 @@ export TRUNK_LAYERS_TCL = $(PROJECT)/tools/trunk_layers.tcl
 flow-inputs: $(SYNTH_NETLIST)
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
-	echo "source $(PROJECT)/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(PROJECT)/$(SDC_DIR)/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
 
 flow-to-%: flow-inputs
-	FLOW_MAKE='$(FLOW_MAKE)' RESULTS_DIR=$(RESULTS) flow/stages.sh $*
+	FLOW_MAKE='$(FLOW_MAKE)' RESULTS_DIR=$(RESULTS) STAGE_CONFIG=$(FLOW_CONFIG) STAGE_SDC_DIR=$(SDC_DIR) flow/stages.sh $*
 
 # laypnr runs a script with the design's databases; OpenROAD reads its
 # layouts only as DEF
@@ -89,7 +95,7 @@ $(RESULTS)/%.v: $(RESULTS)/%.odb
 # ============================================================================
 # Timing at placement: slow corner, functional mode
 place-timing: $(RESULTS)/3_place.odb
-	PLACED_ODB=$< SLOW_LIBS='$(SLOW_LIBS)' SDC=$(PROJECT)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	PLACED_ODB=$< SLOW_LIBS='$(SLOW_LIBS)' SDC=$(PROJECT)/$(SDC_DIR)/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  REPORT=$(REPORTS)/3_place_timing.rpt \
 	  $(LAYPNR_RUN) flow/place_timing.tcl > $(LOGS)/3_place_timing.log 2>&1 \
 	  || { tail -20 $(LOGS)/3_place_timing.log; exit 1; }
@@ -105,7 +111,7 @@ CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
 # $(1) corner, $(2) database, $(3) parasitics or nothing, $(4) report stem
 define CLOCK_REPORT
 	status=0; CHECK_ODB=$(2) SPEF='$(3)' LIBS='$(call CORNER_LIBS,$(1))' CORNER=$(1) \
-	  CLOCK_LIMITS='$(CLOCK_LIMITS)' SDC=$(PROJECT)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  CLOCK_LIMITS='$(CLOCK_LIMITS)' SDC=$(PROJECT)/$(SDC_DIR)/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  REPORT=$(4)_$(1).rpt $(LAYPNR_RUN) flow/clock_report.tcl > $(4)_$(1).log 2>&1 || status=$$?; \
 	  cat $(4)_$(1).rpt || { tail -20 $(4)_$(1).log; exit 1; }; \
 	  [ $$status -eq 0 ]
@@ -137,7 +143,7 @@ clock-report-broken:
 
 # Constraints and supplies of a placed database: unconstrained endpoints,
 # names that match nothing and unconnected supply pins all fail
-FLOW_CHECK_SDC = $(PROJECT)/constraints/flow.sdc
+FLOW_CHECK_SDC = $(PROJECT)/$(SDC_DIR)/flow.sdc
 FLOW_CHECK_LOG = $(LOGS)/$*_flow_checks.log
 
 flow-checks-%: $(RESULTS)/%.odb
@@ -177,7 +183,7 @@ equiv-bad: $(RESULTS)/3_place.v $(SYNTH_NETLIST)
 	@echo "equiv-bad: the check failed as expected"
 
 # Floorplan and scan targets, on a DEF
-CHECK_FLOORPLAN = CHECK_CONFIG=$(PROJECT)/flow/config.mk LEFS='$(LAYOUT_LEFS)' $(LAYPNR_RUN) scripts/check_floorplan.tcl
+CHECK_FLOORPLAN = UTILIZATION_MAX='$(UTILIZATION_MAX)' CHECK_CONFIG='$(PROJECT)/flow/config.mk $(filter-out $(PROJECT)/flow/config.mk,$(FLOW_CONFIG))' LEFS='$(LAYOUT_LEFS)' $(LAYPNR_RUN) scripts/check_floorplan.tcl
 
 # ============================================================================
 # Equivalence
