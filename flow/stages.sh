@@ -19,9 +19,15 @@ mkdir -p "$keys"
 
 common=("$project/flow/config.mk" "$project/flow/stages.sh")
 
+# A speed grade adds its own settings and reads its own constraints
+config=${STAGE_CONFIG:-$project/flow/config.mk}
+[ "$config" = "$project/flow/config.mk" ] || common+=("$config")
+for file in ${STAGE_FILES:-}; do common+=("$project/$file"); done
+sdc=${STAGE_SDC_DIR:-constraints}
+
 # stage | make targets | inputs in results | hook files | outputs in results
 stages=(
-  "1_synth|do-1_synth|1_2_yosys.v 1_2_yosys.sdc|constraints/flow.sdc constraints/func.sdc|1_synth.odb 1_synth.sdc"
+  "1_synth|do-1_synth|1_2_yosys.v 1_2_yosys.sdc|$sdc/flow.sdc $sdc/func.sdc|1_synth.odb 1_synth.sdc"
   "2_1_floorplan|do-2_1_floorplan|1_synth.odb 1_synth.sdc|flow/outline.tcl flow/pins.tcl flow/scan_swap.tcl|2_1_floorplan.odb 2_1_floorplan.sdc"
   "2_2_floorplan_macro|do-2_2_floorplan_macro|2_1_floorplan.odb 2_1_floorplan.sdc|flow/macros.tcl|2_2_floorplan_macro.odb"
   "2_3_floorplan_tapcell|do-2_3_floorplan_tapcell|2_2_floorplan_macro.odb|flow/tapcell.tcl|2_3_floorplan_tapcell.odb"
@@ -33,7 +39,7 @@ stages=(
   "3_4_place_resized|do-3_4_place_resized|3_3_place_gp.odb 2_floorplan.sdc||3_4_place_resized.odb"
   "3_5_place_dp|do-3_5_place_dp|3_4_place_resized.odb||3_5_place_dp.odb"
   "3_place|do-3_place do-3_place.sdc|3_5_place_dp.odb 2_floorplan.sdc||3_place.odb 3_place.sdc"
-  "4_1_cts|do-4_1_cts|3_place.odb 3_place.sdc|flow/clock_trunk.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/scan_order.tcl constraints/flow.sdc constraints/func.sdc tools/flow.mk tools/trunk_layers.tcl|4_1_cts.odb 4_cts.sdc"
+  "4_1_cts|do-4_1_cts|3_place.odb 3_place.sdc|flow/clock_trunk.tcl flow/post_cts.tcl flow/sram_clocks.tcl flow/scan_order.tcl $sdc/flow.sdc $sdc/func.sdc tools/flow.mk tools/trunk_layers.tcl|4_1_cts.odb 4_cts.sdc"
   "4_cts|do-4_cts|4_1_cts.odb||4_cts.odb"
   "5_1_grt|do-5_1_grt|4_cts.odb 4_cts.sdc|flow/route_guards.tcl|5_1_grt.odb 5_1_grt.sdc"
   "5_2_route|do-5_2_route|5_1_grt.odb 5_1_grt.sdc||5_2_route.odb"
