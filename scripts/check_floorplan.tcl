@@ -48,15 +48,22 @@ set dbu   [expr {double([$block getDbUnitsPerMicron])}]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
 
-# Settings as make sees them, after the config's own references
+# Settings as make sees them, after the config's own references. A grade's
+# config follows the base's and overrides it.
 set settings {}
-set text [open $::env(CHECK_CONFIG)]
-foreach line [split [read $text] \n] {
-    if {[regexp {^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
+foreach config $::env(CHECK_CONFIG) {
+    set text [open $config]
+    foreach line [split [read $text] \n] {
+        if {[regexp {^\s*export\s+(\w+)\s*:?=\s*(.*?)\s*$} $line -> key value]} {
+            dict set settings $key $value
+        }
     }
+    close $text
 }
-close $text
+
+# A grade with a fixed outline bounds utilization from above instead
+set fixed_outline [expr {[info exists ::env(UTILIZATION_MAX)] && $::env(UTILIZATION_MAX) ne ""}]
+if {$fixed_outline} { dict set limits utilization_max $::env(UTILIZATION_MAX) }
 
 proc setting {key} {
     if {![dict exists $::settings $key]} { return "" }
@@ -68,8 +75,15 @@ proc setting {key} {
 # ============================================================================
 result routing_layers [expr {[setting MIN_ROUTING_LAYER] in {M1 M2} && [setting MAX_ROUTING_LAYER] eq [limit top_signal_layer]}] \
     "signals on [setting MIN_ROUTING_LAYER] to [setting MAX_ROUTING_LAYER]"
-result utilization_setting [expr {[setting FLOORPLAN_UTILIZATION] == [limit utilization]}] \
-    "FLOORPLAN_UTILIZATION [setting FLOORPLAN_UTILIZATION]"
+if {$fixed_outline} {
+    set die_setting [format "0 0 %.3f %.3f" [um [$die xMax]] [um [$die yMax]]]
+    set core_setting [format "%.3f %.3f %.3f %.3f" [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+    result outline_setting [expr {[setting DIE_AREA] eq $die_setting && [setting CORE_AREA] eq $core_setting}] \
+        "DIE_AREA [setting DIE_AREA] and CORE_AREA [setting CORE_AREA] against the layout's $die_setting and $core_setting"
+} else {
+    result utilization_setting [expr {[setting FLOORPLAN_UTILIZATION] == [limit utilization]}] \
+        "FLOORPLAN_UTILIZATION [setting FLOORPLAN_UTILIZATION]"
+}
 result aspect_setting [expr {[setting FLOORPLAN_ASPECT] == [limit aspect]}] \
     "FLOORPLAN_ASPECT [setting FLOORPLAN_ASPECT]"
 
@@ -127,7 +141,11 @@ foreach inst [$block getInsts] {
 }
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {$stage eq "floorplan"} {
+if {$fixed_outline} {
+    result utilization [expr {$utilization <= [limit utilization_max]}] \
+        [format "%.2f%% of %.1f um2 at the %s stage, at most %.1f%% (cells and taps %.1f, macros %.1f)" \
+            $utilization $core_area $stage [limit utilization_max] $cell_area $macro_area]
+} elseif {$stage eq "floorplan"} {
     result utilization [expr {abs($utilization - [limit utilization]) <= [limit utilization_tol]}] \
         [format "%.2f%% of %.1f um2 (cells and taps %.1f, macros %.1f)" $utilization $core_area $cell_area $macro_area]
 } else {

@@ -79,9 +79,16 @@ foreach inst [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 if {$core_area <= 0} { puts "FAIL inputs: no core area in $::env(FLOORPLAN_DEF)"; exit 1 }
 set utilization [expr {100.0 * $used / $core_area}]
-result utilization [expr {abs($utilization - [dict get $limits utilization]) <= [dict get $limits utilization_tol]}] \
-    [format "%.2f%% of the %.1f um2 core at the floorplan, %.0f%% within %.0f point" \
-        $utilization $core_area [dict get $limits utilization] [dict get $limits utilization_tol]]
+# A grade with a fixed outline is judged after placement, against a bound
+if {[info exists ::env(UTILIZATION_MAX)] && $::env(UTILIZATION_MAX) ne ""} {
+    result utilization [expr {$utilization <= $::env(UTILIZATION_MAX)}] \
+        [format "%.2f%% of the %.1f um2 core in %s, at most %.1f%%" \
+            $utilization $core_area [file tail $::env(FLOORPLAN_DEF)] $::env(UTILIZATION_MAX)]
+} else {
+    result utilization [expr {abs($utilization - [dict get $limits utilization]) <= [dict get $limits utilization_tol]}] \
+        [format "%.2f%% of the %.1f um2 core at the floorplan, %.0f%% within %.0f point" \
+            $utilization $core_area [dict get $limits utilization] [dict get $limits utilization_tol]]
+}
 
 set width  [expr {[$die dx] / $dbu}]
 set height [expr {[$die dy] / $dbu}]

@@ -31,7 +31,7 @@ CLOCK_WIRE_LAYERS = $(shell sed -n 's/^export  *CLOCK_WIRE_LAYERS *= *//p' flow/
 
 # $(1) corner, $(2) result folder, then the design and parasitics settings
 define lane_corner
-	CORNER=$(1) LIBS='$(call corner_libs,$(1))' LEFS='$(CHECK_LEFS)' SDC=$(PROJECT)/constraints/func.sdc \
+	CORNER=$(1) LIBS='$(call corner_libs,$(1))' LEFS='$(CHECK_LEFS)' SDC=$(PROJECT)/$(SDC_DIR)/func.sdc \
 	  PLATFORM_DIR=$(PLATFORM_DIR) RESULT=$(2)/$(1).tsv DETAIL=$(2)/$(1)_pins.tsv $(3) \
 	  $(CHECK_OPENROAD) scripts/lane_report.tcl > $(2)/$(1).log 2>&1 \
 	  || { grep -E "FAIL|rror" $(2)/$(1).log | tail -n 5; echo "FAIL $(1): the timing run stopped"; exit 1; }
@@ -118,7 +118,7 @@ worst-paths:
 	  test "$$spef" -nt $(RESULTS)/$(ROUTED_STAGE).odb || { echo "FAIL worst-paths: $$spef is older than the layout"; exit 1; }; \
 	  case $$corner in SS) libs='$(call corner_libs,SS)';; FF) libs='$(call corner_libs,FF)';; esac; \
 	  CORNER=$$corner MODE=$$mode LIBS="$$libs" LEFS='$(CHECK_LEFS)' DEF=$(CHECK_LAYOUT)/$(ROUTED_STAGE).def \
-	    SPEF=$$spef SDC=$(PROJECT)/constraints/$$mode.sdc SETUP=$$setup HOLD=$$hold BOUNDS=$$bounds \
+	    SPEF=$$spef SDC=$(PROJECT)/$(SDC_DIR)/$$mode.sdc SETUP=$$setup HOLD=$$hold BOUNDS=$$bounds \
 	    REPORT=$(PATHS_DIR)/$${mode}_$$corner.tsv \
 	    $(CHECK_OPENROAD) scripts/worst_paths.tcl > $(PATHS_DIR)/$${mode}_$$corner.log 2>&1 & \
 	done; \
@@ -131,26 +131,51 @@ worst-paths:
 	cat $(PATHS_DIR)/*.tsv
 
 # ============================================================================
+# Setup misses
+# ============================================================================
+# A report for the run record, not a check: every failing setup endpoint of
+# func at SS on sign-off's parasitics, by unit and by logic depth
+MISSES_DIR     = $(CHECKS)/misses
+
+failing-endpoints:
+	@test -n "$(ROUTED_STAGE)" || { echo "FAIL failing-endpoints: no routed layout (6_final or 5_route) in $(RESULTS)"; exit 1; }
+	$(MAKE) --no-print-directory $(CHECK_LAYOUT)/$(ROUTED_STAGE).def
+	@mkdir -p $(MISSES_DIR)
+	spef=$(call find_spef,SS); \
+	  test -n "$$spef" || { echo "FAIL failing-endpoints: no SS SPEF from sign-off"; exit 1; }; \
+	  test "$$spef" -nt $(RESULTS)/$(ROUTED_STAGE).odb || { echo "FAIL failing-endpoints: $$spef is older than the layout"; exit 1; }; \
+	  LIBS='$(call corner_libs,SS)' LEFS='$(CHECK_LEFS)' DEF=$(CHECK_LAYOUT)/$(ROUTED_STAGE).def SPEF=$$spef \
+	    SDC=$(PROJECT)/$(SDC_DIR)/func.sdc REPORT=$(MISSES_DIR)/func_SS.txt \
+	    $(CHECK_OPENROAD) scripts/failing_endpoints.tcl > $(MISSES_DIR)/func_SS.log 2>&1 \
+	    || { tail -n 5 $(MISSES_DIR)/func_SS.log; echo "FAIL failing-endpoints: the timing run stopped"; exit 1; }
+	cat $(MISSES_DIR)/func_SS.txt
+
+# ============================================================================
 # Layout targets
 # ============================================================================
 TARGETS_DIR    = $(CHECKS)/targets
+# A grade with a fixed outline is judged after placement against
+# UTILIZATION_MAX; the base at the floorplan, where its outline is sized
+UTILIZATION_MAX =
+TARGETS_STAGE  = $(if $(UTILIZATION_MAX),3_place,2_floorplan)
 
-check-targets: $(CHECK_LAYOUT)/2_floorplan.def $(CHECK_LAYOUT)/$(CHECK_STAGE).def
+check-targets: $(CHECK_LAYOUT)/$(TARGETS_STAGE).def $(CHECK_LAYOUT)/$(CHECK_STAGE).def
 	@mkdir -p $(TARGETS_DIR)
 	@echo "check-targets: floorplan and $(CHECK_STAGE)$(if $(filter 6_final,$(CHECK_STAGE)),, (no final layout yet))"
-	LEFS='$(CHECK_LEFS)' FLOORPLAN_DEF=$< LAYOUT_DEF=$(word 2,$^) \
+	LEFS='$(CHECK_LEFS)' FLOORPLAN_DEF=$< LAYOUT_DEF=$(word 2,$^) UTILIZATION_MAX='$(UTILIZATION_MAX)' \
 	  $(CHECK_OPENROAD) scripts/check_targets.tcl > $(TARGETS_DIR)/targets.log 2>&1 \
 	  || { grep -E "^(PASS|FAIL)|rror|check-targets" $(TARGETS_DIR)/targets.log; exit 1; }
 	grep -E "^(PASS|FAIL)|check-targets" $(TARGETS_DIR)/targets.log
 
 # The outline turned on its side with a quarter of its rows dropped, and
 # every cell moved to SLVT. All four targets must fail.
-check-targets-bad: $(CHECK_LAYOUT)/2_floorplan.def $(CHECK_LAYOUT)/$(CHECK_STAGE).def
+check-targets-bad: $(CHECK_LAYOUT)/$(TARGETS_STAGE).def $(CHECK_LAYOUT)/$(CHECK_STAGE).def
 	@mkdir -p $(TARGETS_DIR)
 	python3 scripts/break_targets.py floorplan $< $(TARGETS_DIR)/broken_floorplan.def
 	python3 scripts/break_targets.py layout --slvt-lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(word 2,$^) $(TARGETS_DIR)/broken_layout.def
 	if LEFS='$(CHECK_LEFS)' FLOORPLAN_DEF=$(TARGETS_DIR)/broken_floorplan.def LAYOUT_DEF=$(TARGETS_DIR)/broken_layout.def \
+	     UTILIZATION_MAX='$(UTILIZATION_MAX)' \
 	     $(CHECK_OPENROAD) scripts/check_targets.tcl > $(TARGETS_DIR)/broken.log 2>&1; then \
 	  echo "check-targets-bad: the check passed a broken layout"; exit 1; fi
 	grep -E "^(PASS|FAIL)" $(TARGETS_DIR)/broken.log || true
@@ -182,14 +207,14 @@ $(HANDOFF_LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/icg_liberty.py
 
 # Stand-alone constraints: the block's SDC read on the final layout with
 # sign-off's parasitics, its port delays resolved into plain figures
-$(HANDOFF_WORK)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.def scripts/handoff_sdc.tcl constraints/func.sdc constraints/shift.sdc \
+$(HANDOFF_WORK)/$(DESIGN)_%.sdc: $(RESULTS)/6_final.def scripts/handoff_sdc.tcl $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc \
                                  $(HANDOFF_GATES)
 	@mkdir -p $(@D)
 	@test -s $(call signoff_spef,$(call corner_of,$*)) || { echo "FAIL handoff-sdc: no $(call signoff_spef,$(call corner_of,$*))"; exit 1; }
 	test $(call signoff_spef,$(call corner_of,$*)) -nt $(RESULTS)/6_final.odb \
 	  || { echo "FAIL handoff-sdc: $(call signoff_spef,$(call corner_of,$*)) is older than the layout"; exit 1; }
 	LEFS='$(CHECK_LEFS)' LIBS='$(call handoff_libs,$(call corner_of,$*))' DEF=$< \
-	  SPEF=$(call signoff_spef,$(call corner_of,$*)) SDC=constraints/$(call mode_of,$*).sdc \
+	  SPEF=$(call signoff_spef,$(call corner_of,$*)) SDC=$(SDC_DIR)/$(call mode_of,$*).sdc \
 	  MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) OUT=$@ \
 	  $(CHECK_TIMEOUT) openroad -no_init -threads 1 -exit scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
 	  || { grep -E "FAIL|rror" $(HANDOFF_WORK)/sdc_$*.log | tail -n 5; echo "FAIL handoff-sdc: $* stopped"; exit 1; }
@@ -277,4 +302,4 @@ own-checks:
 	echo "$$(( $(words $(OWN_CHECKS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: lane-report lane-corner lane-estimate lane-report-bad worst-paths check-targets check-targets-bad own-checks
+.PHONY: lane-report lane-corner lane-estimate lane-report-bad worst-paths failing-endpoints check-targets check-targets-bad own-checks
