@@ -33,9 +33,12 @@ help:
 	@echo "doc-picture        small image of the routed design for the documents"
 	@echo "doc-picture-eco    the same image from the release 1.1 layout"
 	@echo "eco                release 1.1: the logic change on the base layout, to its final DEF and GDS"
-	@echo "signoff            rebuild the base layout and the release 1.1 change from nothing, and sign off both"
+	@echo "grade              release 1.2: the 1.1 GHz grade's layout of the release 1.1 RTL, to GDS"
+	@echo "grade-start        release 1.2: setup misses of the release 1.1 layout under the 909 ps constraints"
+	@echo "grade-TARGET       any target above on the grade's folders (grade-check-targets, say)"
+	@echo "signoff            rebuild the base, the release 1.1 change and the 1.1 GHz grade from nothing, and sign off all three"
 	@echo "signoff-quick      slack and electrical limits of the layout as built"
-	@echo "release            clean rebuild of both, sign-off (release bars on release 1.1), own checks and hand-off"
+	@echo "release            clean rebuild of all three, sign-off (release bars on release 1.1 and the grade), own checks and hand-offs"
 	@echo "worst-paths        worst endpoints and bounds on sign-off's parasitics, for the run record"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
@@ -160,14 +163,18 @@ eco: eco-final
 # layout as it is. SIGNOFF_FLAGS=--record writes the runs' figures to
 # runs/signoff.csv.
 SIGNOFF_JOBS    = 4
+SIGNOFF_SIDE    = 3
 SIGNOFF_OUT     = $(BUILD_ROOT)/signoff_full
 ECO_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_eco
+GRADE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_grade
 SIGNOFF_FLAGS   =
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(CHECKS) $(ECO_CHECKS)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS)
 	$(MAKE) final
-	$(MAKE) -j 2 signoff-base signoff-eco
+	$(MAKE) eco-final
+	$(MAKE) grade
+	$(MAKE) -j $(SIGNOFF_SIDE) signoff-base signoff-eco signoff-grade
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
@@ -186,6 +193,15 @@ signoff-eco:
 	$(MAKE) own-checks $(ECO_VARS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 	$(MAKE) worst-paths $(ECO_VARS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
+signoff-grade:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(GRADE_SIGNOFF_OUT).log 2>&1 || { tail -40 $(GRADE_SIGNOFF_OUT).log; exit 1; }
+	tail -40 $(GRADE_SIGNOFF_OUT).log
+	$(MAKE) clock-report $(GRADE_VARS) CLOCK_SPEF_DIR=$(GRADE_SIGNOFF_OUT)/parasitics
+	$(MAKE) own-checks $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT)
+	$(MAKE) worst-paths $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT)
+	$(MAKE) failing-endpoints $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT)
+
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \
 	  --only slack,electrical --out $(BUILD_ROOT)/signoff_quick
@@ -193,7 +209,10 @@ signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 eco-signoff-quick: $(ECO_RESULTS)/6_final.gds
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,goals,slack,electrical --out $(BUILD_ROOT)/signoff_eco_quick
 
-.PHONY: signoff signoff-base signoff-eco signoff-quick eco-signoff-quick
+grade-signoff-quick: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN)
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,slack,electrical --out $(BUILD_ROOT)/signoff_grade_quick
+
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-quick eco-signoff-quick grade-signoff-quick
 
 # ============================================================================
 # Release
@@ -206,19 +225,22 @@ eco-signoff-quick: $(ECO_RESULTS)/6_final.gds
 # flat timing. Any failure or missing file stops it.
 RELEASE_OUT     = $(BUILD_ROOT)/signoff_release_base
 ECO_RELEASE_OUT = $(BUILD_ROOT)/signoff_release
+GRADE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_1100
 RELEASE_LOG     = $(BUILD_ROOT)/release.txt
+RELEASE_SIDE    = 3
 
 release:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "FAIL release: the checkout is not clean"; exit 1; }
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(CHECKS) $(ECO_CHECKS) $(RELEASE_OUT) $(ECO_RELEASE_OUT)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
+	  $(RELEASE_OUT) $(ECO_RELEASE_OUT) $(GRADE_RELEASE_OUT)
 	@mkdir -p $(BUILD_ROOT)
 	echo "release of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(RELEASE_LOG)
 	$(MAKE) final
-	$(MAKE) -j 2 release-base release-eco
-	$(MAKE) handoff $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
-	$(MAKE) handoff-check $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
-	$(MAKE) handoff-models $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
-	$(MAKE) handoff-models-bad $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(MAKE) eco-final
+	$(MAKE) grade
+	$(MAKE) -j $(RELEASE_SIDE) release-base release-eco release-grade
+	$(MAKE) -j 2 release-handoff-eco release-handoff-grade
+	$(MAKE) abstract-compare abstract-compare-bad
 	echo "base (release 1.0 layout, signoff/$(DESIGN).toml):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(RELEASE_OUT).log >> $(RELEASE_LOG)
 	cat $(CHECKS)/own_checks.txt >> $(RELEASE_LOG)
@@ -226,6 +248,11 @@ release:
 	grep "^SIGNOFF" $(ECO_RELEASE_OUT).log >> $(RELEASE_LOG)
 	cat $(ECO_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff/manifest.txt >> $(RELEASE_LOG)
+	echo "release 1.2, the 1.1 GHz grade ($(GRADE_CONFIG), --release):" >> $(RELEASE_LOG)
+	grep "^SIGNOFF" $(GRADE_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(GRADE_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
+	grep "^abstract-compare: PASS" $(GRADE_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff_1100/manifest.txt >> $(RELEASE_LOG)
 	echo "release ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(RELEASE_LOG)
 	cat $(RELEASE_LOG)
 
@@ -248,7 +275,68 @@ release-eco:
 	$(MAKE) own-checks $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
 	$(MAKE) worst-paths $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
 
-.PHONY: release release-base release-eco
+release-grade:
+	signoff run $(GRADE_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(GRADE_RELEASE_OUT) \
+	  > $(GRADE_RELEASE_OUT).log 2>&1 || { tail -40 $(GRADE_RELEASE_OUT).log; exit 1; }
+	tail -40 $(GRADE_RELEASE_OUT).log
+	grep -q "^SIGNOFF PASS" $(GRADE_RELEASE_OUT).log
+	$(MAKE) clock-report $(GRADE_VARS) CLOCK_SPEF_DIR=$(GRADE_RELEASE_OUT)/parasitics
+	$(MAKE) own-checks $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+	$(MAKE) worst-paths $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+	$(MAKE) failing-endpoints $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+
+# The hand-off of each release from its own layout and sign-off, with the
+# read check and the comparison of its timing models with flat timing
+release-handoff-eco:
+	$(MAKE) handoff $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(MAKE) handoff-check $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(MAKE) handoff-models $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(MAKE) handoff-models-bad $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+
+release-handoff-grade:
+	$(MAKE) handoff $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+	$(MAKE) handoff-check $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+	$(MAKE) handoff-models $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+	$(MAKE) handoff-models-bad $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+
+.PHONY: release release-base release-eco release-grade release-handoff-eco release-handoff-grade
+
+# ============================================================================
+# Release 1.2: the 1.1 GHz grade
+# ============================================================================
+# The grade lays out the release 1.1 RTL anew at 909 ps in release 1.1's
+# outline (tools/release_grade.mk). Its starting point is the release 1.1
+# layout timed with the grade's constraints on release 1.1's sign-off
+# parasitics (ECO_SIGNOFF_OUT names another sign-off of it).
+grade-start:
+	$(MAKE) failing-endpoints $(ECO_VARS) SDC_DIR=$(GRADE_SDC_DIR) CHECKS=$(GRADE_CHECKS)/start \
+	  SIGNOFF_OUT=$(firstword $(wildcard $(ECO_RELEASE_OUT) $(ECO_SIGNOFF_OUT)))
+
+# The grade's abstract against release 1.1's: the same outline and every
+# pin, supply pins included, on the same layer at the same place. The
+# failing twin moves one lane pin by one M4 track.
+ABSTRACT_DIR    = $(GRADE_CHECKS)/abstract
+RELEASE_LEF     = $(FLOW_BUILD)/handoff/$(DESIGN).lef
+GRADE_LEF       = $(FLOW_BUILD)/handoff_1100/$(DESIGN).lef
+
+abstract-compare:
+	@mkdir -p $(ABSTRACT_DIR)
+	python3 scripts/abstract_compare.py --macro $(DESIGN) $(RELEASE_LEF) $(GRADE_LEF) > $(ABSTRACT_DIR)/compare.txt 2>&1 \
+	  || { cat $(ABSTRACT_DIR)/compare.txt; exit 1; }
+	cat $(ABSTRACT_DIR)/compare.txt
+
+abstract-compare-bad:
+	@mkdir -p $(ABSTRACT_DIR)
+	python3 scripts/break_lef.py $(GRADE_LEF) $(ABSTRACT_DIR)/broken.lef --pin 'orxa_i[3]' --shift-um 0.192
+	if python3 scripts/abstract_compare.py --macro $(DESIGN) $(RELEASE_LEF) $(ABSTRACT_DIR)/broken.lef \
+	     > $(ABSTRACT_DIR)/broken.txt 2>&1; then \
+	  echo "abstract-compare-bad: the check passed a moved pin"; exit 1; fi
+	cat $(ABSTRACT_DIR)/broken.txt
+	grep -q "^FAIL pin orxa_i\[3\]: " $(ABSTRACT_DIR)/broken.txt || { echo "abstract-compare-bad: no failure on orxa_i[3]"; exit 1; }
+	[ $$(grep -c "^FAIL" $(ABSTRACT_DIR)/broken.txt) -eq 1 ] || { echo "abstract-compare-bad: other differences too"; exit 1; }
+	@echo "abstract-compare-bad: the check failed as expected"
+
+.PHONY: grade-start abstract-compare abstract-compare-bad
 
 # ============================================================================
 # Testbench, model and other checks
@@ -270,12 +358,17 @@ check-vectors:
 # the base and of the patched copy of release 1.1, then the base's layout
 # flow to placement with its checks
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
+# The grade's RTL is release 1.1's, whose mutants and coverage run above;
+# its bench runs at the grade's 908 ps
+CI_GRADE_CHECKS    = lock,design,bench
 
 ci:
 	$(MAKE) check-vectors
 	signoff run signoff/$(DESIGN).toml --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function
 	$(MAKE) eco-src
 	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function_eco
+	$(MAKE) grade-design
+	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) -j 8 --out build/signoff_function_1100
 	$(MAKE) ci-flow
 
 .PHONY: ci
