@@ -256,3 +256,49 @@ their cover are below.
    - minor
    - Listed as a known limit in the README and the integration notes. No spares are added in this release.
    - none (listed limit)
+
+6 Release 1.2 speed grade
+=========================
+
+The plan for the 1.1 GHz speed grade (the release 1.1 function in a new
+layout closed at 909 ps, in the outline and pins of release 1.1) was reviewed
+before the grade's files were written, against the draft grade limits and the
+released sources. The review found no fault in the function at 1.1 GHz,
+because no FIFO, handshake or schedule depends on the core period, and the
+port and crossing budgets kept margin when recomputed. The findings and their
+cover are below.
+
+.. list-table:: Release 1.2 review
+ :header-rows: 1
+ :widths: 6 34 8 32 20
+
+ * - ID
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - S1
+   - Reusing the floorplan scripts does not give release 1.1's outline. The outline script sizes the core from the netlist at 54% with 512 rows, so one site column more (4.0 um² of cell area) makes the die 224.910 um wide and 31,577 um², and the pins and grid, placed from the die edges, move. A 909 ps netlist differs in area. Fixing the outline by hand then fails the floorplan check's 54% within 0.5 point, which leaves 132 um² of growth.
+   - serious
+   - The grade's settings (``flow/config_1100.mk``) give release 1.1's die and core as fixed values and skip the sizing step. Its sign-off configuration keeps outline and pins against release 1.1's final layout in a ``[frozen]`` table, the die goal is 31,569 to 31,570 um², and the floorplan check and the layout targets hold the grade's utilization to at most 58% and its outline settings to the layout.
+   - sign-off's ``frozen`` and ``goals`` on the grade, ``make abstract-compare`` and its failing twin, ``make grade-check-floorplan``
+ * - S2
+   - The slack arithmetic was off: the loss at 909 ps is (1,000 - 909) - (30.0 - 27.3) = 88.3 ps, not 88.6 ps, so the worst path of the release 1.1 layout starts near -63 ps.
+   - minor
+   - Figures corrected.
+   - ``make grade-start`` on the release 1.1 layout (run R21)
+ * - S3
+   - The netlist is 64% RVT, not mostly LVT, so a move to LVT everywhere would change about 32,000 cells for no setup need, and a faster flop loses hold at FF. The shift path from ``store_entry[85].value_q[6]`` to ``store_entry[94]`` at +13.7 ps would fall to about +7.9 ps (LVT) or +4.5 ps (SLVT).
+   - minor
+   - Thresholds change only where timing repair finds a violating path, with hold repair after each repair step. The SLVT share is counted on the final layout and held to 35%.
+   - sign-off hold at FF in both modes on the grade, ``make grade-check-targets``
+ * - S4
+   - The crossing bound binds every mode. Both released SDCs carry 1,000 ps ``set_max_delay`` bounds in func and shift, so reusing the released shift SDC fails the grade's SDC check at 0.909 ns.
+   - minor
+   - The grade has its own func, shift and layout SDCs (``constraints/grade_1100``) with every crossing and reset-pin bound at 909 ps.
+   - sign-off's ``sdc``, ``exceptions`` and ``slack`` in both modes on the grade
+ * - S5
+   - The testbench cannot make a 909 ps clock. At 1 ps precision the 454.5 ps half period rounds to 455 ps, and the coefficient cutoff of four 0.909 ns periods falls up to 4 ps short of four real periods, so a reset pin edge near a clock edge in the all-resets run could flag a legal write.
+   - minor
+   - The grade's design description gives core_clk a period of 0.908 ns, which the bench runs (454 ps half periods, 0.1% faster than the grade), and a target of 0.909 ns, which the layout is closed at.
+   - sign-off's ``bench`` on the grade at ``+period_ns=0.908``

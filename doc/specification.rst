@@ -49,14 +49,15 @@ The four clocks are asynchronous to each other.
 ============ ============== ====================================================
 Clock        Frequency      Use
 ============ ============== ====================================================
-core_clk     1,000 MHz      capture, basis, solver, back-substitution, ports
-                            ``ref_*`` and ``coef_*``
+core_clk     1,000 MHz or   capture, basis, solver, back-substitution, ports
+             1,100 MHz      ``ref_*`` and ``coef_*``
 orxa_clk     491.52 MHz     lane A pins and the write side of its FIFO
 orxb_clk     491.52 MHz     lane B pins and the write side of its FIFO
 ring_clk     100 MHz        register ring and setup registers
 ============ ============== ====================================================
 
-In scan shift every clock runs at 100 MHz.
+In scan shift every clock runs at 100 MHz. core_clk runs at 1,100 MHz in
+the 1.1 GHz speed grade (section 10.1) and at 1,000 MHz otherwise.
 
 2.2 Resets
 ----------
@@ -334,7 +335,7 @@ The seed table has 96 entries, indexed by i = M >> 17 (32 to 127):
 
     seed[i] = round(2^22 / sqrt((i + 0.5) / 128))
 
-With M22 = M >> 2, all values u2.22 and products truncated:
+With M22 = M >> 2, all values u2.22 and products truncated::
 
     y0 = seed[i]
     g  = (M22 * y0) >> 22
@@ -481,3 +482,34 @@ Row pair period at ENGINES = 2                     at most 640 cycles
 
 The lane figures use the mean of the early and late arrival at each pin, so
 that the derates cancel, and the insertion is counted from the clock pin.
+
+10.1 Speed grades
+-----------------
+
+The block is released in two speed grades of one function (release 1.1,
+ID 0x5D02). The 1.1 GHz grade is a separate layout that the chip can take in
+place of the 1.0 GHz one without a floorplan change, so its outline, pins and
+supply pins are those of the 1.0 GHz grade. The table gives the targets in
+which the grades differ. Every other target above holds for both.
+
+================================================== ============== ==============
+Target                                             1.0 GHz grade  1.1 GHz grade
+================================================== ============== ==============
+core_clk period                                    1,000 ps       909 ps
+core_clk setup uncertainty                         30.0 ps        27.3 ps
+Crossing and reset-pin bound, func and shift       1,000 ps       909 ps
+Static IR drop, power per 256x128 / 128x64 macro   4.0 / 1.5 mW   4.4 / 1.65 mW
+Outline                                            sized at 54%   224.856 x
+                                                                  140.400 um,
+                                                                  as 1.0 GHz
+Utilization (cells, taps and macros over the core) 54% at the     at most 58%
+                                                   floorplan      after
+                                                                  placement
+Row pair period at ENGINES = 2                     640 cycles     640 cycles
+                                                                  (582 ns)
+================================================== ============== ==============
+
+The SRAM power of the 1.1 GHz grade is the 1.0 GHz figure times 1.1, since it
+follows the access rate. Intentional clock skew, if any, counts in the 80 ps
+skew limit. The testbench runs the 1.1 GHz grade with a 908 ps core clock,
+because its 1 ps precision cannot make 454.5 ps half periods.
