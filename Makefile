@@ -32,6 +32,7 @@ help:
 	@echo "picture-final      image of the routed design"
 	@echo "doc-picture        small image of the routed design for the documents"
 	@echo "doc-picture-eco    the same image from the release 1.1 layout"
+	@echo "doc-picture-grade  the same image from the 1.1 GHz grade's layout"
 	@echo "eco                release 1.1: the logic change on the base layout, to its final DEF and GDS"
 	@echo "grade              release 1.2: the 1.1 GHz grade's layout of the release 1.1 RTL, to GDS"
 	@echo "grade-start        release 1.2: setup misses of the release 1.1 layout under the 909 ps constraints"
@@ -87,6 +88,9 @@ doc-picture:
 doc-picture-eco:
 	$(MAKE) doc-picture RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) LAYOUT_RUN='$(LAYOUT_RUN) (release 1.1)'
 
+doc-picture-grade:
+	$(MAKE) doc-picture $(GRADE_VARS) DOC_PICTURE=doc/$(DESIGN)_1100_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (1.1 GHz grade)'
+
 $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ WIDTH=$(PICTURE_WIDTH) ROUTING=$(or $(PICTURE_ROUTING),0) \
@@ -135,7 +139,7 @@ ci-flow:
 	CHECK_DEF=$(RESULTS)/$(CI_STAGE).def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
 	$(MAKE) flow-checks-bad check-floorplan-bad equiv-bad
 
-.PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco check-floorplan check-floorplan-bad ci-flow
+.PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco doc-picture-grade check-floorplan check-floorplan-bad ci-flow
 
 # ============================================================================
 # Release 1.1 change
