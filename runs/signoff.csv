@@ -13,6 +13,20 @@ similaun_dpd,setup_slack_ns,0.025
 similaun_dpd,synth_cells,52011
 similaun_dpd,timed_endpoints,52632
 similaun_dpd,wire_length_um,357463
+similaun_dpd_1100,bench_row_pair_cycles,602
+similaun_dpd_1100,cell_area_um2,9715.91
+similaun_dpd_1100,core_area_um2,30785.5
+similaun_dpd_1100,die_area_um2,31569.8
+similaun_dpd_1100,excepted_endpoints,560
+similaun_dpd_1100,exceptions,32
+similaun_dpd_1100,hold_slack_ns,0.013003
+similaun_dpd_1100,max_delays_ns,0.909
+similaun_dpd_1100,period_ns,0.909
+similaun_dpd_1100,power_mw,92.2287
+similaun_dpd_1100,setup_slack_ns,0.021074
+similaun_dpd_1100,synth_cells,51573
+similaun_dpd_1100,timed_endpoints,52648
+similaun_dpd_1100,wire_length_um,356330
 similaun_dpd_eco,bench_row_pair_cycles,602
 similaun_dpd_eco,cell_area_um2,9730.21
 similaun_dpd_eco,core_area_um2,30785.5
