@@ -15,6 +15,15 @@ from the release run R20 (``make release``), which signed off the release
 1.1 layout. Each figure that a later layout will change is marked with its
 run.
 
+The block comes in two speed grades of the one function. Release 1.1 is
+the 1.0 GHz grade, and release 1.2 adds a 1.1 GHz grade, a layout of its own
+of the release 1.1 RTL closed with core_clk at 909 ps. Both grades have the
+same outline, pins and supply pins, so the chip's floorplan takes either
+abstract unchanged. Every other file of a package belongs to its own
+layout, and a chip takes one grade's package whole. The figures of these
+notes are those of the 1.0 GHz grade unless section 1.1 gives the 1.1 GHz
+grade's.
+
 1 Hand-off package
 ==================
 
@@ -105,6 +114,36 @@ pins to slack plus the target clock delay on both sides. In release 1.1
 ``orxa_rst_n`` and ``orxb_rst_n`` reach flops of two clocks, their lane's
 reset synchronizer and the new status synchronizers on ``ring_clk``, and
 each model carries a setup arc to both clocks on these pins.
+
+1.1 Speed grades
+----------------
+
+``make release`` builds both packages. The table says which package,
+constraints and models go with which grade.
+
+==================== ============================== ==============================
+Item                 1.0 GHz grade (release 1.1)    1.1 GHz grade (release 1.2)
+==================== ============================== ==============================
+Package folder       ``build/flow/handoff``         ``build/flow/handoff_1100``
+core_clk in the SDCs 1,000 ps, 30.0 ps setup        909 ps, 27.3 ps setup
+                     uncertainty                    uncertainty
+Crossing and reset   1,000 ps                       909 ps
+pin bounds
+Timing models        from the release 1.1 layout    from the grade's layout
+Abstract             224.856 x 140.400 um           equal to the 1.0 GHz grade's
+Sign-off             ``signoff/similaun_dpd_eco``   ``signoff/similaun_dpd_1100``
+configuration        ``.toml``                      ``.toml``
+==================== ============================== ==============================
+
+The two abstracts are compared by ``make abstract-compare``: outline, pin
+names, directions, uses and every shape's layer and rectangle, supply pins
+included. Its failing twin, ``make abstract-compare-bad``, moves one lane
+pin by one M4 track and must fail on that pin alone. The grades differ in
+their clock insertion, which the chip balances against: the 1.1 GHz grade's
+core_clk reaches its latest register at 275.2 ps at SS and its registers
+and SRAM pins spread over 71.4 ps (run R22), against 283.2 and 65.1 ps for
+the 1.0 GHz grade. Each package's ``lane_report.txt`` has its own figures at
+every corner.
 
 2 Placement in the chip
 =======================

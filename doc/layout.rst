@@ -252,3 +252,42 @@ Chain 11                              107 flops
 The worst hold path at FF is now ``scan_in[11]`` to the first flop of
 chain 11, ``u_ring/second_data_q[1]``, which stands among the new cells
 (13.5 ps in R16, where the worst was 13.1 ps on an SRAM address input). ``runs/release_1_1.rst`` has the details.
+
+8 Release 1.2 speed grade
+=========================
+
+The 1.1 GHz grade is a layout of its own of the release 1.1 RTL, closed at
+909 ps in the die and core of release 1.1, which its settings give as fixed
+values. The macros, pins, taps and power grid come from the same scripts on
+that outline and stand where they stand in release 1.1, and sign-off holds
+outline and pins to release 1.1's final layout. The clock trunk, tree and
+SRAM clock branches are built as in the base. The picture shows the routed
+grade of run R22.
+
+.. image:: similaun_dpd_1100_layout.png
+   :width: 100%
+
+Synthesis at 909 ps gives 51,573 cells, 18.0% of them SLVT. The flow's
+timing repair after the tree and after global routing swaps thresholds on
+the violating paths, mostly in the engines' dot products and the parameter
+unit, and recovers power on the rest. The table gives the figures of R22
+that differ from release 1.1's.
+
+===================================== ==============================
+Figure                                Value
+===================================== ==============================
+Standard cells after routing          57,738
+Utilization after placement           54.93% (at most 58%)
+SLVT share of standard cells          25.2% (limit 35%)
+Hold buffers                          826
+Setup slack, func at SS               +21.1 ps at 909 ps
+Hold slack, func and shift at FF      +13.0 ps
+core_clk insertion and skew at SS     275.2 and 71.4 ps
+Lane clock insertion at SS, A and B   85.0 and 86.9 ps
+Wire length                           356.3 mm
+Power at the workload                 92.2 mW, leakage 1.44 mW
+Static drop, VDD and VSS              1.75%, 2.13% (limit 3%)
+===================================== ==============================
+
+``runs/grade_1100.rst`` has the starting point, the closure run and the
+worst paths.

@@ -6,68 +6,79 @@
 Similaun-DPD layout runs
 ========================
 
-Every run below starts from the synthesis of the RTL at commit 1362f82
+Runs R1 to R20 start from the synthesis of the RTL at commit 1362f82
 (52,011 cells) and the placement of ``make place``. R18 to R20 add the
-release 1.1 change to that layout. Slack is in ps at SS for
+release 1.1 change to that layout. From R22 on, the 1.1 GHz grade is a
+layout of its own of the release 1.1 RTL, synthesized at 909 ps, and its
+slack is at 909 ps. Overflow counts the global router's overflowing gcell
+edges after its extra iterations where a run reports it. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
 the worst slack, or the hold buffers that repair inserted. Area is the
 flow's design area, cells and macros, after routing. The records named in
 the last column give the reports and the reasoning.
 
-=== ============================ ========= ======= ===== ============ ======== ====== ========== ====================
-Run Change                       Reached   WNS     TNS   Hold         Overflow DRC    Area (um²) Record
-=== ============================ ========= ======= ===== ============ ======== ====== ========== ====================
-R1  builder's tree from the      tree step +17.5   0     6,541 bufs   --       --     --         hold_repair
+=== ============================ ========= ======= ======= ============ ======== ====== ========== ====================
+Run Change                       Reached   WNS     TNS     Hold         Overflow DRC    Area (um²) Record
+=== ============================ ========= ======= ======= ============ ======== ====== ========== ====================
+R1  builder's tree from the      tree step +17.5   0       6,541 bufs   --       --     --         hold_repair
     port, chains by location
-R2  trunk, root and gated nets   tree      --      --    --           --       --     --         clock_trunk
+R2  trunk, root and gated nets   tree      --      --      --           --       --     --         clock_trunk
     listed to the builder
-R3  trunk, nothing listed, one   tree      --      --    --           --       --     --         clock_trunk
+R3  trunk, nothing listed, one   tree      --      --      --           --       --     --         clock_trunk
     leg
-R4  SRAM branches, chains        tree step +6.7    0     689 bufs     --       --     --         hold_repair
+R4  SRAM branches, chains        tree step +6.7    0       689 bufs     --       --     --         hold_repair
     restitched after the tree
-R5  first route                  detailed  +13.2   0     689 + 169    0        768    --         register_file_pins
-                                 route                   bufs
-R6  keep-outs beside the         detailed  --      --    --           0        2,000  --         register_file_pins
+R5  first route                  detailed  +13.2   0       689 + 169    0        768    --         register_file_pins
+                                 route                     bufs
+R6  keep-outs beside the         detailed  --      --      --           0        2,000  --         register_file_pins
     register file pins           route
-R7  register file obstruction    GDS       --      --    --           0        0      17,102     register_file_pins
+R7  register file obstruction    GDS       --      --      --           0        0      17,102     register_file_pins
     over the macro
-R8  sign-off of R7, slack only   sign-off  +25.7   0     -8.3         0        0      17,102     lane_shift_hold
-R9  lane pins' shift budget in   sign-off  +24.7   0     +13.1        0        0      17,102     lane_shift_hold
+R8  sign-off of R7, slack only   sign-off  +25.7   0       -8.3         0        0      17,102     lane_shift_hold
+R9  lane pins' shift budget in   sign-off  +24.7   0       +13.1        0        0      17,102     lane_shift_hold
     the layout constraints
-R10 net names, fill cells only,  sign-off  --      --    --           0        0      17,102     power_grid
+R10 net names, fill cells only,  sign-off  --      --      --           0        0      17,102     power_grid
     drop and logic checks
-R11 SRAM advance 50 ps, then     GDS       --      --    1,787 and    0        0      --         hold_repair
-    60 ps with sized branches                            1,063 bufs
-R12 M7 and M8 at half pitch      sign-off  +18.6   0     +12.5        0        0      17,165     power_grid
-R13 ``make signoff``, whole run  sign-off  +18.6   0     +12.5        0        0      17,165     signoff_full_1
+R11 SRAM advance 50 ps, then     GDS       --      --      1,787 and    0        0      --         hold_repair
+    60 ps with sized branches                              1,063 bufs
+R12 M7 and M8 at half pitch      sign-off  +18.6   0       +12.5        0        0      17,165     power_grid
+R13 ``make signoff``, whole run  sign-off  +18.6   0       +12.5        0        0      17,165     signoff_full_1
     from a clean build, passed
-R14 ``make signoff`` in a fresh  sign-off  +18.6   0     +12.5        0        0      17,165     signoff_full_2
+R14 ``make signoff`` in a fresh  sign-off  +18.6   0       +12.5        0        0      17,165     signoff_full_2
     clone of commit cd5a5d4
-R15 chains end on flops that     sign-off  +25.0   0     +13.1        0        0      --         scan_out_reset
+R15 chains end on flops that     sign-off  +25.0   0       +13.1        0        0      --         scan_out_reset
     reset clears (31cedab),
     slack and electrical only
-R16 ``make signoff`` in a fresh  sign-off  +25.0   0     +13.1        0        0      17,161     signoff_full_3
+R16 ``make signoff`` in a fresh  sign-off  +25.0   0       +13.1        0        0      17,161     signoff_full_3
     clone of commit 95bd349,
     closing run, passed
-R17 ``make release`` in a fresh  sign-off  +25.0   0     +13.1        0        0      17,161     release_1_0
+R17 ``make release`` in a fresh  sign-off  +25.0   0       +13.1        0        0      17,161     release_1_0
     clone of commit d5d0fee,
     release bars, passed
-R18 release 1.1 change on the    sign-off  +25.0   0     +11.4        0        0      17,165     release_1_1
+R18 release 1.1 change on the    sign-off  +25.0   0       +11.4        0        0      17,165     release_1_1
     base (a4e27d4), whole
     sign-off of the change,
     --record, passed
-R19 ``make release`` in a fresh  sign-off  +25.0   0     +11.4        0        0      17,165     release_1_1
+R19 ``make release`` in a fresh  sign-off  +25.0   0       +11.4        0        0      17,165     release_1_1
     clone of commit 2ab12c9:
     base and release 1.1,
     both passed; hand-off
     steps run by hand
-R20 ``make release`` in a fresh  sign-off  +25.0   0     +11.4        0        0      17,165     release_1_1
+R20 ``make release`` in a fresh  sign-off  +25.0   0       +11.4        0        0      17,165     release_1_1
     clone of commit cfa1baf:
     base and release 1.1
     passed, hand-off and
     model comparison passed
-=== ============================ ========= ======= ===== ============ ======== ====== ========== ====================
+R21 release 1.1 layout (R20)     sign-off  -63.3   -11198  +11.4        --       --     17,165     grade_1100
+    timed with the 1.1 GHz
+    grade's constraints
+R22 1.1 GHz grade: synthesis at  sign-off  +21.1   0       +13.0        10       0      17,151     grade_1100
+    909 ps, fixed outline,                                              edges
+    flow's repair; whole
+    sign-off passed but
+    record, then --record
+=== ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
 listed for its hold count. R2, R3 and R6 were stopped at the step that
