@@ -62,6 +62,7 @@ grade-route:
 	$(MAKE) flow-to-5_route $(GRADE_VARS)
 
 grade:
+	$(MAKE) grade-design
 	$(MAKE) flow-to-6_gds $(GRADE_VARS)
 
 .PHONY: grade-design grade-synth grade-place grade-cts grade-route grade
