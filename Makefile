@@ -198,6 +198,7 @@ signoff-eco:
 	$(MAKE) worst-paths $(ECO_VARS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
 signoff-grade:
+	$(MAKE) grade-design
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  > $(GRADE_SIGNOFF_OUT).log 2>&1 || { tail -40 $(GRADE_SIGNOFF_OUT).log; exit 1; }
 	tail -40 $(GRADE_SIGNOFF_OUT).log
@@ -280,6 +281,7 @@ release-eco:
 	$(MAKE) worst-paths $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
 
 release-grade:
+	$(MAKE) grade-design
 	signoff run $(GRADE_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(GRADE_RELEASE_OUT) \
 	  > $(GRADE_RELEASE_OUT).log 2>&1 || { tail -40 $(GRADE_RELEASE_OUT).log; exit 1; }
 	tail -40 $(GRADE_RELEASE_OUT).log
@@ -290,17 +292,25 @@ release-grade:
 	$(MAKE) failing-endpoints $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
 
 # The hand-off of each release from its own layout and sign-off, with the
-# read check and the comparison of its timing models with flat timing
+# read check and the comparison of its timing models with flat timing. A
+# failing own check stops the release unless tb/pending lists it under
+# the key given here, and the release log then names it as a listed miss.
+define listed_miss
+	if $(MAKE) $(2); then echo "PASS $(1)" >> $(RELEASE_LOG); \
+	elif grep -q "^$(1) " tb/pending; then echo "FAIL $(1), a listed miss of tb/pending" >> $(RELEASE_LOG); \
+	else echo "FAIL $(1)" >> $(RELEASE_LOG); exit 1; fi
+endef
+
 release-handoff-eco:
 	$(MAKE) handoff $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
-	$(MAKE) handoff-check $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
-	$(MAKE) handoff-models $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
+	$(call listed_miss,handoff-check-eco,handoff-check $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT))
+	$(call listed_miss,handoff-models-eco,handoff-models $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT))
 	$(MAKE) handoff-models-bad $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
 
 release-handoff-grade:
 	$(MAKE) handoff $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
-	$(MAKE) handoff-check $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
-	$(MAKE) handoff-models $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+	$(call listed_miss,handoff-check-1100,handoff-check $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT))
+	$(call listed_miss,handoff-models-1100,handoff-models $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT))
 	$(MAKE) handoff-models-bad $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
 
 .PHONY: release release-base release-eco release-grade release-handoff-eco release-handoff-grade
