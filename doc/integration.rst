@@ -145,6 +145,13 @@ and SRAM pins spread over 71.4 ps (run R22), against 283.2 and 65.1 ps for
 the 1.0 GHz grade. Each package's ``lane_report.txt`` has its own figures at
 every corner.
 
+The 1.1 GHz grade's timing models give ``ring_in_valid`` 16.5 ps (SS),
+11.4 ps (TT) and 8.2 ps (FF) less setup slack than flat timing in OpenSTA,
+because the layout tool that writes them times one gate of that path
+slower. The port keeps about 4 ns of slack, so the pessimism costs the chip
+nothing, and every other port group agrees within its tolerance
+(``runs/grade_1100.rst``, section 5).
+
 2 Placement in the chip
 =======================
 

@@ -1,9 +1,9 @@
 .. ============================================================================
-.. grade_1100.rst : runs R21 to R23, the 1.1 GHz speed grade
+.. grade_1100.rst : runs R21 to R24, the 1.1 GHz speed grade
 .. ============================================================================
 
 =============================================
-Runs R21 to R23: the 1.1 GHz speed grade
+Runs R21 to R24: the 1.1 GHz speed grade
 =============================================
 
 1 Grade
@@ -165,13 +165,56 @@ each with its failing twin: scan flush, reset from X with ID 0x5D02, lane
 report, and layout targets with utilization judged after placement against
 58%.
 
-5 Not run or open
+5 Hand-off of the grade
+=======================
+
+The grade's package is built as release 1.1's, into
+``build/flow/handoff_1100``, from the grade's layout and sign-off. Its six
+stand-alone SDCs carry core_clk at 909 ps and every crossing and reset-pin
+bound at 909 ps, and the read check found all six within 2 ps of sign-off.
+``make abstract-compare`` found the grade's abstract equal to release 1.1's:
+
+::
+
+    abstract-compare: outline 224.856 x 140.4 um, 248 pins (2 supply), 280 shapes in the release
+    abstract-compare: PASS, same outline and every pin on the same layer at the same place
+
+Its failing twin moved ``orxa_i[3]`` by one M4 track (0.192 um) and failed on
+that pin alone.
+
+The comparison of the six timing models with flat timing failed on one
+port group, ``ring_in_valid`` input setup on ``ring_clk``, in all six views:
+
+::
+
+    func_ss    -16.506 ps  ring_in_valid input_setup ring_clk   1096.4 % of tolerance
+    func_tt    -11.399 ps  ring_in_valid input_setup ring_clk   757.2 % of tolerance
+    func_ff     -8.222 ps  ring_in_valid input_setup ring_clk   546.1 % of tolerance
+
+The shift views give the same figures. Every other figure was within its
+tolerance. The worst flat path runs from ``ring_in_valid`` through the ring
+node and the register bank to ``u_regs/flags_q[4]`` (4,001.0 ps of slack at
+SS). Read in the layout tool, the same netlist, SPEF and SDC give 3,984.6 ps,
+within 0.1 ps of the model's 3,984.5 ps. The two tools part on one gate of
+the path, the OA33x2 ``u_regs/_256_``, whose three A inputs share one net:
+117.2 ps in the layout tool and 101.9 ps in OpenSTA at the same input slew
+(91.6 ps) and load (4.4 fF). The model therefore follows the writer's own
+delay calculation and is pessimistic by that difference. The miss is listed
+in ``tb/pending`` (``handoff-models-1100``) with these figures, and the
+release run records it as a listed miss rather than stopping. Release 1.1's
+models agreed within 0.6 ps on this group.
+
+6 Not run or open
 =================
 
 - The SRAM figures (timing and power) rest on the typical-only fakeram
   views and are estimates.
 - The plan's closure steps 4 to 7 were not run, because step 3 closed the
   grade at the first run.
+- The grade's timing models are pessimistic by 8 to 17 ps on
+  ``ring_in_valid`` input setup (section 5), a listed miss. Writing the
+  models with another tool, or mapping that gate without tied inputs, was
+  not tried.
 - The threshold swaps were left to the flow's repair, which also changed
   cells outside the failing cones of R21 (2,748 swaps) and moved some cells
   to slower thresholds in its power recovery. No swap was made by an own

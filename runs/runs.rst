@@ -78,6 +78,17 @@ R22 1.1 GHz grade: synthesis at  sign-off  +21.1   0       +13.0        10      
     flow's repair; whole
     sign-off passed but
     record, then --record
+R23 ``make release`` in a fresh  sign-off  --      --      --           --       --     --         grade_1100
+    clone of commit f5df94e,
+    stopped: the grade's
+    sign-off found no design
+    description
+R24 ``make release`` in a fresh  sign-off  --      --      --           --       --     --         grade_1100
+    clone of commit e9ad6ac,
+    ended 50 minutes in by the
+    machine's shutdown, sign-
+    offs still running and no
+    failure logged; no result
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
