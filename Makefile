@@ -307,11 +307,14 @@ release-handoff-eco:
 	$(call listed_miss,handoff-models-eco,handoff-models $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT))
 	$(MAKE) handoff-models-bad $(ECO_VARS) SIGNOFF_OUT=$(ECO_RELEASE_OUT)
 
+# The grade's listed model miss (tb/pending, handoff-models-1100)
+GRADE_MODEL_LISTED = ring_in_valid input_setup ring_clk
+
 release-handoff-grade:
 	$(MAKE) handoff $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
 	$(call listed_miss,handoff-check-1100,handoff-check $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT))
 	$(call listed_miss,handoff-models-1100,handoff-models $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT))
-	$(MAKE) handoff-models-bad $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
+	$(MAKE) handoff-models-bad $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT) MODEL_LISTED='$(GRADE_MODEL_LISTED)'
 
 .PHONY: release release-base release-eco release-grade release-handoff-eco release-handoff-grade
 

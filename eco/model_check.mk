@@ -141,6 +141,12 @@ handoff-models: $(HANDOFF_GATES)
 MODEL_BAD        = $(MODEL_CHECK_OUT)/broken
 MODEL_BAD_VIEWS  = $(MODEL_BAD)/package
 
+# Groups (port, kind, clock) that fail on the package itself as a listed
+# miss of tb/pending. Their lines are set aside when the twin requires the
+# untouched views and groups to pass; every other group must still pass.
+MODEL_LISTED     =
+model_listed_re  = $(if $(MODEL_LISTED), ($(MODEL_LISTED)):,^$$)
+
 handoff-models-bad: $(HANDOFF_GATES)
 	@test -s $(HANDOFF)/manifest.txt || { echo "FAIL handoff-models-bad: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
 	rm -rf $(MODEL_BAD) && mkdir -p $(MODEL_BAD_VIEWS) $(MODEL_BAD)/flat
@@ -169,9 +175,12 @@ handoff-models-bad: $(HANDOFF_GATES)
 	             'shift_tt coef_q output_min' 'shift_ff ref_b_q input_setup' 'shift_ff ref_b_q input_hold'; do \
 	  grep -q "^FAIL handoff-models: $$fault " $(MODEL_BAD)/check.out || { echo "handoff-models-bad: no failure of $$fault"; exit 1; }; \
 	done
-	if grep -E "^FAIL handoff-models: ($(subst $(model_space),|,$(filter-out func_tt shift_tt shift_ff,$(MODEL_RUNS))))[ :]" $(MODEL_BAD)/check.out; then \
+	@echo "handoff-models-bad: $$(grep -cE '^FAIL handoff-models: .*$(model_listed_re)' $(MODEL_BAD)/check.out) failures of listed groups set aside ($(or $(MODEL_LISTED),none))"
+	if grep -E "^FAIL handoff-models: ($(subst $(model_space),|,$(filter-out func_tt shift_tt shift_ff,$(MODEL_RUNS))))[ :]" $(MODEL_BAD)/check.out \
+	   | grep -vE "$(model_listed_re)"; then \
 	  echo "handoff-models-bad: an untouched view failed"; exit 1; fi
-	if grep -E "^FAIL handoff-models: (shift_tt|shift_ff)[ :]" $(MODEL_BAD)/check.out | grep -vE "shift_tt coef_q |shift_ff ref_b_q "; then \
+	if grep -E "^FAIL handoff-models: (shift_tt|shift_ff)[ :]" $(MODEL_BAD)/check.out | grep -vE "shift_tt coef_q |shift_ff ref_b_q " \
+	   | grep -vE "$(model_listed_re)"; then \
 	  echo "handoff-models-bad: an untouched group of a scaled view failed"; exit 1; fi
 	@echo "handoff-models-bad: the check failed as expected"
 
