@@ -212,9 +212,10 @@ models agreed within 0.6 ps on this group.
 - The plan's closure steps 4 to 7 were not run, because step 3 closed the
   grade at the first run.
 - The grade's timing models are pessimistic by 8 to 17 ps on
-  ``ring_in_valid`` input setup (section 5), a listed miss. Writing the
-  models with another tool, or mapping that gate without tied inputs, was
-  not tried.
+  ``ring_in_valid`` input setup (section 5), a listed miss. OpenSTA's own
+  model writer was tried on the same files of run R25 and did worse: 320
+  port groups outside their tolerance, every one optimistic, by up to
+  33.3 ps. Mapping that gate without tied inputs was not tried.
 - The threshold swaps were left to the flow's repair, which also changed
   cells outside the failing cones of R21 (2,748 swaps) and moved some cells
   to slower thresholds in its power recovery. No swap was made by an own

@@ -89,6 +89,12 @@ R24 ``make release`` in a fresh  sign-off  --      --      --           --      
     machine's shutdown, sign-
     offs still running and no
     failure logged; no result
+R25 ``make release`` in a fresh  sign-off  +21.1   0       +13.0        10       0      17,151     grade_1100
+    clone of commit eca15f4:                                            edges
+    all three sign-offs
+    passed, stopped at the
+    grade's model twin, which
+    failed on the listed miss
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
