@@ -1,9 +1,9 @@
 .. ============================================================================
-.. grade_1100.rst : runs R21 to R24, the 1.1 GHz speed grade
+.. grade_1100.rst : runs R21 to R26, the 1.1 GHz speed grade
 .. ============================================================================
 
 =============================================
-Runs R21 to R24: the 1.1 GHz speed grade
+Runs R21 to R26: the 1.1 GHz speed grade
 =============================================
 
 1 Grade
@@ -204,7 +204,64 @@ in ``tb/pending`` (``handoff-models-1100``) with these figures, and the
 release run records it as a listed miss rather than stopping. Release 1.1's
 models agreed within 0.6 ps on this group.
 
-6 Not run or open
+6 Release runs, R23 to R26
+==========================
+
+Each release run is ``make release`` in a fresh clone with an emptied
+build folder. R23 (commit f5df94e) stopped at the grade's sign-off, which
+found no design description, because only the layout target wrote it.
+Commit 00d1c21 writes it from the grade's own targets first. R24 (commit
+e9ad6ac) ended 50 minutes in when the machine was shut down, with the
+sign-offs still running and no failure logged. R25 (commit eca15f4) passed
+all three sign-offs and every own check, and stopped at the failing twin of
+the grade's model comparison. That twin requires the three views that it
+leaves untouched to pass, and they fail on the listed ``ring_in_valid``
+group of section 5:
+
+::
+
+    FAIL handoff-models: func_ss ring_in_valid input_setup ring_clk: model 3984.525 ps, flat 4001.031 ps, -16.506 ps beyond 1.506 ps
+    handoff-models-bad: an untouched view failed
+
+Commit 315343b sets the groups of a listed miss aside in that test, and in
+no other, and every other group of the untouched views must still pass. Run
+on R25's package, the twin then failed as designed on the broken views,
+with six failures of the listed group set aside. With no group listed
+(release 1.1) it behaves as before.
+
+R26 ran on commit d6d1cea from 23:20 to 01:02 UTC (102 minutes): the three
+layouts in turn (6 minutes), the three sign-offs side by side on
+three threads each, each followed by its clock report, own checks and
+worst-path report, then both hand-offs side by side and the abstract
+comparison. Its log:
+
+::
+
+    base (release 1.0 layout, signoff/similaun_dpd.toml):
+    SIGNOFF PASS similaun_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    release 1.1 (signoff/similaun_dpd_eco.toml, --release):
+    SIGNOFF PASS similaun_dpd_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    release 1.2, the 1.1 GHz grade (signoff/similaun_dpd_1100.toml, --release):
+    SIGNOFF PASS similaun_dpd_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    PASS handoff-check-eco
+    PASS handoff-check-1100
+    PASS handoff-models-eco
+    FAIL handoff-models-1100, a listed miss of tb/pending
+    abstract-compare: PASS, same outline and every pin on the same layer at the same place
+
+The own checks passed 8 of 8 on each of the three layouts. Sign-off's lock
+check was not applicable in the clone, which has no locked copy beside it;
+``signoff lock`` in the project's checkout passed (0 of 5 locked files
+missing or changed). Every sign-off figure of the three reports equals
+R25's except the simulators' run times, and the grade's final DEF is
+byte-equal to R25's. The base and release 1.1 give the figures recorded
+for them in ``runs/signoff.csv`` (cells, die, worst setup and hold slack,
+power, wire length), which are R20's: setup at SS +25.0 ps in func and
++654.5 ps in shift, hold at FF +13.1 ps (base) and +11.4 ps (release
+1.1), and for the change 63 cells added, 0 base cells moved and 178 nets
+routed anew.
+
+7 Not run or open
 =================
 
 - The SRAM figures (timing and power) rest on the typical-only fakeram

@@ -95,6 +95,12 @@ R25 ``make release`` in a fresh  sign-off  +21.1   0       +13.0        10      
     passed, stopped at the
     grade's model twin, which
     failed on the listed miss
+R26 ``make release`` in a fresh  sign-off  +21.1   0       +13.0        10       0      17,151     grade_1100
+    clone of commit d6d1cea:                                            edges
+    base, release 1.1 and
+    the grade passed, with
+    own checks, hand-offs
+    and abstract comparison
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
