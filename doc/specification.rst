@@ -442,6 +442,48 @@ Clock gates (ASAP7 ICG cells) gate the capture writers, the basis generator and
 the solver. Every core register sits behind at most one clock gate. The
 reference and coefficient port registers are on ungated clocks.
 
+8.1 SRAM clock gates
+--------------------
+
+From release 1.3 each SRAM clock pin has a clock gate of its own inside its
+SRAM wrapper, 16 gates in all, built from the ``clock_gate`` wrapper. Function,
+registers and ID (0x5D02) are those of release 1.1. The table gives the enable
+of each gate. Each enable is the registered enable that the macro pin already
+receives, with ``scan_en`` masked as before, so the macro sees a rising clock
+edge in exactly the cycles in which it is accessed.
+
+============== ===== ============ ============================ ============
+Wrapper        Pin   Gate         Enable                       Test enable
+============== ===== ============ ============================ ============
+sram_256x128   clk   u_clock_gate ``ce & ~scan_en`` (ce_in)    ``scan_en``
+sram_128x64    rclk  u_read_gate  ``rd_en & ~scan_en`` (ren_in) ``scan_en``
+sram_128x64    wclk  u_write_gate ``wr_en & ~scan_en`` (wen_in) ``scan_en``
+============== ===== ============ ============================ ============
+
+Reads and writes happen on the same edges as before. A macro's read data
+holds between its reads, as before, and every user takes read data in the
+cycle right after its own read. The read and write ports of an R bank are
+clocked by separate gates, and in a cycle with both enables both pins see the
+same edge. A read and a write of one address in one cycle return the old
+contents (section 5.5), and the scheduler issues such a pair only for an entry
+that the read does not need, so the order of the two gated edges never
+matters.
+
+In shift mode the test enable holds every gate open, so the macro clock pins
+run and are timed as before, while the masked enables stay low. Shift neither
+reads nor writes a macro.
+
+A gated macro clock reaches the macro one gate after core_clk. In a simulation
+without delays a register that launches a macro input on the same edge must
+not reach the macro ahead of that gated edge, or the macro takes the new
+value. Each macro input is therefore checked in simulation: at every rising
+edge of a macro clock pin, each input of the macro must still hold the value
+that it had before that core_clk edge. The same monitor checks that every pin
+has a rising edge in exactly the cycles in which its enable or ``scan_en`` was
+high. The monitor runs with the workload test on the RTL and on the
+synthesized netlist, and fails on a copy of the RTL in which one macro's clock
+arrives after the registers that feed it.
+
 9 Verification
 ==============
 
