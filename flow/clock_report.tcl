@@ -106,33 +106,50 @@ foreach inst [$block getInsts] {
         puts $report [format "trunk %-38s %8.1f" [$inst getName]/Y [latency $pin]]
     }
 }
-puts $report ""
-puts $report [format "%-44s %8s %8s" "SRAM clock pin" latency "to mean"]
-set core_mean [dict get $means core_clk]
+# SRAM clock pins: on a clock net, or behind a clock gate of their own
+proc gate_of {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && [string match ICG* [[[$other getInst] getMaster] getName]]} {
+            return [[$other getInst] getName]
+        }
+    }
+    return ""
+}
+
+set sram_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-        set value [latency $pin]
-        if {$value eq ""} {
-            puts $report [format "%-44s %8s" [get_full_name $pin] unclocked]
-            continue
-        }
-        puts $report [format "%-44s %8.1f %8.1f" [get_full_name $pin] $value [expr {$value - $core_mean}]]
+        if {[$iterm getNet] eq "NULL" || [$iterm isSpecial]} continue
+        set gate [gate_of $iterm]
+        if {$gate eq "" && [[$iterm getNet] getSigType] ne "CLOCK"} continue
+        lappend sram_pins [list [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $gate]
     }
 }
 
-# Registers and SRAM pins together
+puts $report ""
+puts $report [format "%-44s %8s %8s  %s" "SRAM clock pin" latency "to mean" "clock gate"]
+set core_mean [dict get $means core_clk]
 set sram_values {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
-        set value [latency [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
-        if {$value ne ""} { lappend sram_values $value }
+set gated 0
+foreach entry $sram_pins {
+    lassign $entry pin gate
+    if {$gate ne ""} { incr gated }
+    set value [latency $pin]
+    if {$value eq ""} {
+        puts $report [format "%-44s %8s" [get_full_name $pin] unclocked]
+        lappend failures "[get_full_name $pin] has no clock arrival"
+        continue
     }
+    lappend sram_values $value
+    puts $report [format "%-44s %8.1f %8.1f  %s" [get_full_name $pin] $value [expr {$value - $core_mean}] $gate]
 }
+puts $report [format "SRAM clock pins: %d, %d of them behind a clock gate of their own" [llength $sram_pins] $gated]
+if {[info exists ::env(SRAM_GATED_PINS)] && $::env(SRAM_GATED_PINS) ne "" && $gated != $::env(SRAM_GATED_PINS)} {
+    lappend failures "$gated SRAM clock pins behind their own clock gates, $::env(SRAM_GATED_PINS) expected"
+}
+
+# Registers and SRAM pins together
 if {[llength $sram_values]} {
     lassign [stats [concat $core_values $sram_values]] low mean high
     puts $report [format "core_clk registers and SRAM pins: %8.1f to %8.1f, spread %6.1f" $low $high [expr {$high - $low}]]

@@ -24,17 +24,27 @@ proc centre_of {inst} {
 
 proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
 
+# A clock gate whose gated net clocks SRAM pins alone
+proc is_sram_gate {inst} {
+    if {![is_gate $inst]} { return 0 }
+    set loads [lsearch -all -inline -not -exact [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}
+    }] ""]
+    expr {[llength $loads] && [llength [lsearch -all -inline -not [lmap load $loads { [$load getMaster] isBlock }] 1]] == 0}
+}
+
 # ============================================================================
 # SRAM clock pins off the tree
 # ============================================================================
 # The builder would put the SRAMs on a macro tree of their own, clocked far
 # from their neighbouring flops. Their pins are hung on the register tree
 # once it is built (sram_clocks.tcl), so they are recorded on the block.
+# An SRAM pin behind a clock gate of its own goes with its gate.
 set core_net [port_net core_clk]
 set sram_pins {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
-    if {![[$inst getMaster] isBlock]} continue
+    if {![[$inst getMaster] isBlock] && ![is_sram_gate $inst]} continue
     lappend sram_pins [list [$inst getName] [[$iterm getMTerm] getName]]
     $iterm disconnect
 }

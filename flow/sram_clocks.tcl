@@ -21,6 +21,22 @@ if {$sram_buffer eq "NULL"} { utl::error FLW 963 "no cell [lindex $::env(SRAM_CL
 
 proc late {pin} { get_property $pin arrival_max_rise }
 
+# The SRAM that a recorded pin clocks: the instance itself, or the one
+# behind its clock gate
+proc clocked_sram {inst} {
+    if {[[$inst getMaster] isBlock]} { return $inst }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { return [$iterm getInst] }
+    }
+}
+
+# The SRAM pin behind a leaf pin, through its clock gate if it has one
+proc sram_pin {pin} {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { return $pin }
+    set gated [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]]
+    lindex [get_pins -of_objects $gated -filter "direction == input"] 0
+}
+
 # ============================================================================
 # Aim
 # ============================================================================
@@ -54,7 +70,7 @@ set places {}
 dict for {inst_name pin_names} $by_sram {
     set sram [$block findInst $inst_name]
     lassign [centre_of [[$sram findITerm [lindex $pin_names 0]] getBBox]] x y
-    lappend places [list $inst_name $x $y [[$sram getMaster] getName]]
+    lappend places [list $inst_name $x $y [[[clocked_sram $sram] getMaster] getName]]
 }
 set groups {}
 set group {}
@@ -90,7 +106,7 @@ proc add_buffer {name master x y} {
 proc group_arrival {leaves} {
     estimate_parasitics -placement
     set arrivals [lmap leaf $leaves {
-        late [lindex [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"] 0]
+        late [sram_pin [lindex [get_pins -of_objects [get_nets [[[$leaf findITerm Y] getNet] getName]] -filter "direction == input"] 0]]
     }]
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }

@@ -65,6 +65,9 @@ foreach config $::env(CHECK_CONFIG) {
 set fixed_outline [expr {[info exists ::env(UTILIZATION_MAX)] && $::env(UTILIZATION_MAX) ne ""}]
 if {$fixed_outline} { dict set limits utilization_max $::env(UTILIZATION_MAX) }
 
+# Release 1.3 keeps the base's band at the floorplan in its fixed outline
+set floorplan_band [expr {[info exists ::env(UTILIZATION_BAND)] && $::env(UTILIZATION_BAND) eq "1"}]
+
 proc setting {key} {
     if {![dict exists $::settings $key]} { return "" }
     dict get $::settings $key
@@ -141,7 +144,7 @@ foreach inst [$block getInsts] {
 }
 set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-if {$fixed_outline} {
+if {$fixed_outline && !($floorplan_band && $stage eq "floorplan")} {
     result utilization [expr {$utilization <= [limit utilization_max]}] \
         [format "%.2f%% of %.1f um2 at the %s stage, at most %.1f%% (cells and taps %.1f, macros %.1f)" \
             $utilization $core_area $stage [limit utilization_max] $cell_area $macro_area]
