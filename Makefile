@@ -33,13 +33,16 @@ help:
 	@echo "doc-picture        small image of the routed design for the documents"
 	@echo "doc-picture-eco    the same image from the release 1.1 layout"
 	@echo "doc-picture-grade  the same image from the 1.1 GHz grade's layout"
+	@echo "doc-picture-lp     the same image from the release 1.3 layout"
 	@echo "eco                release 1.1: the logic change on the base layout, to its final DEF and GDS"
 	@echo "grade              release 1.2: the 1.1 GHz grade's layout of the release 1.1 RTL, to GDS"
 	@echo "grade-start        release 1.2: setup misses of the release 1.1 layout under the 909 ps constraints"
 	@echo "grade-TARGET       any target above on the grade's folders (grade-check-targets, say)"
-	@echo "signoff            rebuild the base, the release 1.1 change and the 1.1 GHz grade from nothing, and sign off all three"
+	@echo "lp                 release 1.3: the SRAM clock gating layout of the release 1.3 RTL, to GDS"
+	@echo "lp-TARGET          any target above on release 1.3's folders (lp-clock-report, say)"
+	@echo "signoff            rebuild the base, release 1.1, the 1.1 GHz grade and release 1.3 from nothing, and sign off all four"
 	@echo "signoff-quick      slack and electrical limits of the layout as built"
-	@echo "release            clean rebuild of all three, sign-off (release bars on release 1.1 and the grade), own checks and hand-offs"
+	@echo "release            clean rebuild of all four, sign-off (release bars on all but the base), own checks and hand-offs"
 	@echo "worst-paths        worst endpoints and bounds on sign-off's parasitics, for the run record"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
@@ -91,6 +94,9 @@ doc-picture-eco:
 doc-picture-grade:
 	$(MAKE) doc-picture $(GRADE_VARS) DOC_PICTURE=doc/$(DESIGN)_1100_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (1.1 GHz grade)'
 
+doc-picture-lp:
+	$(MAKE) doc-picture $(LP_VARS) DOC_PICTURE=doc/$(DESIGN)_lp_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (release 1.3)'
+
 $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ WIDTH=$(PICTURE_WIDTH) ROUTING=$(or $(PICTURE_ROUTING),0) \
@@ -139,7 +145,7 @@ ci-flow:
 	CHECK_DEF=$(RESULTS)/$(CI_STAGE).def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
 	$(MAKE) flow-checks-bad check-floorplan-bad equiv-bad
 
-.PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco doc-picture-grade check-floorplan check-floorplan-bad ci-flow
+.PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco doc-picture-grade doc-picture-lp check-floorplan check-floorplan-bad ci-flow
 
 # ============================================================================
 # Release 1.1 change
@@ -160,25 +166,26 @@ eco: eco-final
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The whole sign-off of both configurations on layouts rebuilt from nothing:
+# The whole sign-off of every configuration on layouts rebuilt from nothing:
 # the build folders are emptied first, so that no result of an earlier run
-# stands in. The base and the change are signed off side by side once the
-# base layout exists. signoff-quick judges slack and electrical limits of a
-# layout as it is. SIGNOFF_FLAGS=--record writes the runs' figures to
-# runs/signoff.csv.
-SIGNOFF_JOBS    = 4
-SIGNOFF_SIDE    = 3
+# stands in. The four are signed off side by side once their layouts exist.
+# signoff-quick judges slack and electrical limits of a layout as it is.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_JOBS    = 3
+SIGNOFF_SIDE    = 4
 SIGNOFF_OUT     = $(BUILD_ROOT)/signoff_full
 ECO_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_eco
 GRADE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_grade
+LP_SIGNOFF_OUT  = $(BUILD_ROOT)/signoff_lp
 SIGNOFF_FLAGS   =
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS)
 	$(MAKE) final
 	$(MAKE) eco-final
 	$(MAKE) grade
-	$(MAKE) -j $(SIGNOFF_SIDE) signoff-base signoff-eco signoff-grade
+	$(MAKE) lp
+	$(MAKE) -j $(SIGNOFF_SIDE) signoff-base signoff-eco signoff-grade signoff-lp
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
@@ -207,6 +214,15 @@ signoff-grade:
 	$(MAKE) worst-paths $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT)
 	$(MAKE) failing-endpoints $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT)
 
+signoff-lp:
+	$(MAKE) lp-design
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --out $(LP_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(LP_SIGNOFF_OUT).log 2>&1 || { tail -40 $(LP_SIGNOFF_OUT).log; exit 1; }
+	tail -40 $(LP_SIGNOFF_OUT).log
+	$(MAKE) clock-report $(LP_VARS) CLOCK_SPEF_DIR=$(LP_SIGNOFF_OUT)/parasitics
+	$(MAKE) own-checks $(LP_VARS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) OWN_CHECKS='$(LP_OWN_CHECKS)'
+	$(MAKE) worst-paths $(LP_VARS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT)
+
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \
 	  --only slack,electrical --out $(BUILD_ROOT)/signoff_quick
@@ -217,35 +233,43 @@ eco-signoff-quick: $(ECO_RESULTS)/6_final.gds
 grade-signoff-quick: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN)
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,slack,electrical --out $(BUILD_ROOT)/signoff_grade_quick
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-quick eco-signoff-quick grade-signoff-quick
+lp-signoff-quick: $(LP_RESULTS)/6_final.gds $(LP_DESIGN)
+	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,slack,electrical --out $(BUILD_ROOT)/signoff_lp_quick
+
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp signoff-quick eco-signoff-quick grade-signoff-quick lp-signoff-quick
 
 # ============================================================================
 # Release
 # ============================================================================
-# The release run: from a clean checkout and an emptied build, the base
-# layout to GDS and its sign-off, and side by side the release 1.1 change
-# with the release bars, each with the clock report, the own checks (lane
-# report included) and the worst-path report. The hand-off views come from
-# the release 1.1 layout, with their read check and their comparison with
-# flat timing. Any failure or missing file stops it.
+# The release run: from a clean checkout and an emptied build, the four
+# layouts to GDS, then side by side the base's sign-off and those of
+# release 1.1, the grade and release 1.3 with the release bars, each with
+# the clock report, the own checks (lane report included) and the
+# worst-path report. The hand-off views come from the three releases'
+# layouts, with their read check and their comparison with flat timing, and
+# the grade's and release 1.3's abstracts are compared with release 1.1's.
+# Any failure or missing file stops it.
 RELEASE_OUT     = $(BUILD_ROOT)/signoff_release_base
 ECO_RELEASE_OUT = $(BUILD_ROOT)/signoff_release
 GRADE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_1100
+LP_RELEASE_OUT  = $(BUILD_ROOT)/signoff_release_lp
 RELEASE_LOG     = $(BUILD_ROOT)/release.txt
-RELEASE_SIDE    = 3
+RELEASE_SIDE    = 4
 
 release:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "FAIL release: the checkout is not clean"; exit 1; }
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
-	  $(RELEASE_OUT) $(ECO_RELEASE_OUT) $(GRADE_RELEASE_OUT)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS) \
+	  $(RELEASE_OUT) $(ECO_RELEASE_OUT) $(GRADE_RELEASE_OUT) $(LP_RELEASE_OUT)
 	@mkdir -p $(BUILD_ROOT)
 	echo "release of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(RELEASE_LOG)
 	$(MAKE) final
 	$(MAKE) eco-final
 	$(MAKE) grade
-	$(MAKE) -j $(RELEASE_SIDE) release-base release-eco release-grade
-	$(MAKE) -j 2 release-handoff-eco release-handoff-grade
+	$(MAKE) lp
+	$(MAKE) -j $(RELEASE_SIDE) release-base release-eco release-grade release-lp
+	$(MAKE) -j 3 release-handoff-eco release-handoff-grade release-handoff-lp
 	$(MAKE) abstract-compare abstract-compare-bad
+	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(LP_LEF) ABSTRACT_DIR=$(LP_CHECKS)/abstract
 	echo "base (release 1.0 layout, signoff/$(DESIGN).toml):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(RELEASE_OUT).log >> $(RELEASE_LOG)
 	cat $(CHECKS)/own_checks.txt >> $(RELEASE_LOG)
@@ -258,6 +282,11 @@ release:
 	cat $(GRADE_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	grep "^abstract-compare: PASS" $(GRADE_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_1100/manifest.txt >> $(RELEASE_LOG)
+	echo "release 1.3, SRAM clock gating ($(LP_CONFIG), --release):" >> $(RELEASE_LOG)
+	grep "^SIGNOFF" $(LP_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(LP_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
+	grep "^abstract-compare: PASS" $(LP_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff_lp/manifest.txt >> $(RELEASE_LOG)
 	echo "release ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(RELEASE_LOG)
 	cat $(RELEASE_LOG)
 
@@ -291,6 +320,16 @@ release-grade:
 	$(MAKE) worst-paths $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
 	$(MAKE) failing-endpoints $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT)
 
+release-lp:
+	$(MAKE) lp-design
+	signoff run $(LP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(LP_RELEASE_OUT) \
+	  > $(LP_RELEASE_OUT).log 2>&1 || { tail -40 $(LP_RELEASE_OUT).log; exit 1; }
+	tail -40 $(LP_RELEASE_OUT).log
+	grep -q "^SIGNOFF PASS" $(LP_RELEASE_OUT).log
+	$(MAKE) clock-report $(LP_VARS) CLOCK_SPEF_DIR=$(LP_RELEASE_OUT)/parasitics
+	$(MAKE) own-checks $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT) OWN_CHECKS='$(LP_OWN_CHECKS)'
+	$(MAKE) worst-paths $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT)
+
 # The hand-off of each release from its own layout and sign-off, with the
 # read check and the comparison of its timing models with flat timing. A
 # failing own check stops the release unless tb/pending lists it under
@@ -316,7 +355,13 @@ release-handoff-grade:
 	$(call listed_miss,handoff-models-1100,handoff-models $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT))
 	$(MAKE) handoff-models-bad $(GRADE_VARS) SIGNOFF_OUT=$(GRADE_RELEASE_OUT) MODEL_LISTED='$(GRADE_MODEL_LISTED)'
 
-.PHONY: release release-base release-eco release-grade release-handoff-eco release-handoff-grade
+release-handoff-lp:
+	$(MAKE) handoff $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT)
+	$(call listed_miss,handoff-check-lp,handoff-check $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT))
+	$(call listed_miss,handoff-models-lp,handoff-models $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT))
+	$(MAKE) handoff-models-bad $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT)
+
+.PHONY: release release-base release-eco release-grade release-lp release-handoff-eco release-handoff-grade release-handoff-lp
 
 # ============================================================================
 # Release 1.2: the 1.1 GHz grade
@@ -329,22 +374,25 @@ grade-start:
 	$(MAKE) failing-endpoints $(ECO_VARS) SDC_DIR=$(GRADE_SDC_DIR) CHECKS=$(GRADE_CHECKS)/start \
 	  SIGNOFF_OUT=$(firstword $(wildcard $(ECO_RELEASE_OUT) $(ECO_SIGNOFF_OUT)))
 
-# The grade's abstract against release 1.1's: the same outline and every
-# pin, supply pins included, on the same layer at the same place. The
-# failing twin moves one lane pin by one M4 track.
-ABSTRACT_DIR    = $(GRADE_CHECKS)/abstract
+# The grade's abstract, or release 1.3's with NEW_LEF and ABSTRACT_DIR
+# set, against release 1.1's: the same outline and every pin, supply pins
+# included, on the same layer at the same place. The failing twin moves one
+# lane pin by one M4 track.
 RELEASE_LEF     = $(FLOW_BUILD)/handoff/$(DESIGN).lef
 GRADE_LEF       = $(FLOW_BUILD)/handoff_1100/$(DESIGN).lef
+LP_LEF          = $(FLOW_BUILD)/handoff_lp/$(DESIGN).lef
+NEW_LEF         = $(GRADE_LEF)
+ABSTRACT_DIR    = $(GRADE_CHECKS)/abstract
 
 abstract-compare:
 	@mkdir -p $(ABSTRACT_DIR)
-	python3 scripts/abstract_compare.py --macro $(DESIGN) $(RELEASE_LEF) $(GRADE_LEF) > $(ABSTRACT_DIR)/compare.txt 2>&1 \
+	python3 scripts/abstract_compare.py --macro $(DESIGN) $(RELEASE_LEF) $(NEW_LEF) > $(ABSTRACT_DIR)/compare.txt 2>&1 \
 	  || { cat $(ABSTRACT_DIR)/compare.txt; exit 1; }
 	cat $(ABSTRACT_DIR)/compare.txt
 
 abstract-compare-bad:
 	@mkdir -p $(ABSTRACT_DIR)
-	python3 scripts/break_lef.py $(GRADE_LEF) $(ABSTRACT_DIR)/broken.lef --pin 'orxa_i[3]' --shift-um 0.192
+	python3 scripts/break_lef.py $(NEW_LEF) $(ABSTRACT_DIR)/broken.lef --pin 'orxa_i[3]' --shift-um 0.192
 	if python3 scripts/abstract_compare.py --macro $(DESIGN) $(RELEASE_LEF) $(ABSTRACT_DIR)/broken.lef \
 	     > $(ABSTRACT_DIR)/broken.txt 2>&1; then \
 	  echo "abstract-compare-bad: the check passed a moved pin"; exit 1; fi
@@ -354,6 +402,21 @@ abstract-compare-bad:
 	@echo "abstract-compare-bad: the check failed as expected"
 
 .PHONY: grade-start abstract-compare abstract-compare-bad
+
+# ============================================================================
+# Release 1.3: SRAM clock gating
+# ============================================================================
+# Release 1.3 lays out the release 1.1 RTL with one clock gate per SRAM clock
+# pin anew at 1,000 ps in release 1.1's outline (tools/release_lp.mk). Its
+# own checks add the floorplan band, the clock report's failing twin and the
+# bench checks of the SRAM clock gates to those of the other layouts.
+LP_OWN_CHECKS   = $(OWN_CHECKS) check-floorplan clock-report-bad lp-bench clock-check-final
+
+# The macro clock check on the final netlist that the scan flush reads
+clock-check-final: $(CHECK_LAYOUT)/6_final.v
+	$(MAKE) lp-clock-check-netlist NETLIST=$<
+
+.PHONY: clock-check-final
 
 # ============================================================================
 # Testbench, model and other checks
@@ -386,6 +449,9 @@ ci:
 	signoff run $(ECO_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function_eco
 	$(MAKE) grade-design
 	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) -j 8 --out build/signoff_function_1100
+	$(MAKE) lp-design
+	signoff run $(LP_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function_lp
+	$(MAKE) lp-bench
 	$(MAKE) ci-flow
 
 .PHONY: ci
