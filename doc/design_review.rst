@@ -302,3 +302,40 @@ cover are below.
    - minor
    - The grade's design description gives core_clk a period of 0.908 ns, which the bench runs (454 ps half periods, 0.1% faster than the grade), and a target of 0.909 ns, which the layout is closed at.
    - sign-off's ``bench`` on the grade at ``+period_ns=0.908``
+
+7 Release 1.3 SRAM clock gating
+===============================
+
+The plan for release 1.3 (one clock gate per SRAM clock pin, 16 in all, in a
+new layout at 1.0 GHz in release 1.1's outline and pins) was reviewed before
+its files were written, against the requirements and the plan. The review
+worked functional access, scan shift and the mode changes, resets, enable
+timing at the gate, a same-address access on two gated ports, simulation
+order without delays, insertion and skew, and the power arithmetic (43.5 to
+44.8 mW expected, 5.2 mW under the 50 mW goal). It found no serious fault.
+The findings and their cover are below.
+
+.. list-table:: Release 1.3 review
+ :header-rows: 1
+ :widths: 6 34 8 32 20
+
+ * - ID
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - P1
+   - The baseline mixed two runs. The split of 14.55 mW logic (3.16 clock, 7.10 sequential, 4.29 combinational) and 83.92 mW in all is from the release 1.0 netlist, while the logic goal is set against release 1.1's 14.52 mW, so the stated allowance of 0.5 mW is 0.48 mW. The idle share of the R banks' clock energy is 88 to 92%, not 90 to 99%.
+   - minor
+   - The logic power goal is stated once, against release 1.1's 14.52 mW with 0.48 mW of allowance, and the figures are corrected. The power record takes its split from release 1.3's own run and release 1.1's.
+   - sign-off's ``goals`` (``logic_power_mw``) on release 1.3; the power record in ``runs/release_1_3.rst``
+ * - P2
+   - The target table dropped the requirement's 54% starting utilization. With only "at most 58% after placement", a netlist that starts at 57% in the fixed outline would pass.
+   - minor
+   - The base's floorplan check (54% within 0.5 point) stays for release 1.3 in its fixed outline, and 58% after placement is an added bound.
+   - ``make lp-check-floorplan`` (floorplan band and placed bound), ``make lp-check-targets``
+ * - P3
+   - Gating makes some new logic invisible to the released testbench. A gate held open changes no port, a macro enable pin tied high shows only as an access in shift, and a gate's test enable tied low changes nothing that any run sees. The plan also said wrongly that a gate held shut is invisible: it loses the macro's accesses and fails the testbench.
+   - minor
+   - A monitor counts the edges of each macro clock pin against the cycles with its enable high on the workload, with a failing twin that holds one gate open. A test raises ``scan_en`` between a capture and its solve and compares the coefficients. A test enable tied low, if the mutant draw lands there, is listed as an equivalent mutant with its reason. The sentence is corrected.
+   - ``make lp-clock-check`` and ``lp-clock-check-bad``, ``make lp-shift-burst`` and ``lp-shift-burst-bad``, sign-off's ``mutants`` on release 1.3
