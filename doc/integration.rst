@@ -17,12 +17,15 @@ run.
 
 The block comes in two speed grades of the one function. Release 1.1 is
 the 1.0 GHz grade, and release 1.2 adds a 1.1 GHz grade, a layout of its own
-of the release 1.1 RTL closed with core_clk at 909 ps. Both grades have the
-same outline, pins and supply pins, so the chip's floorplan takes either
-abstract unchanged. Every other file of a package belongs to its own
-layout, and a chip takes one grade's package whole. The figures of these
-notes are those of the 1.0 GHz grade unless section 1.1 gives the 1.1 GHz
-grade's.
+of the release 1.1 RTL closed with core_clk at 909 ps. Release 1.3 is a
+lower-power layout of the 1.0 GHz grade with a clock gate at each SRAM clock
+pin (section 1.2), and it is the 1.0 GHz design of record from release 1.3
+on. The 1.1 GHz grade stays release 1.2's layout, without these gates. All
+three layouts have the same outline, pins and supply pins, so the chip's
+floorplan takes any of the abstracts unchanged. Every other file of a
+package belongs to its own layout, and a chip takes one package whole. The
+figures of these notes are those of release 1.1 unless sections 1.1 and 1.2
+give the others'.
 
 1 Hand-off package
 ==================
@@ -118,8 +121,8 @@ each model carries a setup arc to both clocks on these pins.
 1.1 Speed grades
 ----------------
 
-``make release`` builds both packages. The table says which package,
-constraints and models go with which grade.
+``make release`` builds the packages of both grades and of release 1.3. The
+table says which package, constraints and models go with which grade.
 
 ==================== ============================== ==============================
 Item                 1.0 GHz grade (release 1.1)    1.1 GHz grade (release 1.2)
@@ -151,6 +154,36 @@ because the layout tool that writes them times one gate of that path
 slower. The port keeps about 4 ns of slack, so the pessimism costs the chip
 nothing, and every other port group agrees within its tolerance
 (``runs/grade_1100.rst``, section 5).
+
+1.2 Release 1.3
+---------------
+
+Release 1.3 has release 1.1's function, registers, ID (0x5D02), SDCs and
+port budgets. Its 16 SRAM clock gates cut the workload power at TT from
+83.89 mW to 43.97 mW (run R28). The table says which files go with it.
+
+==================== ==============================================
+Item                 Release 1.3
+==================== ==============================================
+Package folder       ``build/flow/handoff_lp``
+core_clk in the SDCs 1,000 ps, 30.0 ps setup uncertainty, as release 1.1
+Crossing and reset   1,000 ps, as release 1.1
+pin bounds
+Timing models        from the release 1.3 layout
+Abstract             equal to release 1.1's (``make abstract-compare``
+                     with ``NEW_LEF`` set, and its failing twin)
+Power for the chip   43.97 mW on the workload at TT, static drop 0.49%
+                     (VDD) and 0.60% (VSS)
+Sign-off             ``signoff/similaun_dpd_lp.toml``
+configuration
+==================== ==============================================
+
+core_clk reaches release 1.3's latest register at 278.2 ps at SS, and its
+registers and SRAM pins spread over 63.1 ps (run R28), against 283.2 and
+65.1 ps for release 1.1. The chip's clock balancing takes the figures of the
+package that it uses. The SRAM power figure rests on the fakeram views, which
+charge a fixed energy for every clock edge, so it is an estimate
+(``runs/release_1_3.rst``, section 6).
 
 2 Placement in the chip
 =======================

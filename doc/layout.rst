@@ -291,3 +291,51 @@ Static drop, VDD and VSS              1.75%, 2.13% (limit 3%)
 
 ``runs/grade_1100.rst`` has the starting point, the closure run and the
 worst paths.
+
+9 Release 1.3 SRAM clock gating
+===============================
+
+Release 1.3 is a layout of its own of the release 1.1 RTL with a clock gate
+at each SRAM clock pin (specification, section 8.1), closed at 1,000 ps in
+the die and core of release 1.1, which its settings (``flow/config_lp.mk``)
+give as fixed values. Macros, pins, taps and the power grid come from the
+base's scripts and stand where they stand in release 1.1. The picture shows
+the routed layout of run R28.
+
+.. image:: similaun_dpd_lp_layout.png
+   :width: 100%
+
+The 16 gates are fixed before global placement, each on the free site
+nearest to its SRAM clock pin, 2.6 to 2.9 um from it below the macro's
+halo, and sized to ICGx8DC (LVT). An ICGx1 takes 187 ps at SS to drive an
+SRAM clock pin, which put the SRAM pins up to 90 ps after the mean register
+(run R27). Each gate's clock pin is hung on its group's SRAM branch after
+the tree, as an SRAM clock pin is in the base, and the branch is aimed at
+the SRAM pin behind the gate, 60 ps ahead of the mean register arrival at
+SS. The gate's enable is checked at the gate, whose clock arrives about
+30 ps ahead of the SRAM pin and 90 ps ahead of the enable register, so the
+enable keeps most of a cycle of setup slack and its hold check gains the
+advance. The table gives the figures of R28 that differ from release 1.1's.
+
+===================================== ==============================
+Figure                                Value
+===================================== ==============================
+Synthesized cells                     52,328
+Standard cells after routing          58,022
+Utilization at the floorplan          54.20% (54% within 0.5 point)
+Utilization after placement           54.98% (at most 58%)
+SLVT share of standard cells          13.9% (limit 35%)
+Hold buffers after the tree           1,092
+Setup slack, func at SS               +23.1 ps
+Hold slack, func and shift at FF      +12.7 ps
+core_clk insertion and skew at SS     278.0 and 63.0 ps
+Lane clock insertion at SS, A and B   83.9 and 85.1 ps
+Lane data-minus-clock spread at SS    13.6 and 13.8 ps
+Wire length                           362.7 mm
+Power at the workload                 43.97 mW, leakage 1.38 mW
+Static drop, VDD and VSS              0.49%, 0.60% (limit 3%)
+===================================== ==============================
+
+``runs/release_1_3.rst`` has the two closure runs, the clocks, the worst
+paths and the power record.
+

@@ -10,7 +10,8 @@ Runs R1 to R20 start from the synthesis of the RTL at commit 1362f82
 (52,011 cells) and the placement of ``make place``. R18 to R20 add the
 release 1.1 change to that layout. From R22 on, the 1.1 GHz grade is a
 layout of its own of the release 1.1 RTL, synthesized at 909 ps, and its
-slack is at 909 ps. Overflow counts the global router's overflowing gcell
+slack is at 909 ps. R27 and R28 lay out release 1.3, the release 1.1 RTL
+with a clock gate at each SRAM clock pin, synthesized at 1,000 ps. Overflow counts the global router's overflowing gcell
 edges after its extra iterations where a run reports it. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
@@ -101,6 +102,14 @@ R26 ``make release`` in a fresh  sign-off  +21.1   0       +13.0        10      
     the grade passed, with
     own checks, hand-offs
     and abstract comparison
+R27 release 1.3: SRAM gates as   tree      --      --      --           --       --     --         release_1_3
+    synthesized (ICGx1); SRAM
+    pins 126 to 150 ps after
+    their aim, stopped
+R28 release 1.3: gates fixed     sign-off  +23.1   0       +12.7        20       0      17,196     release_1_3
+    beside their pins, sized                                            edges
+    to ICGx8DC; whole sign-off
+    passed, 43.97 mW
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is

@@ -41,3 +41,18 @@ similaun_dpd_eco,setup_slack_ns,0.025
 similaun_dpd_eco,synth_cells,51583
 similaun_dpd_eco,timed_endpoints,52648
 similaun_dpd_eco,wire_length_um,357854
+similaun_dpd_lp,bench_row_pair_cycles,602
+similaun_dpd_lp,cell_area_um2,9760.68
+similaun_dpd_lp,core_area_um2,30785.5
+similaun_dpd_lp,die_area_um2,31569.8
+similaun_dpd_lp,excepted_endpoints,560
+similaun_dpd_lp,exceptions,32
+similaun_dpd_lp,hold_slack_ns,0.012713
+similaun_dpd_lp,logic_power_mw,14.4485
+similaun_dpd_lp,max_delays_ns,1
+similaun_dpd_lp,period_ns,1
+similaun_dpd_lp,power_mw,43.9662
+similaun_dpd_lp,setup_slack_ns,0.023106
+similaun_dpd_lp,synth_cells,52328
+similaun_dpd_lp,timed_endpoints,51792
+similaun_dpd_lp,wire_length_um,362665
