@@ -452,13 +452,13 @@ of each gate. Each enable is the registered enable that the macro pin already
 receives, with ``scan_en`` masked as before, so the macro sees a rising clock
 edge in exactly the cycles in which it is accessed.
 
-============== ===== ============ ============================ ============
-Wrapper        Pin   Gate         Enable                       Test enable
-============== ===== ============ ============================ ============
-sram_256x128   clk   u_clock_gate ``ce & ~scan_en`` (ce_in)    ``scan_en``
-sram_128x64    rclk  u_read_gate  ``rd_en & ~scan_en`` (ren_in) ``scan_en``
-sram_128x64    wclk  u_write_gate ``wr_en & ~scan_en`` (wen_in) ``scan_en``
-============== ===== ============ ============================ ============
+============== ===== ============ ============================== ============
+Wrapper        Pin   Gate         Enable                         Test enable
+============== ===== ============ ============================== ============
+sram_256x128   clk   u_clock_gate ``ce & ~scan_en`` (ce_in)      ``scan_en``
+sram_128x64    rclk  u_read_gate  ``rd_en & ~scan_en`` (ren_in)  ``scan_en``
+sram_128x64    wclk  u_write_gate ``wr_en & ~scan_en`` (wen_in)  ``scan_en``
+============== ===== ============ ============================== ============
 
 Reads and writes happen on the same edges as before. A macro's read data
 holds between its reads, as before, and every user takes read data in the
@@ -479,10 +479,14 @@ not reach the macro ahead of that gated edge, or the macro takes the new
 value. Each macro input is therefore checked in simulation: at every rising
 edge of a macro clock pin, each input of the macro must still hold the value
 that it had before that core_clk edge. The same monitor checks that every pin
-has a rising edge in exactly the cycles in which its enable or ``scan_en`` was
 high. The monitor runs with the workload test on the RTL and on the
-synthesized netlist, and fails on a copy of the RTL in which one macro's clock
-arrives after the registers that feed it.
+synthesized, placed and final netlists without delays, and fails on a copy of
+the RTL in which one macro's clock arrives after the registers that feed it.
+The enable, write enable and address registers of the four 256x128 SRAMs are
+clocked by core_clk itself, one gate ahead of their SRAM's gated clock, while
+every other SRAM input is launched behind a clock gate. No race was seen in
+any of these runs, but for those registers it is the check, not the clock
+structure, that shows it.
 
 9 Verification
 ==============

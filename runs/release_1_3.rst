@@ -254,20 +254,17 @@ pin rises (race check), and that no enable is high at an edge that
 bench's workload test with it on the release 1.3 RTL. The table gives the
 counts of that run, 100,624 judged cycles with ``scan_en`` low throughout.
 
-=================================== ============ ============ ==============
-Pin                                 Edges        Enabled      Enable high
-=================================== ============ ============ ==============
-each 256x128 ``clk`` (four)         606          606          0.60%
-``u_bank0`` rclk / wclk             11,524 /     11,524 /     11.45 / 11.45%
-                                    11,520       11,520
-``u_bank1`` rclk / wclk             7,920 / 8,000 same        7.87 / 7.95%
-``u_bank2`` rclk / wclk             8,640 / 8,704 same        8.59 / 8.65%
-``u_bank3`` rclk / wclk             9,360 / 9,408 same        9.30 / 9.35%
-``u_bank4`` rclk / wclk             10,080 /     same         10.02 / 10.05%
-                                    10,112
-``u_bank5`` rclk / wclk             10,800 /     same         10.73 / 10.75%
-                                    10,816
-=================================== ============ ============ ==============
+========================= =============== =============== ===============
+Pin                       Edges           Enabled cycles  Enable high
+========================= =============== =============== ===============
+each 256x128 clk (four)   606             606             0.60%
+u_bank0 rclk / wclk       11,524 / 11,520 11,524 / 11,520 11.45 / 11.45%
+u_bank1 rclk / wclk       7,920 / 8,000   7,920 / 8,000   7.87 / 7.95%
+u_bank2 rclk / wclk       8,640 / 8,704   8,640 / 8,704   8.59 / 8.65%
+u_bank3 rclk / wclk       9,360 / 9,408   9,360 / 9,408   9.30 / 9.35%
+u_bank4 rclk / wclk       10,080 / 10,112 10,080 / 10,112 10.02 / 10.05%
+u_bank5 rclk / wclk       10,800 / 10,816 10,800 / 10,816 10.73 / 10.75%
+========================= =============== =============== ===============
 
 The failing twins run the same test on faulty copies of the sources
 (``lp/rtl_variant.py``). With the gate of ``u_obs_a_mem`` held open,
@@ -313,3 +310,36 @@ so no mutant of that kind needed listing. It set one mutant aside by rule
 (``~scan_en`` stuck at 1 in ``u_ref_a_mem``'s ``ce_in``, visible only in
 shift), and its one survivor is the R bank read enable stuck at 1, listed
 since release 1.1.
+
+9 Worst paths
+=============
+
+``make lp-worst-paths`` on R28's sign-off parasitics gives the ten worst
+setup endpoints of func at SS below, with the clock arrival at the launching
+register (late, with the 5% OCV derate) and at the capturing register
+(early, derated down), in ps. All ten lie in the solver, in engine 1's dot
+products and the parameter unit's scaling.
+
+==== ===== ======================================== ================================================== ====== =======
+Rank Slack Startpoint                               Endpoint                                           Launch Capture
+==== ===== ======================================== ================================================== ====== =======
+1    23.1  ``u_solver/engine[1].u_engine/s_i_q[9]`` ``u_solver/engine[1].u_engine/u_dot_i/pair_q[35]`` 296.5  246.4
+2    23.9  ``u_solver/engine[1].u_engine/s_i_q[9]`` ``u_solver/engine[1].u_engine/u_dot_i/pair_q[36]`` 296.5  246.3
+3    26.7  ``u_solver/engine[1].u_engine/s_i_q[9]`` ``u_solver/engine[1].u_engine/u_dot_i/pair_q[26]`` 296.5  246.3
+4    26.9  ``u_solver/engine[1].u_engine/s_i_q[9]`` ``u_solver/engine[1].u_engine/u_dot_i/pair_q[31]`` 296.5  253.7
+5    27.4  ``u_solver/u_param/i_scaled_q[2]``       ``u_solver/u_param/i_raw_q[16]``                   293.0  245.5
+6    28.1  ``u_solver/engine[1].u_engine/s_i_q[9]`` ``u_solver/engine[1].u_engine/u_dot_i/pair_q[32]`` 296.5  246.5
+7    28.6  ``u_solver/engine[1].u_engine/s_i_q[9]`` ``u_solver/engine[1].u_engine/u_dot_i/pair_q[33]`` 296.5  246.4
+8    29.6  ``u_solver/engine[1].u_engine/s_i_q[9]`` ``u_solver/engine[1].u_engine/u_dot_i/pair_q[30]`` 296.5  245.7
+9    29.8  ``u_solver/engine[1].u_engine/c_q[9]``   ``u_solver/engine[1].u_engine/u_dot_q/pair_q[35]`` 296.0  252.6
+10   30.0  ``u_solver/u_param/i_scaled_q[2]``       ``u_solver/u_param/i_raw_q[12]``                   293.0  245.5
+==== ===== ======================================== ================================================== ====== =======
+
+Every one of these paths is launched 40 to 50 ps later than it is captured.
+About 27 ps of that is the derate, which moves a 270 ps clock arrival by
+5% either way, and the rest is the tree's own spread between the two
+registers. The worst hold endpoint of func at FF is
+``u_solver/engine[0].u_engine/data_i1_q[0]`` at +12.7 ps, launched at
+147.3 ps and captured at 171.7 ps. The crossings keep 666 ps of slack or
+more against their 1,000 ps bound, and ``ring_in_valid`` keeps 4,049 ps of
+input setup slack.
