@@ -168,11 +168,12 @@ eco: eco-final
 # ============================================================================
 # The whole sign-off of every configuration on layouts rebuilt from nothing:
 # the build folders are emptied first, so that no result of an earlier run
-# stands in. The four are signed off side by side once their layouts exist.
+# stands in. The four are signed off three at a time once their layouts
+# exist: four side by side ran out of memory (47 GB) in the release run R29.
 # signoff-quick judges slack and electrical limits of a layout as it is.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
-SIGNOFF_JOBS    = 3
-SIGNOFF_SIDE    = 4
+SIGNOFF_JOBS    = 4
+SIGNOFF_SIDE    = 3
 SIGNOFF_OUT     = $(BUILD_ROOT)/signoff_full
 ECO_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_eco
 GRADE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_grade
@@ -242,7 +243,7 @@ lp-signoff-quick: $(LP_RESULTS)/6_final.gds $(LP_DESIGN)
 # Release
 # ============================================================================
 # The release run: from a clean checkout and an emptied build, the four
-# layouts to GDS, then side by side the base's sign-off and those of
+# layouts to GDS, then three at a time the base's sign-off and those of
 # release 1.1, the grade and release 1.3 with the release bars, each with
 # the clock report, the own checks (lane report included) and the
 # worst-path report. The hand-off views come from the three releases'
@@ -254,7 +255,7 @@ ECO_RELEASE_OUT = $(BUILD_ROOT)/signoff_release
 GRADE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_1100
 LP_RELEASE_OUT  = $(BUILD_ROOT)/signoff_release_lp
 RELEASE_LOG     = $(BUILD_ROOT)/release.txt
-RELEASE_SIDE    = 4
+RELEASE_SIDE    = $(SIGNOFF_SIDE)
 
 release:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "FAIL release: the checkout is not clean"; exit 1; }
@@ -266,7 +267,7 @@ release:
 	$(MAKE) eco-final
 	$(MAKE) grade
 	$(MAKE) lp
-	$(MAKE) -j $(RELEASE_SIDE) release-base release-eco release-grade release-lp
+	$(MAKE) -j $(RELEASE_SIDE) release-lp release-eco release-grade release-base
 	$(MAKE) -j 3 release-handoff-eco release-handoff-grade release-handoff-lp
 	$(MAKE) abstract-compare abstract-compare-bad
 	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(LP_LEF) ABSTRACT_DIR=$(LP_CHECKS)/abstract
