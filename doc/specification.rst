@@ -559,3 +559,27 @@ The SRAM power of the 1.1 GHz grade is the 1.0 GHz figure times 1.1, since it
 follows the access rate. Intentional clock skew, if any, counts in the 80 ps
 skew limit. The testbench runs the 1.1 GHz grade with a 908 ps core clock,
 because its 1 ps precision cannot make 454.5 ps half periods.
+
+10.2 Release 1.3
+----------------
+
+Release 1.3 is a layout of the 1.0 GHz grade with the SRAM clock gates of
+section 8.1, which the chip can take in place of release 1.1 without a
+floorplan change. Every target above holds for it, with the core_clk
+insertion and skew taken over the registers and the 16 SRAM clock pins
+behind their gates. The table gives its added targets.
+
+================================================== ============================
+Target                                             Limit
+================================================== ============================
+Outline, pins and supply pins                      those of release 1.1,
+                                                   224.856 x 140.400 um
+Utilization (cells, taps and macros over the core) 54% within 0.5 point at the
+                                                   floorplan, at most 58%
+                                                   after placement
+Power on the workload at TT (``test=workload``)    at most 50.0 mW
+Logic power (clock, sequential and combinational)  at most 15.0 mW
+================================================== ============================
+
+The logic limit allows 0.48 mW over release 1.1's 14.52 mW for the gates and
+the new layout.
