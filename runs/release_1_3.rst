@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_3.rst : runs R27 and R28, release 1.3 SRAM clock gating
+.. release_1_3.rst : runs R27 to R30, release 1.3 SRAM clock gating
 .. ============================================================================
 
 ==================================================
-Runs R27 and R28: release 1.3, SRAM clock gating
+Runs R27 to R30: release 1.3, SRAM clock gating
 ==================================================
 
 1 Cause
@@ -343,3 +343,95 @@ registers. The worst hold endpoint of func at FF is
 147.3 ps and captured at 171.7 ps. The crossings keep 666 ps of slack or
 more against their 1,000 ps bound, and ``ring_in_valid`` keeps 4,049 ps of
 input setup slack.
+
+10 Hand-off
+===========
+
+``make lp-handoff`` wrote release 1.3's package into
+``build/flow/handoff_lp`` from R28's layout and sign-off parasitics, with one
+layout tool session for each mode and corner of the six timing views. Its
+checks gave:
+
+::
+
+    PASS handoff-check: 6 reads within 2 ps of sign-off
+    PASS handoff-models: every group of every view within its tolerance of flat timing
+    abstract-compare: outline 224.856 x 140.4 um, 248 pins (2 supply), 280 shapes in the release
+    abstract-compare: PASS, same outline and every pin on the same layer at the same place
+
+The abstract was compared here with release 1.1's abstract of the release
+run R26. Unlike the 1.1 GHz grade's, release 1.3's models agree with flat
+timing on ``ring_in_valid`` too, so no model miss is listed for it.
+
+11 Release runs, R29 and R30
+============================
+
+R29 was ``make release`` in a fresh clone of commit 84f274c with the four
+sign-offs side by side on three threads each, while a CI run went on in
+another clone. Memory ran out 20 minutes in, and the kernel stopped the
+grade's sign-off:
+
+::
+
+    Out of memory: Killed process 3401 (python3) total-vm:12218724kB, anon-rss:8132256kB
+
+The run was stopped and gave no result. Each sign-off process held 6 to
+8.5 GB, with up to 4.6 GB more in its tool runs, on a 47 GB machine.
+Commit 54f7ac0 runs the four sign-offs three at a time on four threads
+each, release 1.3 first, and R30 is ``make release`` in a fresh clone of
+that commit, with nothing else running.
+
+R30 ran from 03:33 to 05:58 UTC (145 minutes) and ended with every step
+passed. Its log reads:
+
+::
+
+    release of commit 54f7ac0, started 2026-12-25 03:33 UTC
+    PASS handoff-check-1100
+    PASS handoff-check-lp
+    PASS handoff-check-eco
+    PASS handoff-models-lp
+    FAIL handoff-models-1100, a listed miss of tb/pending
+    PASS handoff-models-eco
+    SIGNOFF PASS similaun_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS similaun_dpd_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS similaun_dpd_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS similaun_dpd_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    abstract-compare: PASS, same outline and every pin on the same layer at the same place   (grade)
+    abstract-compare: PASS, same outline and every pin on the same layer at the same place   (release 1.3)
+    release ended 2026-12-25 05:58 UTC
+
+Release 1.3's own checks all passed in R30 (scan flush, reset from X, lane
+report, layout targets and floorplan band, each with its twin, the clock
+report's twin, ``lp-bench`` and the SRAM clock check on the final netlist),
+and its abstract comparison's twin failed on the moved pin alone. The final
+DEFs of all four layouts are byte-equal to R28's (release 1.3) and R26's
+(base, release 1.1, grade), and every sign-off figure of the base, release
+1.1 and the grade equals R26's. Sign-off's lock check had no locked copy in
+the clone and was not applicable. The same check in the project checkout
+passed.
+
+12 Not run or open
+==================
+
+- The SRAM clock monitor and the shift burst run on the simulator in CI and
+  among release 1.3's own checks, not in sign-off's bench. Both reach into
+  the design (the monitor is bound to the SRAM models, and the burst drives
+  the bench's ``scan_en`` from a top around the locked bench), which
+  sign-off's bench does not take.
+- The shift burst does not catch a tied-high SRAM enable through the
+  coefficients, only through the monitor (section 8).
+- The capture SRAMs' control registers are clocked one gate ahead of their
+  SRAM's gated clock. No simulation that was run shows a race there, but the
+  clock structure does not rule one out (section 8).
+- The power figures rest on the fakeram views and are estimates. A
+  characterized SRAM view that charges clock energy by the enable would show
+  a smaller saving.
+- The lane data-minus-clock spread at SS rose from 2.3 and 1.8 ps (release
+  1.1) to 13.6 and 13.8 ps, against a limit of 60 ps. The lane registers
+  were placed anew, and the cause was not looked into further.
+- Sign-off's rtl check rests 738 of its 39,436 compare points on 20,000
+  random cycles, not on a proof.
+- The mutant survivor (R bank read enable stuck at 1) is the equivalent
+  mutant listed since release 1.1. The cells with tied inputs stay
+  (section 7).

@@ -110,6 +110,18 @@ R28 release 1.3: gates fixed     sign-off  +23.1   0       +12.7        20      
     beside their pins, sized                                            edges
     to ICGx8DC; whole sign-off
     passed, 43.97 mW
+R29 ``make release`` in a fresh  sign-off  --      --      --           --       --     --         release_1_3
+    clone of commit 84f274c,
+    four sign-offs side by
+    side: out of memory, the
+    grade's sign-off killed;
+    no result
+R30 ``make release`` in a fresh  sign-off  +23.1   0       +12.7        20       0      17,196     release_1_3
+    clone of commit 54f7ac0,                                            edges
+    three sign-offs at a time:
+    all four passed, with own
+    checks, hand-offs and both
+    abstract comparisons
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
