@@ -96,6 +96,33 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 }
 
 # ============================================================================
+# Spare flops
+# ============================================================================
+# A layout with spare modules names how many spare flops each clock must
+# reach, in SPARE_CLOCK_FLOPS (clock:count ...)
+if {[info exists ::env(SPARE_CLOCK_FLOPS)] && $::env(SPARE_CLOCK_FLOPS) ne ""} {
+    puts $report ""
+    foreach entry $::env(SPARE_CLOCK_FLOPS) {
+        lassign [split $entry :] clock expected
+        set values {}
+        foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+            if {![string match $::env(SPARE_PREFIX)* [[sta::sta_to_db_inst [$pin instance]] getName]]} continue
+            set value [latency $pin]
+            if {$value ne ""} { lappend values $value }
+        }
+        if {[llength $values]} {
+            lassign [stats $values] low mean high
+            puts $report [format "spare flops on %-9s %4d, arrival %6.1f to %6.1f" $clock [llength $values] $low $high]
+        } else {
+            puts $report [format "spare flops on %-9s %4d" $clock 0]
+        }
+        if {[llength $values] != $expected} {
+            lappend failures "spare flops on $clock: [llength $values] with a propagated arrival, $expected expected"
+        }
+    }
+}
+
+# ============================================================================
 # Trunk and SRAM clock pins
 # ============================================================================
 puts $report ""
