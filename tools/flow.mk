@@ -111,6 +111,7 @@ CORNER_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,
 # $(1) corner, $(2) database, $(3) parasitics or nothing, $(4) report stem
 define CLOCK_REPORT
 	status=0; CHECK_ODB=$(2) SPEF='$(3)' LIBS='$(call CORNER_LIBS,$(1))' CORNER=$(1) \
+	  SPARE_PREFIX='$(SPARE_PREFIX)' SPARE_CLOCK_FLOPS='$(SPARE_CLOCK_FLOPS)' \
 	  CLOCK_LIMITS='$(CLOCK_LIMITS)' SDC=$(PROJECT)/$(SDC_DIR)/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	  REPORT=$(4)_$(1).rpt $(LAYPNR_RUN) flow/clock_report.tcl > $(4)_$(1).log 2>&1 || status=$$?; \
 	  cat $(4)_$(1).rpt || { tail -20 $(4)_$(1).log; exit 1; }; \
@@ -130,12 +131,13 @@ clock-report: $(RESULTS)/6_final.odb
 # an inverter on a lane pin: both faults must fail
 clock-report-bad: $(RESULTS)/6_final.odb
 	@mkdir -p $(BROKEN_DIR)
-	BREAK_ODB=$< BROKEN_ODB=$(BROKEN_DIR)/clocks.odb \
+	BREAK_ODB=$< BROKEN_ODB=$(BROKEN_DIR)/clocks.odb SPARE_PREFIX='$(SPARE_PREFIX)' \
 	  $(LAYPNR_RUN) flow/break_clocks.tcl > $(BROKEN_DIR)/break_clocks.log 2>&1 || { tail -20 $(BROKEN_DIR)/break_clocks.log; exit 1; }
 	if $(MAKE) --no-print-directory clock-report-broken > $(BROKEN_DIR)/clocks.out 2>&1; then \
 	  echo "clock-report-bad: the report passed a broken layout"; exit 1; fi
 	grep -q "FAIL core_clk skew over registers and SRAM pins" $(BROKEN_DIR)/clocks.out || { echo "clock-report-bad: no skew failure"; exit 1; }
 	grep -q "FAIL lane a: orxa_i.0. reaches no register through buffers alone" $(BROKEN_DIR)/clocks.out || { echo "clock-report-bad: no lane pin failure"; exit 1; }
+	$(if $(SPARE_CLOCK_FLOPS),grep -q "FAIL spare flops on ring_clk: " $(BROKEN_DIR)/clocks.out || { echo "clock-report-bad: no spare flop failure"; exit 1; })
 	@echo "clock-report-bad: the report failed as expected"
 
 clock-report-broken:
