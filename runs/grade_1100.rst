@@ -62,7 +62,7 @@ Cause. Every failing cone was laid out for 1,000 ps: synthesis had mapped
 it for that period and the flow's repair had stopped at that slack.
 
 Fix. The plan's first steps were taken in one run. Synthesis ran at 909 ps
-(gatesyn estimated a 64 ps miss before layout), and the flow's timing repair
+(synthesis estimated a 64 ps miss before layout), and the flow's timing repair
 after the clock tree and after global routing did the threshold swaps, with
 hold repair at SS and FF after each repair step, as in the base. Its
 swaps fall on the cells of violating paths, and its power recovery after
