@@ -23,6 +23,13 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
+# Instances named MARK* are drawn in a highlight colour
+if {[info exists ::env(MARK)] && $::env(MARK) ne ""} {
+    set marked [select -type Inst -name "$::env(MARK)*" -highlight 4]
+    gui::clear_selections
+    puts "picture: $marked instances marked"
+}
+
 set die  [[ord::get_db_block] getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { ord::dbu_to_microns $value }]
 for {set try 0} {$try < 20 && ![file exists $::env(IMAGE)]} {incr try} {
