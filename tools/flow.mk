@@ -184,8 +184,10 @@ equiv-bad: $(RESULTS)/3_place.v $(SYNTH_NETLIST)
 	grep -q "FAIL eqcheck: exit 1" $(BROKEN_DIR)/eqcheck.log || { tail -5 $(BROKEN_DIR)/eqcheck.log; echo "equiv-bad: no difference found"; exit 1; }
 	@echo "equiv-bad: the check failed as expected"
 
-# Floorplan and scan targets, on a DEF
-CHECK_FLOORPLAN = UTILIZATION_MAX='$(UTILIZATION_MAX)' CHECK_CONFIG='$(PROJECT)/flow/config.mk $(filter-out $(PROJECT)/flow/config.mk,$(FLOW_CONFIG))' LEFS='$(LAYOUT_LEFS)' $(LAYPNR_RUN) scripts/check_floorplan.tcl
+# Floorplan and scan targets, on a DEF. A settings file that includes
+# another besides config.mk names it in CHECK_CONFIG_BASES.
+CHECK_CONFIG_BASES =
+CHECK_FLOORPLAN = UTILIZATION_MAX='$(UTILIZATION_MAX)' CHECK_CONFIG='$(PROJECT)/flow/config.mk $(CHECK_CONFIG_BASES) $(filter-out $(PROJECT)/flow/config.mk,$(FLOW_CONFIG))' LEFS='$(LAYOUT_LEFS)' $(LAYPNR_RUN) scripts/check_floorplan.tcl
 
 # ============================================================================
 # Equivalence

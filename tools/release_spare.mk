@@ -19,8 +19,8 @@ SPARE_STAGE_FILES = flow/config_lp.mk flow/macro_gates.tcl flow/spare_cells.tcl 
 SPARE_VARS      = FLOW_VARIANT=spare FLOW_CONFIG=$(SPARE_FLOW) SDC_DIR=constraints \
                   SYNTH_NETLIST=$(LP_SYNTH) CHECKS=$(SPARE_CHECKS) UTILIZATION_MAX=58 \
                   STAGE_FILES='$(SPARE_STAGE_FILES)' UTILIZATION_BAND=1 SRAM_GATED_PINS=16 \
-                  SPARE_PREFIX=spare_ SPARE_CLOCK_FLOPS='$(SPARE_CLOCK_FLOPS_EXPECTED)' \
-                  RESET_TB=$(LP_SRC)/scripts/reset_x_tb.sv \
+                  CHECK_CONFIG_BASES=$(PROJECT)/flow/config_lp.mk SPARE_PREFIX=spare_ SPARE_CLOCK_FLOPS='$(SPARE_CLOCK_FLOPS_EXPECTED)' \
+                  RESET_TB=$(LP_SRC)/scripts/reset_x_tb.sv LP_BENCH=$(SPARE_BENCH) \
                   HANDOFF=$(FLOW_BUILD)/handoff_spare HANDOFF_WORK=$(FLOW_BUILD)/handoff_spare_work
 
 # ============================================================================
