@@ -339,3 +339,71 @@ The findings and their cover are below.
    - minor
    - A monitor counts the edges of each macro clock pin against the cycles with its enable high on the workload, with a failing twin that holds one gate open. A test raises ``scan_en`` between a capture and its solve and compares the coefficients. A test enable tied low, if the mutant draw lands there, is listed as an equivalent mutant with its reason. The sentence is corrected.
    - ``make lp-clock-check`` and ``lp-clock-check-bad``, ``make lp-shift-burst`` and ``lp-shift-burst-bad``, sign-off's ``mutants`` on release 1.3
+
+8 Release 1.4 spare cells
+=========================
+
+The plan for release 1.4 (release 1.3's netlist laid out anew with spare
+modules, and hand-off models whose reset-pin arcs include the capture
+clock's insertion) was reviewed before its files were written, against the
+requirements and the plan. The review worked the sizing case (release 1.1's
+change) against the grid, the clock domains and scan chains of the spare
+flops, reach around the macros, the timing of a spare stage in the solver,
+the model writer's effect on delivered packages, and the budgets.
+Utilization, power, clock sinks and the release run's memory were found
+sound. The findings and their cover are below.
+
+.. list-table:: Release 1.4 review
+ :header-rows: 1
+ :widths: 6 34 8 32 20
+
+ * - ID
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - Q1
+   - Release 1.1's change is in the ring domain (four flops, two of them ring_clk synchronizers) in a patch of about 11 x 11 um. A 20 um grid puts at most one module there, and every other spare flop within 40 um is on core_clk. Moving a core spare to ring_clk leaves a core chain crossing an asynchronous shift clock, or rewires two chains.
+   - serious
+   - Spare flops are given per domain: the two modules nearest the register ring's logic carry ring_clk flops, and the two nearest each lane's FIFO carry that lane's clock, each on its own domain's tree and chain. Gates belong to no domain.
+   - the spare census per domain (``make spare-census``); the scan flush; sign-off's ``crossings`` and ``clocks`` on release 1.4
+ * - Q2
+   - A 20 um grid leaves a core corner with three modules within 40 um, the fourth at 42.4 um, and misses the 12 to 18 um strips between the north macros, where the SRAM interface logic sits.
+   - serious
+   - Lattice pitch 18 by 17 um, centred across the core, and a column on the centre line of every strip between the north macros, four modules 9 um apart from the strip's closed end; reach is measured around the macros. This takes 96 modules.
+   - the spare census reach figure and its twin (``make spare-census-bad``)
+ * - Q3
+   - A change anywhere fails on timing. The solver's worst paths keep +23 to +30 ps at SS, and a spare stage 40 um away adds 50 to 70 ps.
+   - serious
+   - Reach is promised only in regions with at least 100 ps of setup slack at SS. Each module carries three LVT x2 gates. The specification says that a change in a cone with less slack needs new base layers, and the census prints reach against slack.
+   - the spare census reach against slack
+ * - Q4
+   - Changing the model writer for every package would rewrite the delivered views of release 1.1, the grade and release 1.3 under the same names, and a chip holding one of them would read ``core_rst_n`` about 240 ps optimistic with no warning.
+   - serious
+   - The new reset-pin arcs are written for release 1.4's package alone. Earlier packages and their integration notes stay as delivered.
+   - release 1.4's model comparison and its twin; the manifests and abstract comparisons of the earlier packages
+ * - Q5
+   - "Never optimistic" is stricter than the rule for every other pin, and core_clk's skew is the wrong pessimism bound for arcs captured on ring_clk or a lane clock.
+   - minor
+   - Optimism within the group's tolerance, pessimism bounded by the spread of the capture clock's register arrivals at that corner.
+   - release 1.4's model comparison
+ * - Q6
+   - Arithmetic: 1.5% of 58,022 is 870, release 1.3 has 11,897 registers and 16 SRAM pins, its clock report reads 278.2 / 63.1 ps, and the utilization step was overstated.
+   - minor
+   - Figures corrected in the plan.
+   - none needed
+ * - Q7
+   - The register ring maps onto complex AO and OA cells, so counting release 1.1's patch as 59 cells undersizes the modules' simple gates.
+   - minor
+   - The change is counted as simple gates, two or three per complex cell (116 simple gates and four flops), and the mix follows that count.
+   - the specification's spare table (section 8.2)
+ * - Q8
+   - The next metal-only release must change ID 0x5D02, whose bits are folded into the ring frame register's cones, so it needs spare gates near the ring.
+   - minor
+   - The ring_clk modules carry the full set of gates as well as their flops.
+   - the spare census per domain
+ * - Q9
+   - Spare flops change the chains' lengths, and the release run signed off release 1.3 first although release 1.4 becomes the design of record.
+   - minor
+   - The integration notes take the new chain table and full-load length from release 1.4's layout, and release 1.4 is signed off in the first wave of the release run.
+   - integration notes, section 7; the release run record

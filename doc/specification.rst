@@ -488,6 +488,69 @@ every other SRAM input is launched behind a clock gate. No race was seen in
 any of these runs, but for those registers it is the check, not the clock
 structure, that shows it.
 
+8.2 Spare cells
+---------------
+
+From release 1.4 the layout carries spare modules for later metal-only
+changes. Function, registers, netlist before layout and ID (0x5D02) are those
+of release 1.3. Every module holds the cells in the table below, sized from
+release 1.1's change counted as simple gates (116 simple gates and four
+flops, with two or three simple gates for each AO32, OA211, AO221 or
+similar complex cell). Every gate input and every flop D is tied low by a
+tie cell of the module, every gate output is open, and gates and tie cells
+are ``dont_touch``. The flops are scan flops on a clock tree and a scan
+chain of their own domain, with SE on ``scan_en``, so a change that uses
+one leaves its chain and its clock as they are.
+
+========================== ========= ===========================================
+Cell                       Per       Use
+                           module
+========================== ========= ===========================================
+INVx1, RVT                 3         inverters
+BUFx2, RVT                 2         buffers, wire repair
+NAND2xp5, NOR2xp33, RVT    2 each    any logic
+AND2x2, OR2x2, RVT         1 each    AND-OR cones of the register ring
+XOR2xp5, RVT               1         parity, compare
+AOI21xp5, OAI21xp5,        1 each    complex terms
+AOI22xp5, RVT
+INVx2, AND2x2, BUFx2, LVT  1 each    paths with less slack
+SDFHx1, RVT                2         registers, synchronizer stages
+TIELOx1, RVT               2, or 5   one for each row of the module, tying every
+                           in a      input in it
+                           strip
+========================== ========= ===========================================
+
+The modules are fixed before global placement, 96 in all, on two patterns
+found from the rows and macros of the floorplan:
+
+- a lattice of 13 columns 18 um apart, centred on the core, and rows 17 um
+  apart from the south edge, over the standard-cell area below and between
+  the north macros (60 modules, two rows of about 3.9 um each);
+- a column on the centre line of each of the seven strips between
+  neighbouring north macros (the capture channels, the gaps beside the R
+  banks and the channels between the R bank pairs), with four modules 9 um
+  apart from the core's top and then one every 14 um down to the strip's
+  foot (36 modules). A strip is a dead end, so its far end needs the closer
+  spacing to have four modules within reach. In a strip the module stands
+  upright, five rows of about 2 um, so that the macro pins on both sides
+  keep their access.
+
+Every point of the standard-cell area then has four modules within 40 um,
+measured as Manhattan distance around the macros. Two modules each, nearest
+the register ring's logic and each lane's FIFO, carry flops of ``ring_clk``,
+``orxa_clk`` and ``orxb_clk``. The other 180 flops are on ``core_clk``. Spare
+gates belong to no domain.
+
+Every spare instance and tie net is named ``spare_MMM_...`` (module MMM from
+000): gates ``spare_MMM_g00`` to ``g17``, flops ``spare_MMM_f0`` and ``f1``,
+tie cells ``spare_MMM_tieR`` and their nets ``spare_MMM_lowR``. A metal-only
+change may use any spare gate or flop of the right domain, and must leave
+each flop on its chain, with SE on ``scan_en``, or stitch it out of the
+chain. Reach is promised only in a region whose worst setup slack at SS is
+at least 100 ps, since a spare stage 40 um away adds 50 to 70 ps there. A
+change in a cone with less slack, such as the engines' dot products and the
+parameter unit (+23 to +30 ps), needs new base layers.
+
 9 Verification
 ==============
 
