@@ -29,6 +29,14 @@
 # with the SDC's -ignore_clock_latency the model reads 30 to 240 ps more
 # slack on these pins than the block has, which the chip must know.
 #
+# Views written with RESET_ARCS=1 (tools/handoff.mk) have the capture
+# clock's early arrival at the pin's capture registers, the latest where
+# there are several, put back into each reset pin's setup arcs. With
+# MODEL_RESET_ARCS=1 their reset pins are held on raw slack like every
+# other pin: optimistic by at most the group's tolerance, and pessimistic by
+# at most the tolerance plus the spread of the capture clock's early
+# arrivals over its registers at that corner, which the flat side measures.
+#
 # Exceptions. The wrapper reads the same SDC, so every exception on ports or
 # clocks applies at the wrapper's ports as in the block (set_false_path
 # -setup -to scan_out*, -from scan_in*, the resets' bounds). The writer drops
@@ -62,6 +70,8 @@ MODEL_CHECK_BASE = 1.5
 MODEL_RUNS       = $(HANDOFF_RUNS)
 MODEL_COMPARE    = python3 eco/model_compare.py
 MODEL_TOP        = $(DESIGN)_model_top
+MODEL_RESET_ARCS = $(RESET_ARCS)
+model_reset_arcs = $(filter 1,$(MODEL_RESET_ARCS))
 # Sub-makes read the makefile that included this one
 MODEL_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 model_empty      :=
@@ -73,10 +83,19 @@ model_spef       = $(call handoff_spef,$(1),$(word 2,$(subst _, ,$(2))))
 # $(1) package folder: what the flat side depends on, for reuse by the twin
 model_inputs     = { (cd $(1) && sha256sum $(DESIGN).v $(sort $(foreach run,$(MODEL_RUNS),$(notdir $(call model_spef,$(1),$(run))))) \
                        $(foreach run,$(MODEL_RUNS),$(DESIGN)_$(run).sdc)); \
-                     sha256sum eco/model_compare.tcl $(sort $(foreach run,$(MODEL_RUNS),$(call handoff_libs,$(call corner_of,$(run))))); }
+                     sha256sum eco/model_compare.tcl $(sort $(foreach run,$(MODEL_RUNS),$(call handoff_libs,$(call corner_of,$(run))))); \
+                     $(if $(model_reset_arcs),echo "clock spreads of the reset pins";) }
+
+# $(1) package folder, $(2) run: the capture clock arrivals added to its reset arcs
+model_reset_table = $(1)/$(DESIGN)_$(2)_reset_arcs.tsv
+
+# $(1) target, $(2) package folder: every view written with RESET_ARCS=1
+model_reset_views = $(foreach run,$(MODEL_RUNS),test -s $(call model_reset_table,$(2),$(run)) \
+                      || { echo "FAIL $(1): no $(notdir $(call model_reset_table,$(2),$(run))), views written without RESET_ARCS=1"; exit 1; };) true
 
 # $(1) result folder (flat/, model/), $(2) package folder, $(3) report
 model_report     = $(MODEL_COMPARE) compare --tolerance $(MODEL_CHECK_BASE) --allow $(HANDOFF_ALLOW) --table $(3) \
+                     $(if $(model_reset_arcs),--reset-arcs) \
                      $(foreach run,$(MODEL_RUNS),$(run):$(1)/flat/$(run).tsv:$(1)/model/$(run).tsv:$(1)/flat/$(run).log:$(1)/model/$(run).log:$(1)/flat/boundary_$(notdir $(call model_spef,$(2),$(run))).tsv)
 
 # ============================================================================
@@ -94,7 +113,7 @@ handoff-model-side:
 	  LIBS='$(call handoff_libs,$(call corner_of,$(model_item_run)))' SDC=$(MODEL_VIEWS)/$(DESIGN)_$(model_item_run).sdc \
 	  NETLIST=$(MODEL_VIEWS)/$(DESIGN).v SPEF=$(call model_spef,$(MODEL_VIEWS),$(model_item_run)) \
 	  MODEL=$(MODEL_VIEWS)/$(DESIGN)_$(model_item_run).lib WRAPPER=$(MODEL_RUN_DIR)/wrapper.v WRAPPER_TOP=$(MODEL_TOP) \
-	  OUT=$(MODEL_RUN_DIR)/$(ITEM).tsv \
+	  OUT=$(MODEL_RUN_DIR)/$(ITEM).tsv $(if $(model_reset_arcs),RESET_ARCS=1) \
 	  $(CHECK_TIMEOUT) sta -no_init -threads 1 -exit eco/model_compare.tcl > $(MODEL_RUN_DIR)/$(ITEM).log 2>&1 \
 	  || echo "FAIL model-compare: exit $$?" >> $(MODEL_RUN_DIR)/$(ITEM).log
 	@grep -h "done in" $(MODEL_RUN_DIR)/$(ITEM).log | sed 's|^|  $(ITEM) |' || echo "  $(ITEM) stopped, see $(MODEL_RUN_DIR)/$(ITEM).log"
@@ -116,6 +135,7 @@ handoff-model-runs:
 # ============================================================================
 handoff-models: $(HANDOFF_GATES)
 	@test -s $(HANDOFF)/manifest.txt || { echo "FAIL handoff-models: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
+	$(if $(model_reset_arcs),$(call model_reset_views,$@,$(HANDOFF)))
 	rm -rf $(MODEL_CHECK_OUT)/flat $(MODEL_CHECK_OUT)/model $(MODEL_CHECK_OUT)/report.txt
 	@mkdir -p $(MODEL_CHECK_OUT)
 	start=$$(date +%s); \
@@ -141,6 +161,22 @@ handoff-models: $(HANDOFF_GATES)
 MODEL_BAD        = $(MODEL_CHECK_OUT)/broken
 MODEL_BAD_VIEWS  = $(MODEL_BAD)/package
 
+# $(1) twin folder, $(2) its package
+define model_twin_runs
+	$(call model_inputs,$(2)) > $(1)/flat/inputs.txt
+	start=$$(date +%s); \
+	if cmp -s $(1)/flat/inputs.txt $(MODEL_CHECK_OUT)/flat/inputs.txt \
+	   && ls $(foreach run,$(MODEL_RUNS),$(MODEL_CHECK_OUT)/flat/$(run).tsv) > /dev/null 2>&1; then \
+	  echo "$@: flat side taken from $(MODEL_CHECK_OUT)/flat, run on the same files"; \
+	  cp $(MODEL_CHECK_OUT)/flat/*.tsv $(MODEL_CHECK_OUT)/flat/*.log $(1)/flat/; \
+	  items='$(addprefix model/,$(MODEL_RUNS))'; \
+	else \
+	  items='$(addprefix flat/,$(MODEL_RUNS)) $(addprefix model/,$(MODEL_RUNS))'; \
+	fi; \
+	$(MODEL_MAKE) handoff-model-runs MODEL_VIEWS=$(2) MODEL_RUN_DIR=$(1) ITEMS="$$items"; \
+	echo "$@: runs in $$(( $$(date +%s) - start )) s"
+endef
+
 # Groups (port, kind, clock) that fail on the package itself as a listed
 # miss of tb/pending. Their lines are set aside when the twin requires the
 # untouched views and groups to pass; every other group must still pass.
@@ -155,18 +191,7 @@ handoff-models-bad: $(HANDOFF_GATES)
 	$(MODEL_COMPARE) break $(HANDOFF)/$(DESIGN)_func_ff.lib $(MODEL_BAD_VIEWS)/$(DESIGN)_func_tt.lib --library $(DESIGN)_func_tt
 	$(MODEL_COMPARE) break $(HANDOFF)/$(DESIGN)_shift_tt.lib $(MODEL_BAD_VIEWS)/$(DESIGN)_shift_tt.lib --scale 1.03 --pins '^coef_q\['
 	$(MODEL_COMPARE) break $(HANDOFF)/$(DESIGN)_shift_ff.lib $(MODEL_BAD_VIEWS)/$(DESIGN)_shift_ff.lib --scale 1.10 --pins '^ref_b_q\['
-	$(call model_inputs,$(MODEL_BAD_VIEWS)) > $(MODEL_BAD)/flat/inputs.txt
-	start=$$(date +%s); \
-	if cmp -s $(MODEL_BAD)/flat/inputs.txt $(MODEL_CHECK_OUT)/flat/inputs.txt \
-	   && ls $(foreach run,$(MODEL_RUNS),$(MODEL_CHECK_OUT)/flat/$(run).tsv) > /dev/null 2>&1; then \
-	  echo "handoff-models-bad: flat side taken from $(MODEL_CHECK_OUT)/flat, run on the same files"; \
-	  cp $(MODEL_CHECK_OUT)/flat/*.tsv $(MODEL_CHECK_OUT)/flat/*.log $(MODEL_BAD)/flat/; \
-	  items='$(addprefix model/,$(MODEL_RUNS))'; \
-	else \
-	  items='$(addprefix flat/,$(MODEL_RUNS)) $(addprefix model/,$(MODEL_RUNS))'; \
-	fi; \
-	$(MODEL_MAKE) handoff-model-runs MODEL_VIEWS=$(MODEL_BAD_VIEWS) MODEL_RUN_DIR=$(MODEL_BAD) ITEMS="$$items"; \
-	echo "handoff-models-bad: runs in $$(( $$(date +%s) - start )) s"
+	$(call model_twin_runs,$(MODEL_BAD),$(MODEL_BAD_VIEWS))
 	if $(call model_report,$(MODEL_BAD),$(MODEL_BAD_VIEWS),$(MODEL_BAD)/report.txt) > $(MODEL_BAD)/check.out 2>&1; then \
 	  echo "handoff-models-bad: the check passed a broken package"; exit 1; fi
 	@echo "handoff-models-bad: failures per view:"; grep "^FAIL" $(MODEL_BAD)/check.out | awk '{ print "  " $$3 }' | sort | uniq -c
@@ -184,4 +209,37 @@ handoff-models-bad: $(HANDOFF_GATES)
 	  echo "handoff-models-bad: an untouched group of a scaled view failed"; exit 1; fi
 	@echo "handoff-models-bad: the check failed as expected"
 
-.PHONY: handoff-models handoff-models-bad
+# ============================================================================
+# Failing twin of the reset arcs
+# ============================================================================
+# For views written with RESET_ARCS=1: a copy of the package in which the
+# setup arcs of one reset pin in one view are put back as the view session
+# wrote them, the arrivals of its table taken off again. The check must
+# fail on that pin of that view and on nothing else.
+MODEL_RESET_BAD       = $(MODEL_CHECK_OUT)/broken_reset
+MODEL_RESET_BAD_VIEWS = $(MODEL_RESET_BAD)/package
+MODEL_RESET_BAD_RUN   = func_ss
+MODEL_RESET_BAD_PIN   = core_rst_n
+model_reset_bad_lib   = $(DESIGN)_$(MODEL_RESET_BAD_RUN).lib
+model_reset_bad_fault = ^FAIL handoff-models: $(MODEL_RESET_BAD_RUN) $(MODEL_RESET_BAD_PIN) input_setup
+
+handoff-models-reset-bad: $(HANDOFF_GATES)
+	@test -s $(HANDOFF)/manifest.txt || { echo "FAIL $@: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
+	@test -n "$(model_reset_arcs)" || { echo "FAIL $@: MODEL_RESET_ARCS is not 1"; exit 1; }
+	$(call model_reset_views,$@,$(HANDOFF))
+	rm -rf $(MODEL_RESET_BAD) && mkdir -p $(MODEL_RESET_BAD_VIEWS) $(MODEL_RESET_BAD)/flat
+	ln -s $(abspath $(HANDOFF))/* $(MODEL_RESET_BAD_VIEWS)/
+	rm $(MODEL_RESET_BAD_VIEWS)/$(model_reset_bad_lib)
+	python3 scripts/reset_arcs.py $(HANDOFF)/$(model_reset_bad_lib) $(MODEL_RESET_BAD_VIEWS)/$(model_reset_bad_lib) \
+	  $(call model_reset_table,$(HANDOFF),$(MODEL_RESET_BAD_RUN)) --pins '^$(MODEL_RESET_BAD_PIN)$$' --subtract
+	$(call model_twin_runs,$(MODEL_RESET_BAD),$(MODEL_RESET_BAD_VIEWS))
+	if $(call model_report,$(MODEL_RESET_BAD),$(MODEL_RESET_BAD_VIEWS),$(MODEL_RESET_BAD)/report.txt) > $(MODEL_RESET_BAD)/check.out 2>&1; then \
+	  echo "$@: the check passed a broken package"; exit 1; fi
+	@echo "$@: failures:"; grep "^FAIL" $(MODEL_RESET_BAD)/check.out | sed 's/^/  /'
+	grep -q "$(model_reset_bad_fault) " $(MODEL_RESET_BAD)/check.out \
+	  || { echo "$@: no failure of $(MODEL_RESET_BAD_PIN) in $(MODEL_RESET_BAD_RUN)"; exit 1; }
+	if grep "^FAIL" $(MODEL_RESET_BAD)/check.out | grep -vE "$(model_reset_bad_fault) " | grep -vE "$(model_listed_re)"; then \
+	  echo "$@: another group or view failed"; exit 1; fi
+	@echo "$@: the check failed as expected"
+
+.PHONY: handoff-models handoff-models-bad handoff-models-reset-bad

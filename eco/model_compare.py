@@ -297,34 +297,59 @@ def compare(args):
                                  f'{f_row["figure"] if f_row else "none":>10s} {m_row["figure"] if m_row else "none":>10s} '
                                  f'{"":>8s} {"":>7s}  {"FAIL":7s}')
                     continue
-                f_figure = float(f_row['figure'])
-                m_figure = float(m_row['figure'])
-                diff = m_figure - f_figure
+                ignored = f_row['ignored'] == '1' or m_row['ignored'] == '1'
                 tolerance = base + wire.get(group, 0.0)
+                # Views whose reset arcs carry the capture clock's insertion are held on raw slack. Their
+                # arc takes the latest arrival at the pin's capture registers, so the model may read less
+                # slack than flat by as much as the spread of that clock's arrivals, and never more.
+                spread = None
+                if ignored and args.reset_arcs:
+                    if f_row.get('spread', '-') == '-':
+                        failures.append(f'FAIL handoff-models: {view} {group} {kind} {clock}: '
+                                        f'no spread of the capture clock on the flat side')
+                        continue
+                    spread = float(f_row['spread'])
+                    f_figure = float(f_row['slack'])
+                    m_figure = float(m_row['slack'])
+                else:
+                    f_figure = float(f_row['figure'])
+                    m_figure = float(m_row['figure'])
+                diff = m_figure - f_figure
+                below = tolerance + (spread or 0.0)
                 compared += 1
-                verdict = 'ok' if abs(diff) <= tolerance else 'FAIL'
+                verdict = 'ok' if -below <= diff <= tolerance else 'FAIL'
                 if abs(diff) > abs(worst[0]):
                     worst = (diff, f'{group} {kind} {clock}')
-                if abs(diff) / tolerance > tightest[0]:
-                    tightest = (abs(diff) / tolerance, f'{group} {kind} {clock}')
+                share = diff / tolerance if diff > 0 else -diff / below
+                if share > tightest[0]:
+                    tightest = (share, f'{group} {kind} {clock}')
                 matrix.setdefault((kind, group, clock), {})[view] = diff
                 note = ''
-                if f_row['ignored'] == '1' or m_row['ignored'] == '1':
+                if spread is not None:
+                    note = f'  raw slack, pessimistic by up to {below:.3f} ({spread:.3f} spread of {clock})'
+                elif ignored:
                     note = (f'  latency put back: raw slack {float(f_row["slack"]):.3f} flat, '
                             f'{float(m_row["slack"]):.3f} model')
                 lines.append(f'{view:9s} {group:15s} {kind:12s} {clock:9s} {f_figure:10.3f} {m_figure:10.3f} '
                              f'{diff:8.3f} {tolerance:7.3f}  {verdict:7s} {f_row["port"]} / {m_row["port"]}{note}')
                 if verdict == 'FAIL':
+                    bound = f'{tolerance:.3f} ps'
+                    if diff < 0 and spread is not None:
+                        bound = f'{below:.3f} ps (tolerance and the {spread:.3f} ps spread of {clock})'
                     failures.append(f'FAIL handoff-models: {view} {group} {kind} {clock}: model {m_figure:.3f} ps, '
-                                    f'flat {f_figure:.3f} ps, {diff:+.3f} ps beyond {tolerance:.3f} ps')
+                                    f'flat {f_figure:.3f} ps, {diff:+.3f} ps beyond {bound}')
         if compared == 0:
             failures.append(f'FAIL handoff-models: {view}: no group compared')
         summary.append((view, (worst, tightest), 'compared', compared))
 
+    if args.reset_arcs:
+        reset_rule = ['related clock. Reset pins, which ignore clock latency, on raw slack as well: their setup arcs',
+                      'carry the latest early arrival of the capture clock at their capture registers.']
+    else:
+        reset_rule = ['related clock (for reset pins, which ignore clock latency, slack plus the target clock delay).']
     report = ['Hand-off timing models against flat timing: the same netlist, SPEF and stand-alone SDC,',
-              'read flat and on the model alone in a one-cell wrapper; worst slack per port group, kind and',
-              'related clock (for reset pins, which ignore clock latency, slack plus the target clock delay).',
-              '',
+              'read flat and on the model alone in a one-cell wrapper; worst slack per port group, kind and'] \
+        + reset_rule + ['',
               f'Tolerance per group: {base:g} ps + the largest Elmore delay of the group\'s boundary nets.',
               f'  {base:g} ps: the model\'s tables read between their index points (the operating slews,',
               '    12 to 75 ps, fall in segments 10 to 40 ps wide of the slew axes, where the second',
@@ -336,7 +361,11 @@ def compare(args):
               '    flat timing drives the net\'s resistance from the SDC\'s driving cell. Slew and delay at the',
               '    boundary can part by no more than the net\'s own wire delay, bounded by its Elmore delay',
               '    from the delivered SPEF (0 without wire resistance, where the lumped net is exact).',
-              'diff = model - flat: positive where the model is optimistic.', '', header, '-' * len(header)]
+              'diff = model - flat: positive where the model is optimistic.']
+    if args.reset_arcs:
+        report += ['Reset pins: optimistic by at most the tolerance, pessimistic by at most the tolerance plus the',
+                   '  spread (earliest to latest) of the capture clock\'s early arrivals over its registers, flat.']
+    report += ['', header, '-' * len(header)]
     report += lines
     report += ['', 'Difference model - flat per group and view, ps:',
                f'{"kind":12s} {"group":15s} {"clock":9s}' + ''.join(f' {view:>9s}' for view in views)]
@@ -432,6 +461,8 @@ def main():
                             help='ps, on each group\'s worst slack, to which the Elmore delay of its nets is added')
     comparison.add_argument('--allow', action='append', default=[], help='regular expression of warnings that may pass')
     comparison.add_argument('--table', help='copy of the report')
+    comparison.add_argument('--reset-arcs', action='store_true',
+                            help='reset pins on raw slack, for views whose setup arcs carry the clock insertion')
     comparison.add_argument('views', nargs='+', help='VIEW:FLAT_TSV:MODEL_TSV:FLAT_LOG:MODEL_LOG:BOUNDARY_TSV')
     comparison.set_defaults(run=compare)
 

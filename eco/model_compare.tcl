@@ -27,11 +27,14 @@
 # taken off, and a setup arc cannot carry "ignore the latency". For such a
 # path the compared figure is therefore slack plus the target clock delay
 # on both sides (the latency put back the same way on each), and both raw
-# slacks are listed as well.
+# slacks are listed as well. Views written with RESET_ARCS=1 carry that
+# insertion in their reset arcs and are compared on raw slack; for them the
+# flat side also gives the spread of each capture clock's arrivals.
 #
 # Environment: SIDE, LIBS, SDC, VIEW, OUT, and
 #   flat : NETLIST, SPEF, DESIGN
 #   model: MODEL (the view's Liberty), WRAPPER (Verilog), WRAPPER_TOP
+#   RESET_ARCS=1 for the spread
 # Output: a tab-separated table, one line per group, kind and clock.
 
 proc fail {message} { puts "FAIL model-compare: $message"; exit 1 }
@@ -124,6 +127,36 @@ foreach line [split $text \n] {
 puts "$side: path delays that ignore clock latency from [lsort -dictionary [dict keys $ignore_latency]]"
 
 # ============================================================================
+# Spread of each clock's arrivals, flat
+# ============================================================================
+# Views whose reset arcs carry the latest arrival at the capture registers
+# (RESET_ARCS=1) may be pessimistic by up to the spread of the capture
+# clock's early arrivals over its registers. The arrivals are read before
+# the path searches below, after which some clock pins of the shift views
+# read 0. Registers that the clock does not reach in this mode read an
+# infinite arrival and are left out.
+set spreads {}
+if {$side eq "flat" && [info exists ::env(RESET_ARCS)] && $::env(RESET_ARCS) eq "1"} {
+    foreach clk [all_clocks] {
+        set arrivals {}
+        set unclocked 0
+        foreach pin [all_registers -rise_clock $clk -clock_pins -edge_triggered] {
+            set arrival [get_property $pin arrival_min_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+                lappend arrivals $arrival
+            } else {
+                incr unclocked
+            }
+        }
+        if {![llength $arrivals]} { fail "no register arrival of [get_name $clk]" }
+        set arrivals [lsort -real $arrivals]
+        dict set spreads [get_name $clk] [format %.3f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+        puts "flat: [get_name $clk] arrives at [llength $arrivals] registers from [format %.3f [lindex $arrivals 0]]\
+              to [format %.3f [lindex $arrivals end]] ps, $unclocked registers unclocked"
+    }
+}
+
+# ============================================================================
 # Port groups
 # ============================================================================
 # Clock sources are no boundary data ports: their paths are the clock trees
@@ -153,7 +186,7 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # clock, and one path per endpoint would keep only the worse of the two
 # (the lane reset pins, which reach their lane's and the ring's flops).
 set out [open $::env(OUT).tmp w]
-puts $out [join {view side group kind clock ends slack port figure ignored latency} \t]
+puts $out [join {view side group kind clock ends slack port figure ignored latency spread} \t]
 
 proc seconds_to_ps {value} { expr {$value * 1e12} }
 
@@ -201,12 +234,13 @@ dict for {key ports} $groups {
                          -group_path_count 1000 -endpoint_path_count 1] output
         }
         if {![dict size $worst]} {
-            puts $out [join [list $::env(VIEW) $side $group $kind - 0 - - - 0 -] \t]
+            puts $out [join [list $::env(VIEW) $side $group $kind - 0 - - - 0 - -] \t]
         }
         dict for {clk_name figures} $worst {
             lassign $figures count slack port figure ignored latency
+            set spread [expr {$ignored && [dict exists $spreads $clk_name] ? [dict get $spreads $clk_name] : "-"}]
             puts $out [join [list $::env(VIEW) $side $group $kind $clk_name $count \
-                               [format %.3f $slack] $port [format %.3f $figure] $ignored [format %.3f $latency]] \t]
+                               [format %.3f $slack] $port [format %.3f $figure] $ignored [format %.3f $latency] $spread] \t]
         }
     }
 }

@@ -49,4 +49,74 @@ write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME
 if {[info exists ::env(VIEW_LEF)]} {
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
+
+# ============================================================================
+# Capture clock arrival behind each reset pin
+# ============================================================================
+# The resets' path delays ignore clock latency, but the model's setup arcs
+# have the capture clock's insertion taken off. Its early arrival at each
+# reset pin's capture registers, the latest of them per clock, is written
+# at clock slews that span the arcs' related pin axis, for
+# scripts/reset_arcs.py to add back.
+if {[info exists ::env(RESET_ARCS_TABLE)]} {
+    set file [open $::env(VIEW_SDC)]
+    set text [regsub -all {\\\n} [read $file] " "]
+    close $file
+    set reset_ports {}
+    foreach line [split $text \n] {
+        if {![regexp {^\s*set_max_delay\s} $line] || ![regexp -- {-ignore_clock_latency} $line]} continue
+        if {![regexp -- {-from\s+(\[get_ports\s+[^\]]+\])} $line -> from]} continue
+        foreach port [eval [string range $from 1 end-1]] { lappend reset_ports [get_full_name $port] }
+    }
+    if {![llength $reset_ports]} {
+        puts "FAIL view: no path delay from ports with -ignore_clock_latency in $::env(VIEW_SDC)"
+        exit 1
+    }
+
+    set clock_ports {}
+    foreach clk [all_clocks] {
+        foreach source [get_property $clk sources] { lappend clock_ports $source }
+    }
+
+    set slews {0 5 10 20 40 80 160 320 640}
+    set arrival {}
+    foreach slew $slews {
+        set_input_transition $slew $clock_ports
+        foreach port $reset_ports {
+            foreach clk [all_clocks] {
+                set key [list $port [get_name $clk] [get_full_name [lindex [get_property $clk sources] 0]]]
+                set ends [find_timing_paths -from [get_ports $port] -to $clk -path_delay max \
+                            -group_path_count 1000 -endpoint_path_count 1]
+                foreach end $ends {
+                    set value [expr {([$end target_clk_arrival] - [$end target_clk_time]) * 1e12}]
+                    if {![dict exists $arrival $key $slew] || $value > [lindex [dict get $arrival $key $slew] 0]} {
+                        set register [get_full_name [get_cells -of_objects [$end pin]]]
+                        dict set arrival $key $slew [list $value $register [llength $ends]]
+                    }
+                }
+            }
+        }
+    }
+
+    set out [open $::env(RESET_ARCS_TABLE) w]
+    puts $out [join [concat pin clock related_pin registers register $slews] \t]
+    foreach port $reset_ports {
+        set rows 0
+        dict for {key figures} $arrival {
+            if {[lindex $key 0] ne $port} continue
+            lassign [dict get $figures 0] value register count
+            set row [concat $key $count [list $register]]
+            foreach slew $slews { lappend row [format %.3f [lindex [dict get $figures $slew] 0]] }
+            puts $out [join $row \t]
+            incr rows
+        }
+        if {!$rows} {
+            puts "FAIL view: no register captures reset pin $port"
+            exit 1
+        }
+    }
+    close $out
+    puts "view: capture clock arrivals behind [llength $reset_ports] reset pins in $::env(RESET_ARCS_TABLE)"
+}
+
 puts "view: done"
