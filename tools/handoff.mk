@@ -17,15 +17,25 @@ HANDOFF_RUNS    = func_ss func_tt func_ff shift_ss shift_tt shift_ff
 # run side by side. The abstract comes from the func session at TT.
 VIEW_RUN        = $(LAYPNR) -threads 1 -exit -no_init
 
-$(HANDOFF_WORK)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/$(DESIGN)_%.sdc $(RESULTS)/6_final.odb flow/handoff_view.tcl
+# RESET_ARCS=1 puts the capture clock's insertion back into the reset pins'
+# setup arcs, whose path delays ignore clock latency. The arrivals added to
+# each view stand in its reset_arcs table, which the package carries.
+RESET_ARCS      =
+reset_arcs_on   = $(filter 1,$(RESET_ARCS))
+reset_arcs_table = $(HANDOFF_WORK)/$(DESIGN)_$(1)_reset_arcs.tsv
+
+$(HANDOFF_WORK)/$(DESIGN)_%.lib: $(HANDOFF_WORK)/$(DESIGN)_%.sdc $(RESULTS)/6_final.odb flow/handoff_view.tcl \
+                                 $(if $(reset_arcs_on),scripts/reset_arcs.py)
 	grep -v '^set_driving_cell' $< > $(HANDOFF_WORK)/view_$*.sdc
 	env FINAL_ODB=$(RESULTS)/6_final.odb SPEF=$(call signoff_spef,$(call corner_of,$*)) \
 	  CORNER_LIBS='$(call handoff_libs,$(call corner_of,$*))' VIEW_SDC=$(HANDOFF_WORK)/view_$*.sdc \
 	  DESIGN_NAME=$(DESIGN) VIEW_NAME=$(DESIGN)_$* VIEW_LIB=$@.tmp \
 	  $(if $(filter func_tt,$*),VIEW_LEF=$(HANDOFF_WORK)/$(DESIGN).lef) \
+	  $(if $(reset_arcs_on),RESET_ARCS_TABLE=$(call reset_arcs_table,$*)) \
 	  $(CHECK_TIMEOUT) $(VIEW_RUN) flow/handoff_view.tcl > $(HANDOFF_WORK)/view_$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_WORK)/view_$*.log; echo "FAIL handoff: no $* view"; exit 1; }
 	grep -q "^view: done" $(HANDOFF_WORK)/view_$*.log
+	$(if $(reset_arcs_on),python3 scripts/reset_arcs.py $@.tmp $@.reset $(call reset_arcs_table,$*) && mv $@.reset $@.tmp)
 	test -s $@.tmp && mv $@.tmp $@
 
 $(HANDOFF_WORK)/$(DESIGN).lef: $(HANDOFF_WORK)/$(DESIGN)_func_tt.lib
@@ -41,7 +51,8 @@ handoff-views: $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/$(DESIGN)_$(run).li
 # SPEF files are one file when they compare equal. The shift views carry
 # setup arcs from scan_in, the func views none (scan_in setup is false there).
 HANDOFF_FILES   = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v lane_report.txt \
-                  $(foreach run,$(HANDOFF_RUNS),$(DESIGN)_$(run).lib $(DESIGN)_$(run).sdc)
+                  $(foreach run,$(HANDOFF_RUNS),$(DESIGN)_$(run).lib $(DESIGN)_$(run).sdc) \
+                  $(if $(reset_arcs_on),$(foreach run,$(HANDOFF_RUNS),$(notdir $(call reset_arcs_table,$(run)))))
 
 handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	test -s $(CHECKS)/lanes/lane_report.rpt || { echo "handoff: no lane report, run make lane-report after sign-off"; exit 1; }
@@ -52,6 +63,7 @@ handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RE
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
 	cp $(CHECKS)/lanes/lane_report.rpt $(HANDOFF)/lane_report.txt
 	cp $(HANDOFF_WORK)/$(DESIGN).lef $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/$(DESIGN)_$(run).lib $(HANDOFF_WORK)/$(DESIGN)_$(run).sdc) $(HANDOFF)/
+	$(if $(reset_arcs_on),cp $(foreach run,$(HANDOFF_RUNS),$(call reset_arcs_table,$(run))) $(HANDOFF)/)
 	if cmp -s $(call signoff_spef,SS) $(call signoff_spef,TT) && cmp -s $(call signoff_spef,SS) $(call signoff_spef,FF); then \
 	  cp $(call signoff_spef,SS) $(HANDOFF)/$(DESIGN).spef; \
 	else \
