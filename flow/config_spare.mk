@@ -12,6 +12,14 @@ include $(dir $(DESIGN_CONFIG))config_lp.mk
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_fixed.tcl
 
 # ============================================================================
+# Clock tree and repair
+# ============================================================================
+# Every lane input buffer is one cell before repair, so that hold repair
+# cannot size some bits' buffers and not others
+export PRE_REPAIR_TCL        = $(FLOW_DIR)/lane_buffers.tcl
+export LANE_BUFFER_CELL      = BUFx2_ASAP7_75t_R
+
+# ============================================================================
 # Spare modules
 # ============================================================================
 # One module: two tie cells, two scan flops and 18 gates, mostly RVT at

@@ -65,5 +65,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layers $::env(CLOCK_WIRE_LAYERS)
 estimate_parasitics -placement
 
+# A layout may fix cells ahead of repair
+source_env_var_if_exists PRE_REPAIR_TCL
+
 repair_timing_helper
 detailed_placement
