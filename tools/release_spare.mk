@@ -14,7 +14,7 @@ SPARE_REPORTS   = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/spare
 # Spare flops per clock: 96 modules of two, six of them on the other clocks
 SPARE_CLOCK_FLOPS_EXPECTED = core_clk:180 ring_clk:4 orxa_clk:4 orxb_clk:4
 SPARE_STAGE_FILES = flow/config_lp.mk flow/macro_gates.tcl flow/spare_cells.tcl flow/place_fixed.tcl \
-                  flow/spare_domains.tcl flow/place_stitch.tcl
+                  flow/spare_domains.tcl flow/place_stitch.tcl flow/lane_buffers.tcl
 
 SPARE_VARS      = FLOW_VARIANT=spare FLOW_CONFIG=$(SPARE_FLOW) SDC_DIR=constraints \
                   SYNTH_NETLIST=$(LP_SYNTH) CHECKS=$(SPARE_CHECKS) UTILIZATION_MAX=58 \
