@@ -34,15 +34,18 @@ help:
 	@echo "doc-picture-eco    the same image from the release 1.1 layout"
 	@echo "doc-picture-grade  the same image from the 1.1 GHz grade's layout"
 	@echo "doc-picture-lp     the same image from the release 1.3 layout"
+	@echo "doc-picture-spare  the same image from the release 1.4 layout, spare modules marked"
 	@echo "eco                release 1.1: the logic change on the base layout, to its final DEF and GDS"
 	@echo "grade              release 1.2: the 1.1 GHz grade's layout of the release 1.1 RTL, to GDS"
 	@echo "grade-start        release 1.2: setup misses of the release 1.1 layout under the 909 ps constraints"
 	@echo "grade-TARGET       any target above on the grade's folders (grade-check-targets, say)"
 	@echo "lp                 release 1.3: the SRAM clock gating layout of the release 1.3 RTL, to GDS"
 	@echo "lp-TARGET          any target above on release 1.3's folders (lp-clock-report, say)"
-	@echo "signoff            rebuild the base, release 1.1, the 1.1 GHz grade and release 1.3 from nothing, and sign off all four"
+	@echo "spare              release 1.4: release 1.3's netlist laid out with spare modules, to GDS"
+	@echo "spare-TARGET       any target above on release 1.4's folders (spare-clock-report, say)"
+	@echo "signoff            rebuild the base, release 1.1, the grade, release 1.3 and release 1.4 from nothing, and sign off all five"
 	@echo "signoff-quick      slack and electrical limits of the layout as built"
-	@echo "release            clean rebuild of all four, sign-off (release bars on all but the base), own checks and hand-offs"
+	@echo "release            clean rebuild of all five, sign-off (release bars on all but the base), own checks and hand-offs"
 	@echo "worst-paths        worst endpoints and bounds on sign-off's parasitics, for the run record"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
@@ -51,6 +54,7 @@ help:
 # Tool commands and their rules; each group adds its own include file
 include $(sort $(wildcard tools/*.mk))
 include eco/model_check.mk
+include scripts/spare_census.mk
 
 # ============================================================================
 # Synthesis
@@ -97,9 +101,14 @@ doc-picture-grade:
 doc-picture-lp:
 	$(MAKE) doc-picture $(LP_VARS) DOC_PICTURE=doc/$(DESIGN)_lp_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (release 1.3)'
 
+doc-picture-spare:
+	$(MAKE) doc-picture $(SPARE_VARS) DOC_PICTURE=doc/$(DESIGN)_spare_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (release 1.4)' \
+	  PICTURE_MARK=$(SPARE_PREFIX_NAME)
+
 $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ WIDTH=$(PICTURE_WIDTH) ROUTING=$(or $(PICTURE_ROUTING),0) \
+	  MARK='$(PICTURE_MARK)' \
 	  openroad -exit -no_init -gui flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@echo "wrote $@"
 
@@ -145,7 +154,8 @@ ci-flow:
 	CHECK_DEF=$(RESULTS)/$(CI_STAGE).def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
 	$(MAKE) flow-checks-bad check-floorplan-bad equiv-bad
 
-.PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco doc-picture-grade doc-picture-lp check-floorplan check-floorplan-bad ci-flow
+.PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco doc-picture-grade doc-picture-lp \
+        doc-picture-spare check-floorplan check-floorplan-bad ci-flow
 
 # ============================================================================
 # Release 1.1 change
@@ -168,8 +178,9 @@ eco: eco-final
 # ============================================================================
 # The whole sign-off of every configuration on layouts rebuilt from nothing:
 # the build folders are emptied first, so that no result of an earlier run
-# stands in. The four are signed off three at a time once their layouts
-# exist: four side by side ran out of memory (47 GB) in the release run R29.
+# stands in. The five are signed off three at a time once their layouts
+# exist, release 1.4 first: four side by side ran out of memory (47 GB) in
+# the release run R29.
 # signoff-quick judges slack and electrical limits of a layout as it is.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS    = 4
@@ -178,15 +189,18 @@ SIGNOFF_OUT     = $(BUILD_ROOT)/signoff_full
 ECO_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_eco
 GRADE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_grade
 LP_SIGNOFF_OUT  = $(BUILD_ROOT)/signoff_lp
+SPARE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_spare
 SIGNOFF_FLAGS   =
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS) \
+	  $(SPARE_CHECKS) $(SPARE_BENCH)
 	$(MAKE) final
 	$(MAKE) eco-final
 	$(MAKE) grade
 	$(MAKE) lp
-	$(MAKE) -j $(SIGNOFF_SIDE) signoff-base signoff-eco signoff-grade signoff-lp
+	$(MAKE) spare
+	$(MAKE) -j $(SIGNOFF_SIDE) signoff-spare signoff-lp signoff-eco signoff-grade signoff-base
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
@@ -224,6 +238,15 @@ signoff-lp:
 	$(MAKE) own-checks $(LP_VARS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT) OWN_CHECKS='$(LP_OWN_CHECKS)'
 	$(MAKE) worst-paths $(LP_VARS) SIGNOFF_OUT=$(LP_SIGNOFF_OUT)
 
+signoff-spare:
+	$(MAKE) lp-design
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --out $(SPARE_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(SPARE_SIGNOFF_OUT).log 2>&1 || { tail -40 $(SPARE_SIGNOFF_OUT).log; exit 1; }
+	tail -40 $(SPARE_SIGNOFF_OUT).log
+	$(MAKE) clock-report $(SPARE_VARS) CLOCK_SPEF_DIR=$(SPARE_SIGNOFF_OUT)/parasitics
+	$(MAKE) own-checks $(SPARE_VARS) SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT) OWN_CHECKS='$(SPARE_OWN_CHECKS)'
+	$(MAKE) worst-paths $(SPARE_VARS) SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT)
+
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \
 	  --only slack,electrical --out $(BUILD_ROOT)/signoff_quick
@@ -237,40 +260,48 @@ grade-signoff-quick: $(GRADE_RESULTS)/6_final.gds $(GRADE_DESIGN)
 lp-signoff-quick: $(LP_RESULTS)/6_final.gds $(LP_DESIGN)
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,slack,electrical --out $(BUILD_ROOT)/signoff_lp_quick
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp signoff-quick eco-signoff-quick grade-signoff-quick lp-signoff-quick
+spare-signoff-quick: $(SPARE_RESULTS)/6_final.gds $(LP_DESIGN)
+	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,slack,electrical --out $(BUILD_ROOT)/signoff_spare_quick
+
+.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp signoff-spare signoff-quick eco-signoff-quick grade-signoff-quick \
+        lp-signoff-quick spare-signoff-quick
 
 # ============================================================================
 # Release
 # ============================================================================
-# The release run: from a clean checkout and an emptied build, the four
-# layouts to GDS, then three at a time the base's sign-off and those of
-# release 1.1, the grade and release 1.3 with the release bars, each with
-# the clock report, the own checks (lane report included) and the
-# worst-path report. The hand-off views come from the three releases'
-# layouts, with their read check and their comparison with flat timing, and
-# the grade's and release 1.3's abstracts are compared with release 1.1's.
-# Any failure or missing file stops it.
+# The release run: from a clean checkout and an emptied build, the five
+# layouts to GDS, then three at a time, release 1.4 first, the sign-offs of
+# release 1.4, release 1.3, release 1.1 and the grade with the release bars
+# and the base's, each with the clock report, the own checks (lane report
+# included) and the worst-path report. The hand-off views come from the
+# four releases' layouts, with their read check and their comparison with
+# flat timing, and the abstracts of the grade, release 1.3 and release 1.4
+# are compared with release 1.1's. Any failure or missing file stops it.
 RELEASE_OUT     = $(BUILD_ROOT)/signoff_release_base
 ECO_RELEASE_OUT = $(BUILD_ROOT)/signoff_release
 GRADE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_1100
 LP_RELEASE_OUT  = $(BUILD_ROOT)/signoff_release_lp
+SPARE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_spare
 RELEASE_LOG     = $(BUILD_ROOT)/release.txt
 RELEASE_SIDE    = $(SIGNOFF_SIDE)
 
 release:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "FAIL release: the checkout is not clean"; exit 1; }
 	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS) \
-	  $(RELEASE_OUT) $(ECO_RELEASE_OUT) $(GRADE_RELEASE_OUT) $(LP_RELEASE_OUT)
+	  $(SPARE_CHECKS) $(SPARE_BENCH) $(RELEASE_OUT) $(ECO_RELEASE_OUT) $(GRADE_RELEASE_OUT) $(LP_RELEASE_OUT) $(SPARE_RELEASE_OUT)
 	@mkdir -p $(BUILD_ROOT)
 	echo "release of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(RELEASE_LOG)
 	$(MAKE) final
 	$(MAKE) eco-final
 	$(MAKE) grade
 	$(MAKE) lp
-	$(MAKE) -j $(RELEASE_SIDE) release-lp release-eco release-grade release-base
-	$(MAKE) -j 3 release-handoff-eco release-handoff-grade release-handoff-lp
+	$(MAKE) spare
+	$(MAKE) -j $(RELEASE_SIDE) release-spare release-lp release-eco release-grade release-base
+	$(MAKE) -j 2 release-handoff-spare release-handoff-eco
+	$(MAKE) -j 2 release-handoff-grade release-handoff-lp
 	$(MAKE) abstract-compare abstract-compare-bad
 	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(LP_LEF) ABSTRACT_DIR=$(LP_CHECKS)/abstract
+	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(SPARE_LEF) ABSTRACT_DIR=$(SPARE_CHECKS)/abstract
 	echo "base (release 1.0 layout, signoff/$(DESIGN).toml):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(RELEASE_OUT).log >> $(RELEASE_LOG)
 	cat $(CHECKS)/own_checks.txt >> $(RELEASE_LOG)
@@ -288,6 +319,12 @@ release:
 	cat $(LP_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	grep "^abstract-compare: PASS" $(LP_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_lp/manifest.txt >> $(RELEASE_LOG)
+	echo "release 1.4, spare cells ($(SPARE_CONFIG), --release):" >> $(RELEASE_LOG)
+	grep "^SIGNOFF" $(SPARE_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(SPARE_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
+	grep "^abstract-compare: PASS" $(SPARE_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff_spare/manifest.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff_spare/$(DESIGN)_*_reset_arcs.tsv >> $(RELEASE_LOG)
 	echo "release ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(RELEASE_LOG)
 	cat $(RELEASE_LOG)
 
@@ -331,6 +368,16 @@ release-lp:
 	$(MAKE) own-checks $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT) OWN_CHECKS='$(LP_OWN_CHECKS)'
 	$(MAKE) worst-paths $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT)
 
+release-spare:
+	$(MAKE) lp-design
+	signoff run $(SPARE_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SPARE_RELEASE_OUT) \
+	  > $(SPARE_RELEASE_OUT).log 2>&1 || { tail -40 $(SPARE_RELEASE_OUT).log; exit 1; }
+	tail -40 $(SPARE_RELEASE_OUT).log
+	grep -q "^SIGNOFF PASS" $(SPARE_RELEASE_OUT).log
+	$(MAKE) clock-report $(SPARE_VARS) CLOCK_SPEF_DIR=$(SPARE_RELEASE_OUT)/parasitics
+	$(MAKE) own-checks $(SPARE_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT) OWN_CHECKS='$(SPARE_OWN_CHECKS)'
+	$(MAKE) worst-paths $(SPARE_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT)
+
 # The hand-off of each release from its own layout and sign-off, with the
 # read check and the comparison of its timing models with flat timing. A
 # failing own check stops the release unless tb/pending lists it under
@@ -362,7 +409,15 @@ release-handoff-lp:
 	$(call listed_miss,handoff-models-lp,handoff-models $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT))
 	$(MAKE) handoff-models-bad $(LP_VARS) SIGNOFF_OUT=$(LP_RELEASE_OUT)
 
-.PHONY: release release-base release-eco release-grade release-lp release-handoff-eco release-handoff-grade release-handoff-lp
+release-handoff-spare:
+	$(MAKE) handoff $(SPARE_VARS) $(SPARE_HANDOFF_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT)
+	$(call listed_miss,handoff-check-spare,handoff-check $(SPARE_VARS) $(SPARE_HANDOFF_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT))
+	$(call listed_miss,handoff-models-spare,handoff-models $(SPARE_VARS) $(SPARE_HANDOFF_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT))
+	$(MAKE) handoff-models-bad $(SPARE_VARS) $(SPARE_HANDOFF_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT)
+	$(MAKE) $(SPARE_RESET_TWIN) $(SPARE_VARS) $(SPARE_HANDOFF_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT)
+
+.PHONY: release release-base release-eco release-grade release-lp release-spare release-handoff-eco release-handoff-grade \
+        release-handoff-lp release-handoff-spare
 
 # ============================================================================
 # Release 1.2: the 1.1 GHz grade
@@ -382,6 +437,7 @@ grade-start:
 RELEASE_LEF     = $(FLOW_BUILD)/handoff/$(DESIGN).lef
 GRADE_LEF       = $(FLOW_BUILD)/handoff_1100/$(DESIGN).lef
 LP_LEF          = $(FLOW_BUILD)/handoff_lp/$(DESIGN).lef
+SPARE_LEF       = $(FLOW_BUILD)/handoff_spare/$(DESIGN).lef
 NEW_LEF         = $(GRADE_LEF)
 ABSTRACT_DIR    = $(GRADE_CHECKS)/abstract
 
@@ -420,6 +476,20 @@ clock-check-final: $(CHECK_LAYOUT)/6_final.v
 .PHONY: clock-check-final
 
 # ============================================================================
+# Release 1.4: spare cells
+# ============================================================================
+# Release 1.4 lays out release 1.3's netlist with spare modules in release
+# 1.1's outline (tools/release_spare.mk). Its own checks are release 1.3's
+# on its layout, with the SRAM clock bench in a folder of its own, and the
+# spare census with its twin. Its hand-off views carry reset-pin arcs that
+# include the capture clock's insertion (SPARE_HANDOFF_VARS).
+SPARE_BENCH       = $(BUILD_ROOT)/spare_bench
+SPARE_PREFIX_NAME = spare_
+SPARE_OWN_CHECKS  = $(OWN_CHECKS) check-floorplan clock-report-bad clock-check-final spare-census spare-census-bad
+SPARE_HANDOFF_VARS = RESET_ARCS=1
+SPARE_RESET_TWIN  = handoff-models-reset-bad
+
+# ============================================================================
 # Testbench, model and other checks
 # ============================================================================
 # The simulator's runs come from tools/sim.mk and the own checks from
@@ -436,8 +506,9 @@ check-vectors:
 # Continuous integration
 # ============================================================================
 # The function checks of the sign-off command on the RTL and the bench, of
-# the base and of the patched copy of release 1.1, then the base's layout
-# flow to placement with its checks
+# the base and of the patched copies of the releases, release 1.4's
+# placement with its checks, then the base's layout flow to placement with
+# its checks
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 # The grade's RTL is release 1.1's, whose mutants and coverage run above;
 # its bench runs at the grade's 908 ps
@@ -453,6 +524,16 @@ ci:
 	$(MAKE) lp-design
 	signoff run $(LP_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function_lp
 	$(MAKE) lp-bench
+	signoff run $(SPARE_CONFIG) --only lock,design -j 8 --out build/signoff_function_spare
+	$(MAKE) ci-spare
 	$(MAKE) ci-flow
 
-.PHONY: ci
+# Release 1.4's layout flow through placement, its floorplan targets and
+# the spare census of the placed design, each with its twin
+ci-spare:
+	$(MAKE) spare-place
+	$(MAKE) spare-check-floorplan spare-check-floorplan-bad
+	$(MAKE) spare-census-placed $(SPARE_VARS)
+	$(MAKE) spare-census-bad $(SPARE_VARS) SPARE_BAD_STAGE=3_place
+
+.PHONY: ci ci-spare
