@@ -646,3 +646,30 @@ Logic power (clock, sequential and combinational)  at most 15.0 mW
 
 The logic limit allows 0.48 mW over release 1.1's 14.52 mW for the gates and
 the new layout.
+
+10.3 Release 1.4
+----------------
+
+Release 1.4 is release 1.3's netlist laid out anew with the spare modules of
+section 8.2, in release 1.1's outline, pins and supply pins. It takes release
+1.3's place as the 1.0 GHz design of record. Every target of release 1.3
+holds for it, with the core_clk insertion and skew taken over the registers,
+the spare flops and the 16 SRAM clock pins. The utilization band applies at
+the floorplan, before the spares are placed. The table gives its added
+targets.
+
+================================================== ============================
+Target                                             Limit
+================================================== ============================
+Modules within 40 um of every point of the         at least 4, distance
+standard-cell area                                 measured around the macros
+Spare flops of ring_clk, orxa_clk and orxb_clk     at least 4 each
+within 40 um of their domain's logic
+Reach promised in a region                         worst setup slack at SS of
+                                                   at least 100 ps
+Reset-pin arcs of the timing views                 include the capture clock's
+                                                   insertion at each corner
+================================================== ============================
+
+The spares add 2,220 cells (1,728 gates, 192 flops and 300 tie cells) and
+about 205 um2 of cell area, 0.7 point of utilization.
