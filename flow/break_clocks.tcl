@@ -25,6 +25,7 @@ set changed 0
 foreach iterm [$lane_net getITerms] {
     set inst [$iterm getInst]
     if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
         $inst swapMaster [$db findMaster INVx2_ASAP7_75t_R]
         set changed 1
         break

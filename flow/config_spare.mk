@@ -14,10 +14,11 @@ export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_fixed.tcl
 # ============================================================================
 # Clock tree and repair
 # ============================================================================
-# Every lane input buffer is one cell before repair, so that hold repair
-# cannot size some bits' buffers and not others
+# Every lane bit gets the same buffer chain before repair, so that hold
+# repair cannot settle each bit with other cells
 export PRE_REPAIR_TCL        = $(FLOW_DIR)/lane_buffers.tcl
 export LANE_BUFFER_CELL      = BUFx2_ASAP7_75t_R
+export LANE_DELAY_BUFFERS    = 2
 
 # ============================================================================
 # Spare modules
