@@ -57,17 +57,17 @@ similaun_dpd_lp,synth_cells,52328
 similaun_dpd_lp,timed_endpoints,51792
 similaun_dpd_lp,wire_length_um,362665
 similaun_dpd_spare,bench_row_pair_cycles,602
-similaun_dpd_spare,cell_area_um2,9998.51
+similaun_dpd_spare,cell_area_um2,10008.6
 similaun_dpd_spare,core_area_um2,30785.5
 similaun_dpd_spare,die_area_um2,31569.8
 similaun_dpd_spare,excepted_endpoints,560
 similaun_dpd_spare,exceptions,32
-similaun_dpd_spare,hold_slack_ns,0.013137
-similaun_dpd_spare,logic_power_mw,14.9114
+similaun_dpd_spare,hold_slack_ns,0.01225
+similaun_dpd_spare,logic_power_mw,14.9318
 similaun_dpd_spare,max_delays_ns,1
 similaun_dpd_spare,period_ns,1
-similaun_dpd_spare,power_mw,44.4294
-similaun_dpd_spare,setup_slack_ns,0.027173
+similaun_dpd_spare,power_mw,44.4498
+similaun_dpd_spare,setup_slack_ns,0.02871
 similaun_dpd_spare,synth_cells,52328
 similaun_dpd_spare,timed_endpoints,52176
-similaun_dpd_spare,wire_length_um,369228
+similaun_dpd_spare,wire_length_um,370961
