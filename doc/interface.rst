@@ -12,34 +12,34 @@ Similaun-DPD interface
 All data ports are single data rate on the rising edge of their clock. The
 table below lists every port by interface.
 
-=================================== ==== ===== ========= ========== ==========================================
-Port                                Dir  Width Clock     Edge       Function
-=================================== ==== ===== ========= ========== ==========================================
-``orxa_clk``                        in   1               west       forwarded lane A clock
-``orxa_i``, ``orxa_q``              in   16    orxa_clk  west       lane A sample, two's complement
-``orxa_valid``                      in   1     orxa_clk  west       lane A sample qualifier
-``orxa_rst_n``                      in   1     async     west       lane A domain reset
-``orxb_clk``                        in   1               west       forwarded lane B clock
-``orxb_i``, ``orxb_q``              in   16    orxb_clk  west       lane B sample, two's complement
-``orxb_valid``                      in   1     orxb_clk  west       lane B sample qualifier
-``orxb_rst_n``                      in   1     async     west       lane B domain reset
-``ref_a_i``, ``ref_a_q``            in   16    core_clk  east       band A reference sample
-``ref_b_i``, ``ref_b_q``            in   16    core_clk  east       band B reference sample
-``ref_valid``                       in   1     core_clk  east       one reference sample pair per asserted cycle
-``coef_valid``                      out  1     core_clk  east       coefficient write strobe
-``coef_index``                      out  6     core_clk  east       0 to 23 band A, 24 to 47 band B
-``coef_i``, ``coef_q``              out  20    core_clk  east       coefficient s4.16, zero when not valid
-``coef_last``                       out  1     core_clk  east       with the 48th write of a complete set
-``core_clk``                        in   1               southeast  core clock
-``core_rst_n``                      in   1     async     east       core domain reset
-``ring_clk``                        in   1               south      ring clock
-``ring_rst_n``                      in   1     async     south      ring domain reset
-``ring_in_valid``, ``ring_in_data`` in   1, 16 ring_clk  south      ring words in
-``ring_out_valid``, ``ring_out_data`` out 1, 16 ring_clk south      ring words out
-``scan_en``                         in   1               south      shift enable and clock gate test enable
-``scan_in``, ``scan_out``           in,  12    per chain south      chains 0 to 8 core_clk, 9 orxa_clk,
-                                    out                             10 orxb_clk, 11 ring_clk
-=================================== ==== ===== ========= ========== ==========================================
+===================================== ==== ===== ========= ========== ==========================================
+Port                                  Dir  Width Clock     Edge       Function
+===================================== ==== ===== ========= ========== ==========================================
+``orxa_clk``                          in   1               west       forwarded lane A clock
+``orxa_i``, ``orxa_q``                in   16    orxa_clk  west       lane A sample, two's complement
+``orxa_valid``                        in   1     orxa_clk  west       lane A sample qualifier
+``orxa_rst_n``                        in   1     async     west       lane A domain reset
+``orxb_clk``                          in   1               west       forwarded lane B clock
+``orxb_i``, ``orxb_q``                in   16    orxb_clk  west       lane B sample, two's complement
+``orxb_valid``                        in   1     orxb_clk  west       lane B sample qualifier
+``orxb_rst_n``                        in   1     async     west       lane B domain reset
+``ref_a_i``, ``ref_a_q``              in   16    core_clk  east       band A reference sample
+``ref_b_i``, ``ref_b_q``              in   16    core_clk  east       band B reference sample
+``ref_valid``                         in   1     core_clk  east       one reference sample pair per asserted cycle
+``coef_valid``                        out  1     core_clk  east       coefficient write strobe
+``coef_index``                        out  6     core_clk  east       0 to 23 band A, 24 to 47 band B
+``coef_i``, ``coef_q``                out  20    core_clk  east       coefficient s4.16, zero when not valid
+``coef_last``                         out  1     core_clk  east       with the 48th write of a complete set
+``core_clk``                          in   1               southeast  core clock
+``core_rst_n``                        in   1     async     east       core domain reset
+``ring_clk``                          in   1               south      ring clock
+``ring_rst_n``                        in   1     async     south      ring domain reset
+``ring_in_valid``, ``ring_in_data``   in   1, 16 ring_clk  south      ring words in
+``ring_out_valid``, ``ring_out_data`` out  1, 16 ring_clk  south      ring words out
+``scan_en``                           in   1               south      shift enable and clock gate test enable
+``scan_in``, ``scan_out``             in,  12    per chain south      chains 0 to 8 core_clk, 9 orxa_clk,
+                                      out                             10 orxb_clk, 11 ring_clk
+===================================== ==== ===== ========= ========== ==========================================
 
 Lane pins are sampled on every rising edge of the lane clock; a sample is
 taken when ``orx*_valid`` is 1. Lane data is stable from 450 ps before to
