@@ -19,10 +19,12 @@ The block comes in two speed grades of the one function. Release 1.1 is
 the 1.0 GHz grade, and release 1.2 adds a 1.1 GHz grade, a layout of its own
 of the release 1.1 RTL closed with core_clk at 909 ps. Release 1.3 is a
 lower-power layout of the 1.0 GHz grade with a clock gate at each SRAM clock
-pin (section 1.2), and it is the 1.0 GHz design of record from release 1.3
-on. The 1.1 GHz grade stays release 1.2's layout, without these gates. All
-three layouts have the same outline, pins and supply pins, so the chip's
-floorplan takes any of the abstracts unchanged. Every other file of a
+pin (section 1.2). Release 1.4 lays out release 1.3's netlist anew with
+spare cells for metal-only changes (section 1.3), and it is the 1.0 GHz
+design of record from release 1.4 on. The 1.1 GHz grade stays release 1.2's
+layout, without the gates or the spares. All four layouts have the same
+outline, pins and supply pins, so the chip's floorplan takes any of the
+abstracts unchanged. Every other file of a
 package belongs to its own layout, and a chip takes one package whole. The
 figures of these notes are those of release 1.1 unless sections 1.1 and 1.2
 give the others'.
@@ -184,6 +186,47 @@ registers and SRAM pins spread over 63.1 ps (run R28), against 283.2 and
 package that it uses. The SRAM power figure rests on the fakeram views, which
 charge a fixed energy for every clock edge, so it is an estimate
 (``runs/release_1_3.rst``, section 6).
+
+1.3 Release 1.4
+---------------
+
+Release 1.4 has release 1.3's function, registers, ID (0x5D02), netlist
+before layout, SDCs and port budgets. Its layout adds 96 spare modules for
+metal-only changes (specification, section 8.2), and its timing views give
+the reset pins arcs that do not overstate their slack. The table says which
+files go with it.
+
+==================== ==============================================
+Item                 Release 1.4
+==================== ==============================================
+Package folder       ``build/flow/handoff_spare``
+core_clk in the SDCs 1,000 ps, 30.0 ps setup uncertainty, as release 1.1
+Crossing and reset   1,000 ps, as release 1.1
+pin bounds
+Timing models        from the release 1.4 layout, with reset-pin setup
+                     arcs that include the capture clock's insertion
+Reset-pin arc tables ``similaun_dpd_{func,shift}_{ss,tt,ff}_reset_arcs.tsv``,
+                     the arrival added to each arc
+Abstract             equal to release 1.1's (``make abstract-compare``
+                     with ``NEW_LEF`` set, and its failing twin)
+Sign-off             ``signoff/similaun_dpd_spare.toml``
+configuration
+==================== ==============================================
+
+In release 1.4's views each reset pin's setup arc to a clock carries that
+clock's arrival at the pin's capture register, measured in the view's own
+session at clock slews from 0 to 640 ps. A chip that keeps the block's
+``set_max_delay -ignore_clock_latency`` bound on the reset pins reads from
+these views what flat timing gives, within the comparison's tolerance, and
+needs no margin. A chip that times the reset pins as ordinary clocked inputs
+with propagated clocks finds these arcs pessimistic by the block's insertion.
+Release 1.1's, the grade's and release 1.3's packages stay as delivered,
+and for them the chip must still time the reset pins from the SDC and the
+netlist, as said above.
+
+The spare flops lengthen the scan chains (section 7). A metal-only change
+that uses a spare flop leaves it on its chain, or stitches it out and
+updates the chain table that the chip's test program reads.
 
 2 Placement in the chip
 =======================
@@ -484,6 +527,23 @@ synchronizer flops of release 1.1 and still ends on the ring reset
 synchronizer's second stage. The flush test shifted every chain
 on one 100 MHz clock with every reset held high. Shifting with a reset
 asserted was not simulated.
+
+Release 1.4's spare flops join the chains of their own domains, 180 on
+core_clk, four on each lane clock and four on ring_clk, so its chains are
+longer. The table gives them from the flush test of its final netlist.
+
+============== ========== ======== ========== =====
+Chain          Clock      Flops    Polarity   Run
+============== ========== ======== ========== =====
+0              core_clk   1,341    inverted   R36
+1 to 8         core_clk   1,342    true       R36
+9              orxa_clk   320      true       R36
+10             orxb_clk   320      true       R36
+11             ring_clk   111      inverted   R36
+============== ========== ======== ========== =====
+
+A full load of release 1.4 takes 1,342 shift cycles. A spare flop's D is
+tied low, so after a functional clock it holds 0 until a change uses it.
 
 In the functional mode each ``scan_out`` shows the last flop of its chain.
 The scan stitching chooses that flop among ungated flops that their

@@ -339,3 +339,59 @@ Static drop, VDD and VSS              0.49%, 0.60% (limit 3%)
 ``runs/release_1_3.rst`` has the two closure runs, the clocks, the worst
 paths and the power record.
 
+
+10 Release 1.4 spare cells
+==========================
+
+Release 1.4 is release 1.3's netlist laid out anew with 96 spare modules
+(specification, section 8.2), at 1,000 ps in the die and core of release
+1.1 (``flow/config_spare.mk``). Macros, pins, taps, the power grid, the SRAM
+clock gates and the SRAM clock branches come from release 1.3's scripts.
+The picture shows the routed layout of run R34, with the spare cells in
+red.
+
+.. image:: similaun_dpd_spare_layout.png
+   :width: 100%
+
+The modules are fixed before global placement, so the placer works around
+them. The lattice covers the standard-cell area below and between the
+north macros at 18 by 17 um. Each of the seven strips between neighbouring
+north macros has a column on its centre line, four modules 9 um apart from
+the core's top and then one every 14 um to the strip's foot. A lattice
+module is two rows of about 3.9 um. A strip module stands upright, five
+rows of about 2.05 um, because the R bank channels are 5.94 um wide and
+both banks' pins face them: wide modules there put two gcell edges on M6
+over capacity at the top of a channel (run R31). After global placement
+the two modules nearest the register ring's flops take ring_clk on their
+flops, and the two nearest each lane's flops take that lane's clock,
+before the chains are stitched.
+
+Every lane bit gets the same chain before timing repair, its input buffer
+and two delay buffers of BUFx2 RVT, all ``dont_touch``. Left to repair,
+the bits of a lane ended on different cells, a few ps apart at FF and 10 to
+12 ps apart at SS, which is release 1.3's lane spread of 13.6 and 13.8 ps
+and lane B's 11.2 ps in run R33. The table gives release 1.4's figures
+that differ from release 1.3's, from the release run R36, which rebuilt
+R34's layout byte for byte.
+
+===================================== ==============================
+Figure                                Value
+===================================== ==============================
+Spare modules, cells                  96, 2,220 (1,728 gates, 192
+                                      flops, 300 tie cells)
+Standard cells after routing          60,770
+Utilization at the floorplan          54.20% (54% within 0.5 point)
+Utilization after placement           55.74% (at most 58%)
+SLVT share of standard cells          11.1% (limit 35%)
+Setup slack, func at SS               +28.7 ps
+Hold slack, func and shift at FF      +12.3 ps
+core_clk insertion and skew at SS     279.3 and 66.3 ps
+Lane clock insertion at SS, A and B   85.4 and 86.3 ps
+Lane data-minus-clock spread at SS    2.1 and 1.3 ps
+Wire length                           371.0 mm
+Power at the workload                 44.45 mW, leakage 1.37 mW
+Static drop, VDD and VSS              0.53%, 0.71% (limit 3%)
+===================================== ==============================
+
+``runs/release_1_4.rst`` has the layout runs, the spare census, the clocks,
+the reset-pin models and the power record.

@@ -549,7 +549,8 @@ each flop on its chain, with SE on ``scan_en``, or stitch it out of the
 chain. Reach is promised only in a region whose worst setup slack at SS is
 at least 100 ps, since a spare stage 40 um away adds 50 to 70 ps there. A
 change in a cone with less slack, such as the engines' dot products and the
-parameter unit (+23 to +30 ps), needs new base layers.
+parameter unit (+29 to +99 ps in the 18 um tiles that hold them), needs new
+base layers.
 
 9 Verification
 ==============
