@@ -11,7 +11,8 @@ Runs R1 to R20 start from the synthesis of the RTL at commit 1362f82
 release 1.1 change to that layout. From R22 on, the 1.1 GHz grade is a
 layout of its own of the release 1.1 RTL, synthesized at 909 ps, and its
 slack is at 909 ps. R27 and R28 lay out release 1.3, the release 1.1 RTL
-with a clock gate at each SRAM clock pin, synthesized at 1,000 ps. Overflow counts the global router's overflowing gcell
+with a clock gate at each SRAM clock pin, synthesized at 1,000 ps. R31 to
+R34, R36 and R37 lay out release 1.4, release 1.3's netlist with spare modules. Overflow counts the global router's overflowing gcell
 edges after its extra iterations where a run reports it. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
@@ -122,6 +123,39 @@ R30 ``make release`` in a fresh  sign-off  +23.1   0       +12.7        20      
     all four passed, with own
     checks, hand-offs and both
     abstract comparisons
+R31 release 1.4: spare modules   global    --      --      --           2 edges  --     --         release_1_4
+    of 3.9 um in the strips too; route
+    M6 over capacity at the top
+    of an R bank channel
+R32 release 1.4: upright         sign-off  +28.1   0       +13.3        0        0      --         release_1_4
+    modules in the strips; all
+    passed but record (no row
+    yet), 14.994 mW of logic
+R33 release 1.4: lane input      sign-off  +27.2   0       +13.1        0        0      17,433     release_1_4
+    buffers fixed; passed,
+    recorded; lane B spread
+    11.2 ps
+R34 release 1.4: one buffer      sign-off  +28.7   0       +12.3        0        0      17,443     release_1_4
+    chain for every lane bit;
+    passed, recorded
+R35 ``make release`` in a fresh  sign-off  --      --      --           --       --     --         release_1_4
+    clone of commit a446c09: out
+    of memory, release 1.4's
+    sign-off killed; no result
+R36 ``make release`` in a fresh  sign-off  +28.7   0       +12.3        0        0      17,443     release_1_4
+    clone of commit d91e422,
+    23 GB of swap: releases 1.4,
+    1.3 and 1.1 passed, release
+    1.4's own checks passed;
+    disk full in the others'
+    own checks, stopped
+R37 ``make release`` again on    sign-off  +28.7   0       +12.3        0        0      17,443     release_1_4
+    d91e422, disk cleared:
+    releases 1.4, 1.3 and 1.1
+    passed with their own
+    checks; stopped at 12:27 in
+    the grade's and the base's
+    sign-offs to land
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
