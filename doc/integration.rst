@@ -535,11 +535,11 @@ longer. The table gives them from the flush test of its final netlist.
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
 ============== ========== ======== ========== =====
-0              core_clk   1,341    inverted   R36
-1 to 8         core_clk   1,342    true       R36
-9              orxa_clk   320      true       R36
-10             orxb_clk   320      true       R36
-11             ring_clk   111      inverted   R36
+0              core_clk   1,341    inverted   R38
+1 to 8         core_clk   1,342    true       R38
+9              orxa_clk   320      true       R38
+10             orxb_clk   320      true       R38
+11             ring_clk   111      inverted   R38
 ============== ========== ======== ========== =====
 
 A full load of release 1.4 takes 1,342 shift cycles. A spare flop's D is

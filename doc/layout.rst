@@ -371,7 +371,7 @@ and two delay buffers of BUFx2 RVT, all ``dont_touch``. Left to repair,
 the bits of a lane ended on different cells, a few ps apart at FF and 10 to
 12 ps apart at SS, which is release 1.3's lane spread of 13.6 and 13.8 ps
 and lane B's 11.2 ps in run R33. The table gives release 1.4's figures
-that differ from release 1.3's, from the release run R36, which rebuilt
+that differ from release 1.3's, from the release run R38, which rebuilt
 R34's layout byte for byte.
 
 ===================================== ==============================

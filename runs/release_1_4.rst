@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_1_4.rst : runs R31 to R37, release 1.4 spare cells
+.. release_1_4.rst : runs R31 to R38, release 1.4 spare cells
 .. ============================================================================
 
 ==================================================
-Runs R31 to R37: release 1.4, spare cells
+Runs R31 to R38: release 1.4, spare cells
 ==================================================
 
 1 Cause
@@ -117,7 +117,7 @@ release 1.4 to ``runs/signoff.csv``.
 4 Spare census
 ==============
 
-``make spare-census`` on the final layout of R36 (``scripts/spare_census.py``)
+``make spare-census`` on the final layout of R38 (``scripts/spare_census.py``)
 counts every spare cell by function, drive and threshold voltage against the
 module's contents in ``flow/config_spare.mk``, follows every spare input to
 a tie cell of its own module and every gate output to nothing, traces every
@@ -213,7 +213,7 @@ the lane report reads:
     lane B clock insertion               150.0      86.3      61.2      47.7
     lane B data minus clock spread        60.0       1.3       0.9       0.7
 
-The spread is 2.1 ps on lane A and 1.3 ps on lane B at SS (R36), within
+The spread is 2.1 ps on lane A and 1.3 ps on lane B at SS (R36, R38), within
 1 ps of release 1.1's.
 
 6 Sign-off
@@ -226,7 +226,7 @@ The whole sign-off of R34 (``signoff run signoff/similaun_dpd_spare.toml
 
     SIGNOFF PASS similaun_dpd_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-and the release runs R36 and R37 repeated it with ``--release`` (section 11). The
+and the release runs R36 to R38 repeated it with ``--release`` (section 11). The
 table gives the worst slack of each mode and corner in ps, R30's release
 1.3 figure in parentheses.
 
@@ -281,7 +281,7 @@ register, at clock pin slews of 0 to 640 ps, and ``scripts/reset_arcs.py``
 adds it to every setup table of that pin and clock, interpolated at each
 table's related pin slew. The arrivals go into the package as one table a
 view. Each reset pin has one capture register per clock (the first stage of
-its synchronizer). The func SS table of R36 reads, in ps at 0 and 320 ps of
+its synchronizer). The func SS table of R38 reads, in ps at 0 and 320 ps of
 clock slew:
 
 ============== ========= ========================================== ========= =========
@@ -304,7 +304,7 @@ corner less. On release 1.3's package (R30) the model read these pins 32 to
 package, worst over the six views.
 
 ============== ========= ====================== ======================== ==========
-Pin            Clock     Release 1.3 (R30, SS)  Release 1.4 (R36, worst) Tolerance
+Pin            Clock     Release 1.3 (R30, SS)  Release 1.4 (R38, worst) Tolerance
 ============== ========= ====================== ======================== ==========
 ``core_rst_n`` core_clk  +232.68                -0.393 (func_tt)         2.314
 ``orxa_rst_n`` orxa_clk  +60.18                 -0.182 (func_ss)         1.506
@@ -331,13 +331,19 @@ Release 1.1's, the grade's and release 1.3's packages are written as before.
 Without ``RESET_ARCS`` the view session and the hand-off rule do what they
 did: release 1.3's package, written again from R30's layout and sign-off
 while the change was made, had a manifest equal to R30's, and its model
-comparison report was the same line for line. R36 and R37 stopped before
-those three hand-offs.
+comparison report was the same line for line. The release run R38 wrote
+all three again from its own layouts and sign-offs. In each manifest the
+lines of the abstract, the netlist and the twelve Liberty views and SDCs
+equal R30's. The GDS, the SPEF and the lane report differ from R30's in
+bytes, and were compared with them: the GDS files are equal once the date
+fields of their library and structure headers are cleared, the SPEF files
+differ only in their ``*DATE`` line, and the lane reports only in the path
+of the parasitics that they name.
 
 9 Worst paths
 =============
 
-``make spare-worst-paths`` on R36's sign-off parasitics gives the ten worst
+``make spare-worst-paths`` on R38's sign-off parasitics gives the ten worst
 setup endpoints of func at SS below, with the clock arrival at the
 launching register (late, derated) and at the capturing register (early,
 derated), in ps.
@@ -367,8 +373,8 @@ spare change. The worst hold endpoint at FF is a scan input,
 ===========
 
 ``make release`` wrote release 1.4's package into
-``build/flow/handoff_spare`` from R36's layout and sign-off parasitics, with
-the reset-pin arc tables. Its checks gave:
+``build/flow/handoff_spare`` from its own layout and sign-off parasitics,
+with the reset-pin arc tables. Its checks in the release run R38 gave:
 
 ::
 
@@ -379,14 +385,16 @@ the reset-pin arc tables. Its checks gave:
     abstract-compare: outline 224.856 x 140.4 um, 248 pins (2 supply), 280 shapes in the release
     abstract-compare: PASS, same outline and every pin on the same layer at the same place
 
-R36 stopped before its hand-offs (section 11), so these ran afterwards in
-the same clone on R36's layout and sign-off output
-(``make release-handoff-spare``, then ``make abstract-compare
-abstract-compare-bad`` with ``NEW_LEF`` set). Release 1.1's abstract for the
-comparison is R30's, whose layout R36 rebuilt byte for byte. The abstract
-comparison's twin failed on the moved pin alone.
+Release 1.1's abstract for the comparison is the one that R38 wrote into
+release 1.1's package, whose lines in the manifest equal R30's. The
+abstract comparison's twin failed on the moved pin alone. The same
+comparison of the grade's and release 1.3's abstracts passed, each twin
+failing on the moved pin alone. Before R38, these checks were run once by
+hand in R36's clone on R36's layout and sign-off output (``make
+release-handoff-spare``, then ``make abstract-compare abstract-compare-bad``
+with ``NEW_LEF`` set), with the same lines.
 
-11 Release runs, R35 to R37
+11 Release runs, R35 to R38
 ===========================
 
 R35 was ``make release`` in a fresh clone of commit a446c09, the five
@@ -442,8 +450,38 @@ release 1.4's thirteen among them. The grade's and the base's sign-offs
 started at 11:40, after the first three had finished their own checks, and
 were at 25 and 23 of their 29 checks, with none failed, when the run was
 stopped at 12:27 UTC so that the work could land within the session. The
-hand-offs did not run in R37. A release run that ends with every step,
-about three hours on this machine, is still to be done.
+hand-offs did not run in R37.
+
+R38 was ``make release`` on commit baa41a9 (the commit of R37's code with
+the records of R31 to R37) in a fresh clone with an emptied build, from
+12:47 to 15:19 UTC, with 23 GB of swap and nothing else running. It ended
+with every step:
+
+::
+
+    SIGNOFF PASS similaun_dpd_spare: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS similaun_dpd_lp: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS similaun_dpd_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS similaun_dpd_1100: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    SIGNOFF PASS similaun_dpd: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Each final DEF is byte-equal to R30's (base, release 1.1, the grade,
+release 1.3) or R34's (release 1.4). The figures in each sign-off report
+equal R30's or R34's; only times and paths differ. Every own check of the
+five layouts passed, each with its twin: release 1.4's thirteen (scan
+flush through the chains with the spares, reset from X, lane report,
+layout targets, floorplan band, the clock report's twin, the SRAM clock
+monitor on the final netlist and the spare census with its twin, the
+census giving the same table as in R36). All four hand-offs were written;
+their read checks and model comparisons passed, with their twins, except
+the grade's model comparison, whose ``ring_in_valid`` miss is listed in
+``tb/pending`` as since R22 and read the same in R30 (16.5, 11.4 and
+8.2 ps pessimistic at SS, TT and FF against 1.5 ps). The three abstract
+comparisons with release 1.1 passed (section 10). Release 1.4's reset-pin
+comparison gives the figures of section 8 line for line as in R36. The
+release record ``build/release.txt`` of R38 holds all these lines. The
+figures of this record are R38's where a section names it, and R34's or
+R36's elsewhere, which R38 equals.
 
 12 Not run or open
 ==================
@@ -453,13 +491,18 @@ about three hours on this machine, is still to be done.
   the state and is not the same test. The SRAM clock monitor does run on
   release 1.4's final netlist (``clock-check-final``).
 - The release run needs more than the machine's 47 GB with five sign-offs
-  three at a time (R35). It passed with 23 GB of swap (R36).
+  three at a time (R35). It passed with 23 GB of swap (R36 to R38).
+- The three earlier packages written again by R38 are not byte-equal to
+  R30's: their GDS date fields, the SPEF ``*DATE`` line and the lane
+  report's parasitics path differ (section 8). A package written at
+  another time differs in these, so a comparison of deliveries must read
+  past them.
 - 96 modules were placed where the plan expected 75 to 80, because each
   strip between the north macros is a dead end and needs four modules near
   its far end. The spares take 2,220 cells and about 205 um² of cell area.
 - Logic power is 14.93 mW against the 15.0 mW goal (section 7).
 - Reach is promised only where a tile keeps at least 100 ps of setup slack
-  at SS. In R36, 30 of the 92 tiles of 18 um
+  at SS. In R36 and R38, 30 of the 92 tiles of 18 um
   (7,484 of 26,154 endpoints), in the solver, need new base layers for a
   change.
 - A chip that times the reset pins as ordinary clocked inputs, without the

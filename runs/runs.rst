@@ -12,8 +12,9 @@ release 1.1 change to that layout. From R22 on, the 1.1 GHz grade is a
 layout of its own of the release 1.1 RTL, synthesized at 909 ps, and its
 slack is at 909 ps. R27 and R28 lay out release 1.3, the release 1.1 RTL
 with a clock gate at each SRAM clock pin, synthesized at 1,000 ps. R31 to
-R34, R36 and R37 lay out release 1.4, release 1.3's netlist with spare modules. Overflow counts the global router's overflowing gcell
-edges after its extra iterations where a run reports it. Slack is in ps at SS for
+R34 and R36 to R38 lay out release 1.4, release 1.3's netlist with spare
+modules. Overflow counts the global router's overflowing gcell edges after
+its extra iterations where a run reports it. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
 the worst slack, or the hold buffers that repair inserted. Area is the
@@ -156,6 +157,12 @@ R37 ``make release`` again on    sign-off  +28.7   0       +12.3        0       
     checks; stopped at 12:27 in
     the grade's and the base's
     sign-offs to land
+R38 ``make release`` on          sign-off  +28.7   0       +12.3        0        0      17,443     release_1_4
+    baa41a9: all five signed
+    off, own checks and
+    hand-offs passed (grade's
+    model miss as listed);
+    release 1.4 closed
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
