@@ -55,6 +55,7 @@ help:
 include $(sort $(wildcard tools/*.mk))
 include eco/model_check.mk
 include scripts/spare_census.mk
+include metal/metal_checks.mk
 
 # ============================================================================
 # Synthesis
