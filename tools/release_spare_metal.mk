@@ -1,5 +1,5 @@
 # ============================================================================
-# release_metal.mk : release 1.5, metal-only change from the spares
+# release_spare_metal.mk : release 1.5, metal-only change from the spares
 # ============================================================================
 # Sorts after release_lp.mk and release_spare.mk, whose variables it uses.
 # Release 1.5 applies its own patches after release 1.3's to a source copy
@@ -46,3 +46,82 @@ $(METAL_SYNTH): $(METAL_SRC)/design.json tools/synth.tcl constraints/flow.sdc co
 metal-synth: $(METAL_SYNTH)
 
 .PHONY: metal-src metal-design metal-synth
+
+# ============================================================================
+# Layout change
+# ============================================================================
+# Release 1.4's final layout, rebuilt by make spare, must equal run R38's
+# byte for byte, since its base layers are taken as made. The spare patch
+# finds its inputs and spares in it, the router lays the touched nets with
+# every other net held, and their wiring is spliced into release 1.4's DEF.
+# The flow's final report and GDS merge then run on the result as a flow
+# variant of its own.
+METAL_CONFIG     = signoff/$(DESIGN)_metal.toml
+METAL_RESULTS    = $(FLOW_BUILD)/results/asap7/$(DESIGN)/metal
+METAL_REPORTS    = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/metal
+METAL_CHECKS     = $(BUILD_ROOT)/checks_metal
+METAL_WORK       = $(METAL_BUILD)/patch
+METAL_START_SHA256 = 537ee82f4ad25fc1cf19fe164cd74b8eff3fe8b4fe73e0de8116e2b261baf03f
+METAL_THREADS    = 4
+
+$(METAL_WORK)/start.v: $(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_final.def
+	@mkdir -p $(@D)
+	sha256sum $(SPARE_RESULTS)/6_final.def | tee $(METAL_WORK)/start_def.sha256
+	grep -q "^$(METAL_START_SHA256) " $(METAL_WORK)/start_def.sha256 \
+	  || { echo "FAIL metal: release 1.4's final DEF is not run R38's"; exit 1; }
+	echo 'read_db $<; write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $@' > $@.tcl
+	$(LAYPNR_RUN) $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(METAL_WORK)/edits.tcl: $(METAL_WORK)/start.v metal/spare_patch.py eco/logic_diff.py
+	python3 metal/spare_patch.py --netlist $< --def $(SPARE_RESULTS)/6_final.def \
+	  --lefs '$(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))' --edits $@.part \
+	  --nets $(METAL_WORK)/edits.nets --table $(METAL_WORK)/spares_used.tsv --report $(METAL_WORK)/patch_report.txt $(SLOW_LIBS)
+	mv $@.part $@
+
+$(METAL_WORK)/routed.def: $(METAL_WORK)/edits.tcl metal/eco_route.tcl
+	env BASE_DEF=$(SPARE_RESULTS)/6_final.def EDITS=$< TOUCHED=$(METAL_WORK)/edits.nets \
+	  RESULT_DEF=$@.part LEFS='$(LAYOUT_LEFS)' THREADS=$(METAL_THREADS) \
+	  $(LAYPNR_RUN) metal/eco_route.tcl > $(METAL_WORK)/route.log 2>&1 || { tail -30 $(METAL_WORK)/route.log; exit 1; }
+	grep "^eco:\|Number of violations\|LPN-0001" $(METAL_WORK)/route.log | tail -6
+	mv $@.part $@
+
+$(METAL_RESULTS)/6_1_fill.odb: $(METAL_WORK)/routed.def metal/def_splice.py
+	@mkdir -p $(@D)
+	python3 metal/def_splice.py $(SPARE_RESULTS)/6_final.def $< $(METAL_WORK)/edits.nets $(METAL_WORK)/spliced.def
+	echo 'foreach lef {$(LAYOUT_LEFS)} { read_lef $$lef }; read_def $(METAL_WORK)/spliced.def; write_db $@.tmp' \
+	  > $(METAL_WORK)/spliced.tcl
+	$(LAYPNR_RUN) $(METAL_WORK)/spliced.tcl > $(METAL_WORK)/spliced.log 2>&1 || { tail -20 $(METAL_WORK)/spliced.log; exit 1; }
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc $(METAL_RESULTS)/
+	cp $(SPARE_RESULTS)/2_floorplan.odb $(SPARE_RESULTS)/2_floorplan.def $(SPARE_RESULTS)/3_place.def \
+	  $(SPARE_RESULTS)/4_cts.odb $(SPARE_RESULTS)/scan_chains.tsv $(SPARE_RESULTS)/spare_modules.tsv $(METAL_RESULTS)/
+	cp $(METAL_WORK)/spares_used.tsv $(METAL_WORK)/edits.nets $(METAL_RESULTS)/
+	mv $@.tmp $@
+	cat $(METAL_WORK)/patch_report.txt
+
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_1_fill.odb flow/final_report.tcl
+	rm -f $(METAL_RESULTS)/6_final.odb $(METAL_RESULTS)/6_final.def $(METAL_RESULTS)/6_final.gds
+	$(FLOW_MAKE) do-6_report
+	$(FLOW_MAKE) do-gds
+
+metal-patch: $(METAL_WORK)/edits.tcl
+
+metal-final: $(METAL_RESULTS)/6_final.gds
+
+.PHONY: metal-patch metal-final
+
+# ============================================================================
+# Release 1.5 as a whole
+# ============================================================================
+METAL_VARS       = FLOW_VARIANT=metal FLOW_CONFIG=$(SPARE_FLOW) SDC_DIR=constraints \
+                   SYNTH_NETLIST=$(METAL_SYNTH) CHECKS=$(METAL_CHECKS) UTILIZATION_MAX=58 \
+                   STAGE_FILES='$(SPARE_STAGE_FILES)' UTILIZATION_BAND=1 SRAM_GATED_PINS=16 \
+                   CHECK_CONFIG_BASES=$(PROJECT)/flow/config_lp.mk SPARE_PREFIX=spare_ \
+                   RESET_TB=$(METAL_SRC)/scripts/reset_x_tb.sv \
+                   HANDOFF=$(FLOW_BUILD)/handoff_metal HANDOFF_WORK=$(FLOW_BUILD)/handoff_metal_work
+
+metal:
+	$(MAKE) spare
+	$(MAKE) metal-design metal-synth
+	$(MAKE) metal-final $(METAL_VARS)
+
+.PHONY: metal
