@@ -81,17 +81,21 @@ told from a frame only by ``ring_in_valid`` in the cycle after its second word. 
 ===========
 
 The registers are in the ring domain. Addresses not listed read as zero with
-ERROR set, and writes to them are refused.
+ERROR set, and writes to them are refused. ``REFUSAL`` at 0x06 is listed from
+release 1.5 on. In earlier releases 0x06 is unlisted, as 0x07 and above still
+are.
 
 ======= ========== ===== ========= ==================================================
 Address Name       Type  Reset     Function
 ======= ========== ===== ========= ==================================================
-0x00    ID         R     0x5D02    block identifier (release 1.0 read 0x5D01)
+0x00    ID         R     0x5D03    block identifier (0x5D02 in releases 1.1 to 1.4,
+                                   0x5D01 in release 1.0)
 0x01    CONTROL    W     0x0000    bit 0 START: write 1 to start a run; reads return 0
 0x02    STATUS     R     0x0000    run status, see below
 0x03    DELAY_A    RW    0x0000    bits 9:0, observed A delay in samples (0 to 1,023)
 0x04    DELAY_B    RW    0x0000    bits 9:0, observed B delay in samples (0 to 1,023)
 0x05    ROWS       RW    0x03FD    bits 9:0, row pairs per run (24 to 1,021)
+0x06    REFUSAL    RW1C  0x0000    bits 2:0, causes of refused frames, see below
 ======= ========== ===== ========= ==================================================
 
 Unused bits read as zero. The bits of ``STATUS`` are listed below.
@@ -123,22 +127,62 @@ high. Bits 10 and 11 take the pins through a two-flop synchronizer on
 the pin, and a read executed more than two ring cycles after a pin change
 returns its new level (specification, section 2.4).
 
+``REFUSAL`` tells software why a frame was refused. The node that executes a
+refused frame sets ERROR in it and, from release 1.5, the bit of each cause in
+``REFUSAL``. The bits are listed below.
+
+====== ============ ====================================================================
+Bit    Name         Set by a frame refused because
+====== ============ ====================================================================
+0      BUSY         a run is in progress (START, or a write to ``DELAY_A``, ``DELAY_B``
+                    or ``ROWS``, while BUSY is 1)
+1      RESET        the core is in reset or a lane reset pin is low (START while
+                    LANE_A_RESET or LANE_B_RESET is 1, or any access to ``CONTROL`` or
+                    ``STATUS`` while the core is in reset)
+2      REQUEST      of the access itself (an address not listed, a write to ``ID`` or
+                    ``STATUS``, a ``ROWS`` write outside 24 to 1,021)
+====== ============ ====================================================================
+
+A frame refused for two causes sets both bits. A bit stays 1 until a write to
+``REFUSAL`` with that bit at 1 clears it, or a ring reset does. A write with a
+bit at 0 leaves that bit, and a read changes nothing. Accesses to ``REFUSAL``
+are never refused, also while the core is in reset. A core reset or a lane
+reset alone leaves the bits.
+
 4 Outcomes where requests meet
 ==============================
 
 The table below gives the outcome wherever two requests can meet on one
-register, port or resource.
+register, port or resource. The ``REFUSAL`` bits that it names are set from
+release 1.5 on. Earlier releases set ERROR alone.
 
 ======================================================== ==========================================================
 Case                                                     Outcome
 ======================================================== ==========================================================
-Write to DELAY_A, DELAY_B or ROWS while BUSY             refused: ERROR set, register unchanged
-Write of ROWS outside 24 to 1,021                        refused: ERROR set, register unchanged
-START while BUSY                                         refused: ERROR set, the running run goes on
-START while the core is in reset                         refused: ERROR set
-START while LANE_A_RESET or LANE_B_RESET is 1            refused: ERROR set
-Access to CONTROL or STATUS while the core is in reset   ERROR set; a STATUS read still returns the status,
-                                                         LANE_A_RESET and LANE_B_RESET included
+Write to DELAY_A, DELAY_B or ROWS while BUSY             refused: ERROR and REFUSAL.BUSY set, register
+                                                         unchanged
+Write of ROWS outside 24 to 1,021                        refused: ERROR and REFUSAL.REQUEST set, register
+                                                         unchanged
+Write to ID or STATUS                                    refused: ERROR and REFUSAL.REQUEST set, register
+                                                         unchanged
+Read or write of an address not listed                   refused: ERROR and REFUSAL.REQUEST set, a read
+                                                         returns zero
+START while BUSY                                         refused: ERROR and REFUSAL.BUSY set, the running run
+                                                         goes on
+START while the core is in reset                         refused: ERROR and REFUSAL.RESET set, and
+                                                         REFUSAL.BUSY as well if BUSY is 1
+START while LANE_A_RESET or LANE_B_RESET is 1            refused: ERROR and REFUSAL.RESET set
+Access to CONTROL or STATUS while the core is in reset   ERROR and REFUSAL.RESET set; a STATUS read still
+                                                         returns the status, LANE_A_RESET and LANE_B_RESET
+                                                         included
+Frame refused for two causes                             ERROR set, and the REFUSAL bit of each cause (RESET
+                                                         and REQUEST for a write to STATUS while the core is
+                                                         in reset, BUSY and RESET for START while BUSY with a
+                                                         lane reset pin low)
+Write to REFUSAL                                         never refused (also while the core is in reset),
+                                                         clears the bits written 1 and keeps those written 0
+REFUSAL read in the frame right after a refused frame    returns the bits of that frame's causes and any
+                                                         earlier bits not yet cleared, and changes nothing
 Setup writes in back-to-back frames                      each executed in order; the later one wins
 STATUS read in the frame right after START               BUSY = 1, DONE = 0, RUN incremented
 Ring frame while the ring domain is in reset             dropped; ``ring_out_valid`` stays 0
@@ -153,6 +197,9 @@ Core reset in the middle of a coefficient set            no further write and no
 Ring reset during a run                                  the core aborts as for a core reset; setup and status
                                                          return to their reset values, except that
                                                          LANE_A_RESET and LANE_B_RESET show the pins
+Ring reset with REFUSAL bits set                         every bit cleared, REFUSAL reads 0x0000
+Core reset or lane reset with REFUSAL bits set           every bit kept, and a frame that the reset refuses
+                                                         sets REFUSAL.RESET
 Lane reset during capture                                capture ends; the run finishes with LANE_RESET and
                                                          writes no coefficients
 Lane reset outside capture                               the sample counters restart together when the lane

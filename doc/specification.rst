@@ -77,8 +77,9 @@ core_rst_n    4 core cycles after the capture, basis, solver, back-substitution,
 orxa_rst_n    2 lane cycles after the lane A pin flops, the write side of its
               pin rises               FIFO, the core side's view of lane A
 orxb_rst_n    as lane A               as lane A
-ring_rst_n    2 ring cycles after the ring node, setup registers, status, the
-              pin rises               ring side of the handshake
+ring_rst_n    2 ring cycles after the ring node, setup registers, status,
+              pin rises               ``REFUSAL``, the ring side of the
+                                      handshake
 ============= ======================= =========================================
 
 Each lane reset pin also passes a two-flop synchronizer of its own on
@@ -128,6 +129,11 @@ A reset of one domain alone has these effects:
   ring domain enter reset and
   aborts a running run as a core reset would, without writing further
   coefficients.
+
+From release 1.5, ``REFUSAL`` records the cause of every refused access
+(section 7). Of the resets, only a ring reset clears it. A core or lane reset
+alone leaves its bits, and the accesses that such a reset refuses set its
+``RESET`` bit.
 
 2.3 Sample counters
 -------------------
@@ -426,6 +432,17 @@ refused, so they are stable until the core's done toggle returns. The ring side
 sets ``BUSY`` and increments the run number as it issues the start, so a status
 read in the frame right after the start already reports the new run.
 
+From release 1.5, software can tell why a frame was refused. The register bank
+sets ERROR in the refused frame as before and sets the bit of each cause in
+``REFUSAL`` (interface document, section 3), which software clears by writing
+1 to it. ``ID`` reads 0x5D03. The three bits are ``ring_clk`` registers of the
+register bank, reset synchronously by the ring domain's reset like its other
+registers. Every input of the refusal terms is a ring-domain signal already.
+The core reset is taken as the ring side's synchronized copy and the lane
+reset pins as the outputs of their ``ring_clk`` synchronizers (section 2.2),
+so the change adds no clock-domain crossing. Release 1.5 builds these
+registers and their logic from spare cells (sections 8.2 and 10.4).
+
 8 Scan and clock gating
 =======================
 
@@ -552,6 +569,22 @@ change in a cone with less slack, such as the engines' dot products and the
 parameter unit (+29 to +99 ps in the 18 um tiles that hold them), needs new
 base layers.
 
+Release 1.5 (section 10.4) is the first change made from the spares. Its three
+``REFUSAL`` registers are three of the four ``ring_clk`` spare flops, and its
+logic is made of spare gates near the register ring's logic. The table gives
+the spares of each domain in release 1.4, those that release 1.5 uses and
+those left after it for later changes.
+
+========================== ============ ============ ==============
+Spares                     Release 1.4  Used in 1.5  Left after 1.5
+========================== ============ ============ ==============
+ring_clk flops             4            3            1
+orxa_clk flops             4            0            4
+orxb_clk flops             4            0            4
+core_clk flops             180          0            180
+Gates, of no domain        1,728        40           1,688
+========================== ============ ============ ==============
+
 9 Verification
 ==============
 
@@ -674,3 +707,42 @@ Reset-pin arcs of the timing views                 include the capture clock's
 
 The spares add 2,220 cells (1,728 gates, 192 flops and 300 tie cells) and
 about 205 um2 of cell area, 0.7 point of utilization.
+
+10.4 Release 1.5
+----------------
+
+Release 1.5 adds ``REFUSAL`` and ID 0x5D03 (section 7) to release 1.4 by a
+metal-only change. It is release 1.4's routed layout with connections and
+wires changed, built from the spares of section 8.2, so every cell stays in
+place and only the metal and via masks differ. Ports, ``STATUS``, the other
+registers and the core are those of release 1.4. The table gives its targets.
+
+================================================== ============================
+Target                                             Limit
+================================================== ============================
+Function                                           ID 0x5D03 and ``REFUSAL``,
+                                                   otherwise release 1.4's
+Base layers, outline and pins                      identical to release 1.4's
+Timing, func and shift modes at SS, TT and FF      sign-off passes, and every
+                                                   change in worst slack from
+                                                   release 1.4 of more than
+                                                   1 ps outside the ring
+                                                   domain is stated with its
+                                                   cause
+Clock trees and lane paths                         wired as in release 1.4,
+                                                   with release 1.4's
+                                                   insertion, skew and lane
+                                                   figures
+Power on the workload at TT (``test=workload``)    at most 50.0 mW
+Logic power (clock, sequential and combinational)  at most 15.0 mW
+Spare cells                                        those used listed, every
+                                                   other one tied with its
+                                                   output open
+Spare flops of ring_clk                            3 used, at least 1 left
+Spare flops of core_clk, orxa_clk and orxb_clk     as in release 1.4, none
+                                                   used (180, 4 and 4 left)
+Static IR drop per rail                            at most 3%
+SLVT share of standard cells                       at most 35%
+Signal routing layers                              M1 to M7
+Row pair period at ENGINES = 2                     at most 640 cycles
+================================================== ============================
