@@ -330,3 +330,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The spare patch's count of touched nets (its report, "nets touched")
+[[goal]]
+figure = "nets_rerouted"
+max = 77
