@@ -106,10 +106,14 @@ doc-picture-spare:
 	$(MAKE) doc-picture $(SPARE_VARS) DOC_PICTURE=doc/$(DESIGN)_spare_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (release 1.4)' \
 	  PICTURE_MARK=$(SPARE_PREFIX_NAME)
 
+doc-picture-metal:
+	$(MAKE) doc-picture $(METAL_VARS) DOC_PICTURE=doc/$(DESIGN)_metal_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (release 1.5)' \
+	  PICTURE_MARK=$(SPARE_PREFIX_NAME) PICTURE_MARK_USED=$(METAL_RESULTS)/spares_used.tsv
+
 $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ WIDTH=$(PICTURE_WIDTH) ROUTING=$(or $(PICTURE_ROUTING),0) \
-	  MARK='$(PICTURE_MARK)' \
+	  MARK='$(PICTURE_MARK)' MARK_USED='$(PICTURE_MARK_USED)' \
 	  openroad -exit -no_init -gui flow/picture.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@echo "wrote $@"
 
@@ -155,7 +159,7 @@ ci-flow:
 	CHECK_DEF=$(RESULTS)/$(CI_STAGE).def CHECK_STAGE=placed $(CHECK_FLOORPLAN)
 	$(MAKE) flow-checks-bad check-floorplan-bad equiv-bad
 
-.PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco doc-picture-grade doc-picture-lp \
+.PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco doc-picture-grade doc-picture-lp doc-picture-metal \
         doc-picture-spare check-floorplan check-floorplan-bad ci-flow
 
 # ============================================================================
@@ -179,29 +183,32 @@ eco: eco-final
 # ============================================================================
 # The whole sign-off of every configuration on layouts rebuilt from nothing:
 # the build folders are emptied first, so that no result of an earlier run
-# stands in. The five are signed off three at a time once their layouts
-# exist, release 1.4 first: four side by side ran out of memory (47 GB) in
-# the release run R29.
+# stands in. The six are signed off two at a time once their layouts exist,
+# release 1.5 and release 1.4 first: a sign-off holds up to about 18 GB
+# with its tool runs, and three side by side needed swap on a 47 GB
+# machine in the release runs R36 to R38.
 # signoff-quick judges slack and electrical limits of a layout as it is.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS    = 4
-SIGNOFF_SIDE    = 3
+SIGNOFF_SIDE    = 2
 SIGNOFF_OUT     = $(BUILD_ROOT)/signoff_full
 ECO_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_eco
 GRADE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_grade
 LP_SIGNOFF_OUT  = $(BUILD_ROOT)/signoff_lp
 SPARE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_spare
+METAL_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_metal
 SIGNOFF_FLAGS   =
 
 signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS) \
-	  $(SPARE_CHECKS) $(SPARE_BENCH)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(METAL_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
+	  $(LP_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(SPARE_BENCH) $(METAL_BENCH)
 	$(MAKE) final
 	$(MAKE) eco-final
 	$(MAKE) grade
 	$(MAKE) lp
 	$(MAKE) spare
-	$(MAKE) -j $(SIGNOFF_SIDE) signoff-spare signoff-lp signoff-eco signoff-grade signoff-base
+	$(MAKE) metal
+	$(MAKE) -j $(SIGNOFF_SIDE) signoff-metal signoff-spare signoff-lp signoff-eco signoff-grade signoff-base
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
@@ -248,6 +255,15 @@ signoff-spare:
 	$(MAKE) own-checks $(SPARE_VARS) SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT) OWN_CHECKS='$(SPARE_OWN_CHECKS)'
 	$(MAKE) worst-paths $(SPARE_VARS) SIGNOFF_OUT=$(SPARE_SIGNOFF_OUT)
 
+signoff-metal:
+	$(MAKE) metal-design metal-synth
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(METAL_SIGNOFF_OUT).log 2>&1 || { tail -40 $(METAL_SIGNOFF_OUT).log; exit 1; }
+	tail -40 $(METAL_SIGNOFF_OUT).log
+	$(MAKE) clock-report $(METAL_VARS) CLOCK_SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics
+	$(MAKE) own-checks $(METAL_VARS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) OWN_CHECKS='$(METAL_OWN_CHECKS)'
+	$(MAKE) worst-paths $(METAL_VARS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT)
+
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \
 	  --only slack,electrical --out $(BUILD_ROOT)/signoff_quick
@@ -264,32 +280,40 @@ lp-signoff-quick: $(LP_RESULTS)/6_final.gds $(LP_DESIGN)
 spare-signoff-quick: $(SPARE_RESULTS)/6_final.gds $(LP_DESIGN)
 	signoff run $(SPARE_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,slack,electrical --out $(BUILD_ROOT)/signoff_spare_quick
 
+metal-signoff-quick: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN)
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,goals,slack,electrical --out $(BUILD_ROOT)/signoff_metal_quick
+
 .PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp signoff-spare signoff-quick eco-signoff-quick grade-signoff-quick \
-        lp-signoff-quick spare-signoff-quick
+        lp-signoff-quick spare-signoff-quick signoff-metal metal-signoff-quick
 
 # ============================================================================
 # Release
 # ============================================================================
-# The release run: from a clean checkout and an emptied build, the five
-# layouts to GDS, then three at a time, release 1.4 first, the sign-offs of
-# release 1.4, release 1.3, release 1.1 and the grade with the release bars
-# and the base's, each with the clock report, the own checks (lane report
-# included) and the worst-path report. The hand-off views come from the
-# four releases' layouts, with their read check and their comparison with
-# flat timing, and the abstracts of the grade, release 1.3 and release 1.4
-# are compared with release 1.1's. Any failure or missing file stops it.
+# The release run: from a clean checkout and an emptied build, the six
+# layouts to GDS, then two at a time, release 1.5 and release 1.4 first,
+# the sign-offs of release 1.5, release 1.4, release 1.3, release 1.1 and
+# the grade with the release bars and the base's, each with the clock
+# report, the own checks (lane report included) and the worst-path report,
+# and each sign-off's peak memory. The hand-off views come from the five
+# releases' layouts, with their read check and their comparison with flat
+# timing, and the abstracts of the grade, release 1.3, release 1.4 and
+# release 1.5 are compared with release 1.1's. Any failure or missing file
+# stops it.
 RELEASE_OUT     = $(BUILD_ROOT)/signoff_release_base
 ECO_RELEASE_OUT = $(BUILD_ROOT)/signoff_release
 GRADE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_1100
 LP_RELEASE_OUT  = $(BUILD_ROOT)/signoff_release_lp
 SPARE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_spare
+METAL_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_metal
 RELEASE_LOG     = $(BUILD_ROOT)/release.txt
 RELEASE_SIDE    = $(SIGNOFF_SIDE)
+PEAK_MEMORY     = python3 scripts/peak_memory.py
 
 release:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "FAIL release: the checkout is not clean"; exit 1; }
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) $(LP_CHECKS) \
-	  $(SPARE_CHECKS) $(SPARE_BENCH) $(RELEASE_OUT) $(ECO_RELEASE_OUT) $(GRADE_RELEASE_OUT) $(LP_RELEASE_OUT) $(SPARE_RELEASE_OUT)
+	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(METAL_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
+	  $(LP_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(SPARE_BENCH) $(METAL_BENCH) $(RELEASE_OUT) $(ECO_RELEASE_OUT) \
+	  $(GRADE_RELEASE_OUT) $(LP_RELEASE_OUT) $(SPARE_RELEASE_OUT) $(METAL_RELEASE_OUT)
 	@mkdir -p $(BUILD_ROOT)
 	echo "release of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(RELEASE_LOG)
 	$(MAKE) final
@@ -297,40 +321,56 @@ release:
 	$(MAKE) grade
 	$(MAKE) lp
 	$(MAKE) spare
-	$(MAKE) -j $(RELEASE_SIDE) release-spare release-lp release-eco release-grade release-base
-	$(MAKE) -j 2 release-handoff-spare release-handoff-eco
-	$(MAKE) -j 2 release-handoff-grade release-handoff-lp
+	$(MAKE) metal
+	$(MAKE) -j $(RELEASE_SIDE) release-metal release-spare release-lp release-eco release-grade release-base
+	$(MAKE) -j 2 release-handoff-metal release-handoff-spare
+	$(MAKE) -j 2 release-handoff-eco release-handoff-grade
+	$(MAKE) release-handoff-lp
 	$(MAKE) abstract-compare abstract-compare-bad
 	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(LP_LEF) ABSTRACT_DIR=$(LP_CHECKS)/abstract
 	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(SPARE_LEF) ABSTRACT_DIR=$(SPARE_CHECKS)/abstract
+	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(METAL_LEF) ABSTRACT_DIR=$(METAL_CHECKS)/abstract
 	echo "base (release 1.0 layout, signoff/$(DESIGN).toml):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(RELEASE_OUT).memory >> $(RELEASE_LOG)
 	cat $(CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	echo "release 1.1 ($(ECO_CONFIG), --release):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(ECO_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(ECO_RELEASE_OUT).memory >> $(RELEASE_LOG)
 	cat $(ECO_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff/manifest.txt >> $(RELEASE_LOG)
 	echo "release 1.2, the 1.1 GHz grade ($(GRADE_CONFIG), --release):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(GRADE_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(GRADE_RELEASE_OUT).memory >> $(RELEASE_LOG)
 	cat $(GRADE_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	grep "^abstract-compare: PASS" $(GRADE_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_1100/manifest.txt >> $(RELEASE_LOG)
 	echo "release 1.3, SRAM clock gating ($(LP_CONFIG), --release):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(LP_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(LP_RELEASE_OUT).memory >> $(RELEASE_LOG)
 	cat $(LP_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	grep "^abstract-compare: PASS" $(LP_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_lp/manifest.txt >> $(RELEASE_LOG)
 	echo "release 1.4, spare cells ($(SPARE_CONFIG), --release):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(SPARE_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(SPARE_RELEASE_OUT).memory >> $(RELEASE_LOG)
 	cat $(SPARE_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
 	grep "^abstract-compare: PASS" $(SPARE_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_spare/manifest.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_spare/$(DESIGN)_*_reset_arcs.tsv >> $(RELEASE_LOG)
+	echo "release 1.5, metal-only change ($(METAL_CONFIG), --release):" >> $(RELEASE_LOG)
+	grep "^SIGNOFF" $(METAL_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(METAL_RELEASE_OUT).memory >> $(RELEASE_LOG)
+	cat $(METAL_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
+	grep "^abstract-compare: PASS" $(METAL_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff_metal/manifest.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff_metal/$(DESIGN)_*_reset_arcs.tsv >> $(RELEASE_LOG)
 	echo "release ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(RELEASE_LOG)
 	cat $(RELEASE_LOG)
 
 release-base:
-	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
+	$(PEAK_MEMORY) --name base --out $(RELEASE_OUT).memory -- \
+	  signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(RELEASE_OUT) \
 	  > $(RELEASE_OUT).log 2>&1 || { tail -40 $(RELEASE_OUT).log; exit 1; }
 	tail -40 $(RELEASE_OUT).log
 	grep -q "^SIGNOFF PASS" $(RELEASE_OUT).log
@@ -340,7 +380,8 @@ release-base:
 
 release-eco:
 	$(MAKE) eco-final
-	signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_RELEASE_OUT) \
+	$(PEAK_MEMORY) --name release_1.1 --out $(ECO_RELEASE_OUT).memory -- \
+	  signoff run $(ECO_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(ECO_RELEASE_OUT) \
 	  > $(ECO_RELEASE_OUT).log 2>&1 || { tail -40 $(ECO_RELEASE_OUT).log; exit 1; }
 	tail -40 $(ECO_RELEASE_OUT).log
 	grep -q "^SIGNOFF PASS" $(ECO_RELEASE_OUT).log
@@ -350,7 +391,8 @@ release-eco:
 
 release-grade:
 	$(MAKE) grade-design
-	signoff run $(GRADE_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(GRADE_RELEASE_OUT) \
+	$(PEAK_MEMORY) --name grade --out $(GRADE_RELEASE_OUT).memory -- \
+	  signoff run $(GRADE_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(GRADE_RELEASE_OUT) \
 	  > $(GRADE_RELEASE_OUT).log 2>&1 || { tail -40 $(GRADE_RELEASE_OUT).log; exit 1; }
 	tail -40 $(GRADE_RELEASE_OUT).log
 	grep -q "^SIGNOFF PASS" $(GRADE_RELEASE_OUT).log
@@ -361,7 +403,8 @@ release-grade:
 
 release-lp:
 	$(MAKE) lp-design
-	signoff run $(LP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(LP_RELEASE_OUT) \
+	$(PEAK_MEMORY) --name release_1.3 --out $(LP_RELEASE_OUT).memory -- \
+	  signoff run $(LP_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(LP_RELEASE_OUT) \
 	  > $(LP_RELEASE_OUT).log 2>&1 || { tail -40 $(LP_RELEASE_OUT).log; exit 1; }
 	tail -40 $(LP_RELEASE_OUT).log
 	grep -q "^SIGNOFF PASS" $(LP_RELEASE_OUT).log
@@ -371,13 +414,25 @@ release-lp:
 
 release-spare:
 	$(MAKE) lp-design
-	signoff run $(SPARE_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SPARE_RELEASE_OUT) \
+	$(PEAK_MEMORY) --name release_1.4 --out $(SPARE_RELEASE_OUT).memory -- \
+	  signoff run $(SPARE_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(SPARE_RELEASE_OUT) \
 	  > $(SPARE_RELEASE_OUT).log 2>&1 || { tail -40 $(SPARE_RELEASE_OUT).log; exit 1; }
 	tail -40 $(SPARE_RELEASE_OUT).log
 	grep -q "^SIGNOFF PASS" $(SPARE_RELEASE_OUT).log
 	$(MAKE) clock-report $(SPARE_VARS) CLOCK_SPEF_DIR=$(SPARE_RELEASE_OUT)/parasitics
 	$(MAKE) own-checks $(SPARE_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT) OWN_CHECKS='$(SPARE_OWN_CHECKS)'
 	$(MAKE) worst-paths $(SPARE_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT)
+
+release-metal:
+	$(MAKE) metal-design metal-synth
+	$(PEAK_MEMORY) --name release_1.5 --out $(METAL_RELEASE_OUT).memory -- \
+	  signoff run $(METAL_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(METAL_RELEASE_OUT) \
+	  > $(METAL_RELEASE_OUT).log 2>&1 || { tail -40 $(METAL_RELEASE_OUT).log; exit 1; }
+	tail -40 $(METAL_RELEASE_OUT).log
+	grep -q "^SIGNOFF PASS" $(METAL_RELEASE_OUT).log
+	$(MAKE) clock-report $(METAL_VARS) CLOCK_SPEF_DIR=$(METAL_RELEASE_OUT)/parasitics
+	$(MAKE) own-checks $(METAL_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT) OWN_CHECKS='$(METAL_OWN_CHECKS)'
+	$(MAKE) worst-paths $(METAL_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT)
 
 # The hand-off of each release from its own layout and sign-off, with the
 # read check and the comparison of its timing models with flat timing. A
@@ -417,8 +472,15 @@ release-handoff-spare:
 	$(MAKE) handoff-models-bad $(SPARE_VARS) $(SPARE_HANDOFF_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT)
 	$(MAKE) $(SPARE_RESET_TWIN) $(SPARE_VARS) $(SPARE_HANDOFF_VARS) SIGNOFF_OUT=$(SPARE_RELEASE_OUT)
 
-.PHONY: release release-base release-eco release-grade release-lp release-spare release-handoff-eco release-handoff-grade \
-        release-handoff-lp release-handoff-spare
+release-handoff-metal:
+	$(MAKE) handoff $(METAL_VARS) $(METAL_HANDOFF_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT)
+	$(call listed_miss,handoff-check-metal,handoff-check $(METAL_VARS) $(METAL_HANDOFF_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT))
+	$(call listed_miss,handoff-models-metal,handoff-models $(METAL_VARS) $(METAL_HANDOFF_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT))
+	$(MAKE) handoff-models-bad $(METAL_VARS) $(METAL_HANDOFF_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT)
+	$(MAKE) $(SPARE_RESET_TWIN) $(METAL_VARS) $(METAL_HANDOFF_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT)
+
+.PHONY: release release-base release-eco release-grade release-lp release-spare release-metal release-handoff-eco \
+        release-handoff-grade release-handoff-lp release-handoff-spare release-handoff-metal
 
 # ============================================================================
 # Release 1.2: the 1.1 GHz grade
@@ -439,6 +501,7 @@ RELEASE_LEF     = $(FLOW_BUILD)/handoff/$(DESIGN).lef
 GRADE_LEF       = $(FLOW_BUILD)/handoff_1100/$(DESIGN).lef
 LP_LEF          = $(FLOW_BUILD)/handoff_lp/$(DESIGN).lef
 SPARE_LEF       = $(FLOW_BUILD)/handoff_spare/$(DESIGN).lef
+METAL_LEF       = $(FLOW_BUILD)/handoff_metal/$(DESIGN).lef
 NEW_LEF         = $(GRADE_LEF)
 ABSTRACT_DIR    = $(GRADE_CHECKS)/abstract
 
@@ -489,6 +552,21 @@ SPARE_PREFIX_NAME = spare_
 SPARE_OWN_CHECKS  = $(OWN_CHECKS) check-floorplan clock-report-bad clock-check-final spare-census spare-census-bad
 SPARE_HANDOFF_VARS = RESET_ARCS=1
 SPARE_RESET_TWIN  = handoff-models-reset-bad
+
+# ============================================================================
+# Release 1.5: metal-only change from the spares
+# ============================================================================
+# Release 1.5 changes release 1.4's final layout by connections and wires
+# alone (tools/release_spare_metal.mk). Its own checks are release 1.4's on
+# its layout, the floorplan check reading release 1.4's floorplan and
+# placement, which release 1.5 keeps, with the spare census taking the
+# spares used from the patch's table, and the wiring comparison with
+# release 1.4 and the mask list, each with its twin. Its hand-off package
+# is release 1.4's, written so that it is the same byte for byte from the
+# same commit, with the mask list and the table of spares used.
+METAL_BENCH       = $(BUILD_ROOT)/metal_bench
+METAL_OWN_CHECKS  = $(SPARE_OWN_CHECKS) metal-wiring metal-wiring-bad
+METAL_HANDOFF_VARS = RESET_ARCS=1
 
 # ============================================================================
 # Testbench, model and other checks

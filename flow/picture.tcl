@@ -23,11 +23,25 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Instances named MARK* are drawn in a highlight colour
+# Instances named MARK* are drawn in a highlight colour, and those listed
+# in column 2 of the MARK_USED table (the spares that a metal-only change
+# uses) in a second one
+set used {}
+if {[info exists ::env(MARK_USED)] && $::env(MARK_USED) ne ""} {
+    foreach line [lrange [split [string trim [read [open $::env(MARK_USED)]]] "\n"] 1 end] {
+        dict set used [lindex [split $line "\t"] 1] 1
+    }
+}
 if {[info exists ::env(MARK)] && $::env(MARK) ne ""} {
-    set marked [select -type Inst -name "$::env(MARK)*" -highlight 4]
+    set marked 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![string match "$::env(MARK)*" $name]} continue
+        set group [expr {[dict exists $used $name] ? 1 : 4}]
+        incr marked [select -type Inst -name $name -highlight $group]
+    }
     gui::clear_selections
-    puts "picture: $marked instances marked"
+    puts "picture: $marked instances marked, [dict size $used] of them as used"
 }
 
 set die  [[ord::get_db_block] getDieArea]
