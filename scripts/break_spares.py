@@ -9,7 +9,8 @@ import math
 import re
 import sys
 
-from spare_census import BUFFER_MASTER, FLOP_MASTER, INVERTER_MASTER, SKIPPED_MASTER, read_def, read_lefs, read_modules
+from spare_census import (BUFFER_MASTER, FLOP_MASTER, INVERTER_MASTER, SKIPPED_MASTER, read_def, read_lefs, read_modules,
+                          read_used)
 
 
 def manhattan(a, b):
@@ -26,11 +27,17 @@ def main():
     parser.add_argument("--out-def", required=True)
     parser.add_argument("--out-modules", required=True)
     parser.add_argument("--expected", required=True)
+    parser.add_argument("--used")
+    parser.add_argument("--out-used")
     args = parser.parse_args()
+    if bool(args.used) != bool(args.out_used):
+        sys.exit("break_spares: --used and --out-used go together")
 
     masters, _ = read_lefs(args.lefs.split())
     layout = read_def(args.def_path)
     table = read_modules(args.modules)
+    used = read_used(args.used)[0] if args.used else {}
+    used_modules = {f"spare_{row['module']}" for row in used.values()}
     dbu = layout.dbu
 
     cells_of = collections.defaultdict(list)
@@ -78,12 +85,17 @@ def main():
     # ========================================================================
     # Every module within the reach of one point is removed, so the point's
     # nearest modules all lie beyond the reach
-    others = [centre(m) for m, info in table.items() if info["domain"] != "core_clk" and m in cells_of]
+    others = [centre(m) for m, info in table.items()
+              if (info["domain"] != "core_clk" or m in used_modules) and m in cells_of]
     others.append(target)
-    candidates = [m for m, info in table.items() if info["domain"] == "core_clk" and m in cells_of]
+    candidates = [m for m, info in table.items()
+                  if info["domain"] == "core_clk" and m in cells_of and m not in used_modules]
     hole = max(candidates, key=lambda m: min(manhattan(centre(m), other) for other in others))
     point = centre(hole)
     removed = sorted(m for m in cells_of if m not in shift and manhattan(centre(m), point) <= args.reach)
+    if used_modules & set(removed):
+        sys.exit(f"break_spares: the hole at {hole} would remove the used spares of "
+                 f"{' '.join(sorted(used_modules & set(removed)))}")
 
     # ========================================================================
     # Gate input on a functional net, gate output on a functional load
@@ -95,7 +107,7 @@ def main():
 
     def first_gate(module, inputs):
         for name in sorted(cells_of[module]):
-            if re.search(r"_g\d\d$", name):
+            if re.search(r"_g\d\d$", name) and name not in used:
                 pins = [pin for pin, direction in masters[layout.cells[name][0]]["pins"].items() if direction == "INPUT"]
                 if len(pins) >= inputs:
                     return name, pins
@@ -131,6 +143,33 @@ def main():
     eco_net = f"{output_gate}_{output_pin}_eco"
 
     # ========================================================================
+    # Used gate input back on its tie, unused gate listed as used
+    # ========================================================================
+    def inputs_of(name):
+        return [pin for pin, direction in masters[layout.cells[name][0]]["pins"].items() if direction == "INPUT"]
+
+    def tie_net_of(module):
+        nets = [layout.pin_net[(name, "L")] for name in cells_of[module] if re.search(r"_tie\d+$", name)
+                and (name, "L") in layout.pin_net]
+        return max(nets, key=lambda net: len(layout.nets[net]), default=None)
+
+    retied = listed = None
+    if used:
+        for name in sorted(used):
+            module = name[:9]
+            if re.search(r"_g\d\d$", name) and name in layout.cells and module not in removed and tie_net_of(module):
+                pins = [pin for pin in inputs_of(name) if (name, pin) in layout.pin_net]
+                if pins:
+                    retied = (name, pins[-1], layout.pin_net[(name, pins[-1])], tie_net_of(module))
+                    break
+        if retied is None:
+            sys.exit("break_spares: no used gate with a connected input and a tie in its module")
+        spare_modules = [m for m in kept[2:] if m not in used_modules]
+        if not spare_modules:
+            sys.exit("break_spares: no unused module left to list a gate from")
+        listed, _ = first_gate(spare_modules[0], 1)
+
+    # ========================================================================
     # Edits
     # ========================================================================
     gone = {name for module in removed for name in cells_of[module]}
@@ -141,6 +180,10 @@ def main():
     remove[tie_net].add((input_gate, input_pin))
     add[functional_net].append((input_gate, input_pin))
     remove[load_net].add((load, load_pin))
+    if retied:
+        gate, pin, logic_net, tie_net_used = retied
+        remove[logic_net].add((gate, pin))
+        add[tie_net_used].append((gate, pin))
     for net, connections in layout.nets.items():
         for inst, pin in connections:
             if inst in gone and net not in dropped_nets:
@@ -220,15 +263,27 @@ def main():
                 fields = fields[:3] + [f"{value:.3f}" for value in numbers]
             out.write("\t".join(fields) + "\n")
 
+    if used:
+        with open(args.used) as source, open(args.out_used, "w") as out:
+            out.write(source.read().rstrip("\n") + "\n")
+            out.write("\t".join([listed[6:9], listed, layout.cells[listed][0], "listed, inputs left tied", "-",
+                                 "0.0", "0.0"]) + "\n")
+
     with open(args.expected, "w") as out:
         out.write(f"tie_input {input_gate}/{input_pin}\n")
         out.write(f"open_output {output_gate}/{output_pin}\n")
         out.write(f"domain {args.domain}\n")
         out.write("reach at\n")
+        if used:
+            out.write(f"used_tie {retied[0]}/{retied[1]}\n")
+            out.write(f"used_tie {listed}/{inputs_of(listed)[0]}\n")
 
     print(f"break_spares: {input_gate}/{input_pin} moved from {tie_net} to {functional_net} ({flop}/{flop_pin})")
     print(f"break_spares: {output_gate}/{output_pin} drives {load}/{load_pin} on new net {eco_net}")
     print(f"break_spares: {args.domain} modules {' '.join(moved)} moved to {target[0]:.0f} {target[1]:.0f} um")
+    if used:
+        print(f"break_spares: used {retied[0]}/{retied[1]} moved from {retied[2]} back to {retied[3]}")
+        print(f"break_spares: unused {listed} added to the used table with its inputs tied")
     print(f"break_spares: {len(removed)} modules within {args.reach:g} um of {hole} ({point[0]:.0f} {point[1]:.0f} um) "
           f"removed: {' '.join(removed)}")
 

@@ -9,6 +9,16 @@ SPARE_MODULES    = $(RESULTS)/spare_modules.tsv
 SPARE_CHAINS     = $(RESULTS)/scan_chains.tsv
 SPARE_SLACK      = $(SPARE_DIR)/slack_SS.tsv
 
+# Spares used by a metal-only change, as listed by its change script. Left
+# empty, every spare must be unused. Otherwise each domain expects its
+# spare flops used:unused, the used count exact and the unused one a
+# minimum (near the logic in the local domains), and a module counts in the
+# reach while it keeps SPARE_KEEP_GATES unused gates.
+SPARE_USED       =
+SPARE_FLOPS_USED = core_clk:0:4 ring_clk:3:1 orxa_clk:0:4 orxb_clk:0:4
+SPARE_KEEP_GATES = 9
+spare_use        = $(if $(SPARE_USED),--used $(1) --flops-used '$(SPARE_FLOPS_USED)' --keep-gates $(SPARE_KEEP_GATES))
+
 # Module contents and widths come from the spare flow settings unless
 # given on the command line
 SPARE_SETTINGS   = $(PROJECT)/flow/config_spare.mk
@@ -60,7 +70,7 @@ spare-census: $(SPARE_DEF) $(if $(filter 6_final,$(SPARE_STAGE)),$(SPARE_SLACK))
 	@mkdir -p $(SPARE_DIR)
 	rm -f $(SPARE_DIR)/census.txt
 	$(SPARE_CENSUS) --def $< --stage $(SPARE_STAGE) $(if $(filter 6_final,$(SPARE_STAGE)),--slack $(SPARE_SLACK)) \
-	  --report $(SPARE_DIR)/census.txt
+	  $(call spare_use,$(SPARE_USED)) --report $(SPARE_DIR)/census.txt
 
 # Placement alone: the clock tree, chain and slack parts are skipped, and
 # the report says so
@@ -75,21 +85,26 @@ spare-census-placed: $(RESULTS)/3_place.def
 # A copy of the layout with one spare gate input on a functional net, one
 # spare gate output driving a functional load, the ring_clk modules moved
 # to the far corner and the modules around one lattice point removed. The
-# census must fail on each, naming the cell, domain or point.
+# census must fail on each, naming the cell, domain or point. With used
+# spares, one input of a used gate also goes back to its tie and an unused
+# gate is added to the table, and each must fail as a used input on a tie.
 SPARE_BAD        = $(SPARE_DIR)/broken
 SPARE_BAD_STAGE  = $(SPARE_STAGE)
+SPARE_BAD_FAULTS = tie_input open_output domain reach $(if $(SPARE_USED),used_tie)
 
 spare-census-bad: $(RESULTS)/$(SPARE_BAD_STAGE).def $(if $(filter 6_final,$(SPARE_BAD_STAGE)),$(SPARE_SLACK))
 	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
 	python3 scripts/break_spares.py --def $< --lefs '$(CHECK_LEFS)' --modules $(SPARE_MODULES) --reach $(SPARE_REACH) \
+	  $(if $(SPARE_USED),--used $(SPARE_USED) --out-used $(SPARE_BAD)/spares_used.tsv) \
 	  --out-def $(SPARE_BAD)/$(SPARE_BAD_STAGE).def --out-modules $(SPARE_BAD)/spare_modules.tsv \
 	  --expected $(SPARE_BAD)/expected.txt
 	if $(SPARE_CENSUS) --def $(SPARE_BAD)/$(SPARE_BAD_STAGE).def --modules $(SPARE_BAD)/spare_modules.tsv \
 	     --stage $(SPARE_BAD_STAGE) $(if $(filter 6_final,$(SPARE_BAD_STAGE)),--slack $(SPARE_SLACK),--placed) \
+	     $(call spare_use,$(SPARE_BAD)/spares_used.tsv) \
 	     --report $(SPARE_BAD)/census.txt > $(SPARE_BAD)/census.out 2>&1; then \
 	  echo "spare-census-bad: the census passed a broken layout"; exit 1; fi
 	grep "^FAIL" $(SPARE_BAD)/census.txt | head -n 20
-	for fault in tie_input open_output domain reach; do \
+	for fault in $(SPARE_BAD_FAULTS); do \
 	  grep -q "^$$fault " $(SPARE_BAD)/expected.txt || { echo "spare-census-bad: no $$fault fault was made"; exit 1; }; \
 	done
 	while read -r fault subject; do \

@@ -21,6 +21,8 @@ INVERTER_MASTER = re.compile(r"^(INV|CKINV)")
 GATE_MASTER = re.compile(r"^ICG")
 FLOP_MASTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 SKIPPED_MASTER = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+TIE_MASTER = re.compile(r"^TIE")
+USED_COLUMNS = ["module", "instance", "master", "function", "clock", "fanin_um", "fanout_um"]
 LISTED_PER_ITEM = 12
 
 
@@ -269,6 +271,43 @@ def read_slack(path):
     return endpoints
 
 
+def read_used(path):
+    used = {}
+    repeated = []
+    with open(path) as table:
+        lines = [(number, line.rstrip("\n")) for number, line in enumerate(table, 1) if line.strip()]
+    if not lines or [field.strip("# ") for field in lines[0][1].split("\t")] != USED_COLUMNS:
+        stop(f"{path} does not begin with the header line {' '.join(USED_COLUMNS)}")
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(USED_COLUMNS) or not re.fullmatch(r"\d{3}", fields[0]) or not fields[3].strip():
+                raise ValueError
+            row = dict(zip(USED_COLUMNS, fields))
+            row["fanin_um"] = float(row["fanin_um"])
+            row["fanout_um"] = float(row["fanout_um"])
+        except ValueError:
+            stop(f"{path} line {number} not understood: {line.strip()}")
+        if row["instance"] in used:
+            repeated.append(row["instance"])
+        used[row["instance"]] = row
+    if not used:
+        stop(f"{path} lists no used spare")
+    return used, repeated
+
+
+def flop_use(setting):
+    expected = {}
+    for word in setting.split():
+        match = re.fullmatch(r"([^:]+):(\d+):(\d+)", word)
+        if not match:
+            stop(f"spare flop use '{word}' not understood (domain:used:unused)")
+        expected[match.group(1)] = (int(match.group(2)), int(match.group(3)))
+    if not expected:
+        stop("the spare flop use per domain is empty")
+    return expected
+
+
 def expand(setting):
     masters = []
     for word in setting.split():
@@ -405,6 +444,34 @@ def trace(layout, masters, net, through_gates=False):
     return None, buffers, inverters, "more than 64 stages"
 
 
+# Loads of a spare output other than scan inputs and scan_out. Scan repair
+# can put buffers or inverters after a spare flop, so these are followed.
+def logic_loads(layout, masters, net, source):
+    loads = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        net, depth = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in layout.nets.get(net, []):
+            if (inst, pin) == source or pin == "SI" or (inst == "PIN" and pin.startswith("scan_out")):
+                continue
+            master_name = layout.cells[inst][0] if inst in layout.cells else None
+            master = masters.get(master_name)
+            if master is not None and master["pins"].get(pin) != "INPUT":
+                continue
+            repeater = master is not None and not inst.startswith("spare_") and single_input(master) \
+                and (BUFFER_MASTER.match(master_name) or INVERTER_MASTER.match(master_name))
+            if repeater and depth < 16:
+                outputs = [other for other, direction in master["pins"].items() if direction == "OUTPUT"]
+                pending += [(layout.pin_net.get((inst, output)), depth + 1) for output in outputs]
+                continue
+            loads.append((inst, pin))
+    return loads
+
+
 # Repair can put a scan path through a functional inverter pair, which
 # keeps the polarity and is accepted
 def walk_back(layout, masters, net, target):
@@ -451,6 +518,9 @@ def main():
     parser.add_argument("--domain-min", type=int, default=4)
     parser.add_argument("--tile", type=float, default=18)
     parser.add_argument("--promise", type=float, default=100)
+    parser.add_argument("--used")
+    parser.add_argument("--flops-used", default="")
+    parser.add_argument("--keep-gates", type=int, default=9)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     global REPORT_PATH
@@ -462,9 +532,11 @@ def main():
     if not args.flops.strip().isdigit():
         stop(f"the spare flop count '{args.flops}' is not a count")
     skipped = args.placed or not args.slack
-    for path in [args.def_path, args.modules] + ([] if skipped else [args.chains, args.slack]):
+    for path in [args.def_path, args.modules] + ([] if skipped else [args.chains, args.slack]) \
+            + ([args.used] if args.used is not None else []):
         if not path or not os.path.isfile(path):
             stop(f"no input file {path}")
+    expected_use = flop_use(args.flops_used) if args.used else {}
 
     contents = [(f"f{index}", args.flop.strip()) for index in range(int(args.flops))]
     contents += [(f"g{index:02d}", master) for index, master in enumerate(expand(args.gates))]
@@ -535,6 +607,35 @@ def main():
             width, height = height, width
         return x / dbu, y / dbu, x / dbu + width, y / dbu + height
 
+    # Used spares: the table names them, the wiring must agree
+    used = {}
+    if args.used:
+        rows, repeated = read_used(args.used)
+        for name in sorted(set(repeated)):
+            failures.add("used_table", name, "listed more than once")
+        for name, row in sorted(rows.items()):
+            match = SPARE_NAME.match(name)
+            if name not in layout.cells:
+                failures.add("used_table", name, "listed as used, not in the layout")
+                continue
+            if not match or match.group(2).startswith("tie"):
+                failures.add("used_table", name, f"listed as used, not a spare gate or flop ({layout.cells[name][0]})")
+                continue
+            module = f"spare_{match.group(1)}"
+            master_name = layout.cells[name][0]
+            clock = table.get(module, {}).get("domain", "-") if match.group(2).startswith("f") else "-"
+            if row["module"] != match.group(1):
+                failures.add("used_table", name, f"listed in module {row['module']}")
+            if row["master"] != master_name:
+                failures.add("used_table", name, f"listed as {row['master']}, placed as {master_name}")
+            if row["clock"] != clock:
+                failures.add("used_table", name, f"listed on clock {row['clock']}, expected {clock}")
+            used[name] = row
+    used_gates = sorted(name for name in used if SPARE_NAME.match(name).group(2).startswith("g"))
+    used_flops = sorted(name for name in used if SPARE_NAME.match(name).group(2).startswith("f"))
+    used_in = collections.Counter(SPARE_NAME.match(name).group(1) for name in used_gates)
+    flops_in = collections.Counter(SPARE_NAME.match(name).group(1) for name in used_flops)
+
     # ========================================================================
     # 1. Counts
     # ========================================================================
@@ -582,28 +683,45 @@ def main():
                 failures.add("table", module, "placed box %.1f %.1f %.1f %.1f differs from the table's %s"
                              % (placed + (" ".join(f"{v:.1f}" for v in info["box"]),)))
         roles = collections.Counter(re.sub(r"\d+$", "", role) for role in cells)
+        number = module[len("spare_"):]
         module_rows.append([module, info["domain"] if info else "-", info["kind"] if info else "-",
                             "%.1f %.1f" % centres[module] if module in centres else "-",
-                            roles["g"], roles["f"], roles["tie"],
-                            "" if info and not missing and not extra else "!"])
+                            roles["g"], roles["f"], roles["tie"]]
+                           + ([used_in[number] or "", flops_in[number] or ""] if args.used else [])
+                           + ["" if info and not missing and not extra else "!"])
     report()
     gates = sum(1 for role, master in contents if role.startswith("g"))
     ties = ", ".join(f"{sum(1 for role in expected_of[kind] if role.startswith('tie'))} in a {kind} module"
                      for kind in sorted(expected_of))
     report(f"Spare modules ({gates} gates and {args.flops} flops in each, ties {ties}):")
-    report.table(["module", "domain", "kind", "centre um", "gates", "flops", "ties", ""], module_rows)
+    report.table(["module", "domain", "kind", "centre um", "gates", "flops", "ties"]
+                 + (["gates used", "flops used"] if args.used else []) + [""], module_rows)
     report()
 
     # ========================================================================
     # 2. Ties, open outputs and masters
     # ========================================================================
     report("2. Tie inputs, open outputs, masters")
+    tie_nets = {layout.pin_net[(name, "L")]: name for cells in found.values() for role, name in cells.items()
+                if role.startswith("tie") and (name, "L") in layout.pin_net}
+
+    def tie_of(net, drivers):
+        tied = [inst for inst, _ in drivers if inst != "PIN" and TIE_MASTER.match(layout.cells[inst][0])]
+        return tie_nets.get(net) or (tied[0] if tied else None)
+
     checked_inputs = checked_outputs = 0
+    used_inputs = used_outputs = 0
+    bare_ties = []
     for module, cells in sorted(found.items()):
         ties = {}
         for role, name in cells.items():
             if role.startswith("tie"):
                 net = layout.pin_net.get((name, "L"))
+                # Once every cell of a tie is used, its net may be gone,
+                # and a cell still needing it fails on its own input
+                if net is None and args.used:
+                    bare_ties.append(name)
+                    continue
                 if net is None:
                     failures.add("tie_input", f"{name}/L", "the tie drives no net")
                     continue
@@ -630,6 +748,36 @@ def main():
             else:
                 inputs = ["D"]
                 outputs = []
+
+            # Used: every input on a logic net, the output driving logic
+            if name in used:
+                for pin in inputs:
+                    used_inputs += 1
+                    net = layout.pin_net.get((name, pin))
+                    drivers = driver_of(layout, masters, net) if net else []
+                    tie = tie_of(net, drivers)
+                    if net is None:
+                        failures.add("used_input", f"{name}/{pin}", "open")
+                    elif tie:
+                        failures.add("used_tie", f"{name}/{pin}", f"used, still on net {net} of {tie}")
+                    elif len(drivers) != 1:
+                        failures.add("used_input", f"{name}/{pin}", f"on net {net} with {len(drivers)} drivers")
+                for pin, direction in pins.items():
+                    if direction != "OUTPUT":
+                        continue
+                    used_outputs += 1
+                    net = layout.pin_net.get((name, pin))
+                    if role.startswith("g"):
+                        loads = [load for load in layout.nets.get(net, []) if load != (name, pin)]
+                    else:
+                        loads = logic_loads(layout, masters, net, (name, pin))
+                    if not loads and role.startswith("g"):
+                        failures.add("used_output", f"{name}/{pin}", "used, drives no load")
+                    elif not loads:
+                        failures.add("used_output", f"{name}/{pin}", "used, drives the scan chain alone")
+                continue
+
+            wired = []
             for pin in inputs:
                 checked_inputs += 1
                 net = layout.pin_net.get((name, pin))
@@ -639,6 +787,8 @@ def main():
                     drivers = driver_of(layout, masters, net)
                     source = " ".join(f"{inst}/{pin}" for inst, pin in drivers) or "nothing"
                     failures.add("tie_input", f"{name}/{pin}", f"on net {net} driven by {source}, not a tie of {module}")
+                    if drivers and not tie_of(net, drivers):
+                        wired.append(f"{pin} on {net}")
             for pin in outputs:
                 checked_outputs += 1
                 net = layout.pin_net.get((name, pin))
@@ -649,8 +799,25 @@ def main():
                     failures.add("open_output", f"{name}/{pin}",
                                  f"net {net} reaches {len(others)} other pin{'s' if len(others) > 1 else ''}: "
                                  + " ".join(others[:3]))
-    report(f"  {checked_inputs} gate inputs and flop D pins, {checked_outputs} gate outputs, "
-           f"{sum(len(cells) for cells in found.values())} masters checked")
+                    wired.append(f"{pin} drives {others[0]}")
+            if args.used and role.startswith("f"):
+                for pin, direction in pins.items():
+                    loads = logic_loads(layout, masters, layout.pin_net.get((name, pin)), (name, pin)) \
+                        if direction == "OUTPUT" else []
+                    if loads:
+                        wired.append(f"{pin} drives {loads[0][0]}/{loads[0][1]}")
+            if args.used and wired:
+                failures.add("used", name, f"wired as used ({', '.join(wired[:2])}), not in the used table")
+    if not args.used:
+        report(f"  {checked_inputs} gate inputs and flop D pins, {checked_outputs} gate outputs, "
+               f"{sum(len(cells) for cells in found.values())} masters checked")
+    else:
+        report(f"  unused spares: {checked_inputs} gate inputs and flop D pins on their module's ties, "
+               f"{checked_outputs} gate outputs open, flop outputs on the scan chain alone")
+        report(f"  used spares: {len(used_gates)} gates and {len(used_flops)} flops from "
+               f"{args.used.rsplit('/', 1)[-1]}, {used_inputs} inputs on logic nets, {used_outputs} outputs driving logic")
+        report(f"  {sum(len(cells) for cells in found.values())} masters checked"
+               + (f", {len(bare_ties)} ties left without a net: {' '.join(bare_ties[:6])}" if bare_ties else ""))
     report()
 
     # ========================================================================
@@ -724,6 +891,9 @@ def main():
         report(f"  {len(spare_flops)} spare flops, {on_tree} on their domain's built clock tree, "
                f"{on_chain} on a chain of their domain")
         report(f"  {repaired} SI pins reach the previous QN through buffers or inverter pairs")
+        if args.used:
+            report(f"  the {len(used_flops)} used flops are checked as the others, because the change keeps their "
+                   f"clock and chain")
     report()
 
     # ========================================================================
@@ -760,27 +930,60 @@ def main():
         cy = sum(y for _, y in flops) / len(flops)
         from_centroid = raster.distances([raster.snap(cx, cy)])
         from_flops = raster.distances([raster.snap(x, y) for x, y in flops])
-        near = 0
+        near = free_near = 0
         for name in spares:
             point = raster.snap(*centre(name))
             distance = from_centroid[point]
             if 0 <= distance <= args.reach:
                 near += 1
+                free_near += name not in used
             if domain in local_domains:
                 nearest = from_flops[point]
                 detail.append([domain, name, "%.1f %.1f" % centre(name),
-                               distance if distance >= 0 else "unreached", nearest if nearest >= 0 else "unreached"])
+                               distance if distance >= 0 else "unreached", nearest if nearest >= 0 else "unreached"]
+                              + (["used" if name in used else ""] if args.used else []))
+
+        # Used flops: exact count per domain, the unused ones near the
+        # local domains' logic and anywhere for the others
+        if args.used:
+            want_used, want_free = expected_use.get(domain, ("-", "-"))
+            in_use = sum(1 for name in spares if name in used)
+            counted = free_near if domain in local_domains else len(spares) - in_use
+            problems = []
+            if domain not in expected_use:
+                problems.append("no used and unused flop counts are given for this domain")
+            else:
+                if in_use != want_used:
+                    problems.append(f"{in_use} spare flops used, {want_used} expected")
+                if counted < want_free:
+                    where = f" within {args.reach:g} um of its logic (centroid {cx:.1f} {cy:.1f})" \
+                        if domain in local_domains else ""
+                    problems.append(f"{counted} unused spare flops{where}, at least {want_free} required")
+            for problem in problems:
+                failures.add("domain", domain, problem)
+            rows.append([domain, len(flops), "%.1f %.1f" % (cx, cy), len(spares), in_use, want_used,
+                         len(spares) - in_use, free_near, want_free, "!" if problems else ""])
+            continue
         limit = args.domain_min if domain in local_domains else "-"
         rows.append([domain, len(flops), "%.1f %.1f" % (cx, cy), len(spares), near, limit,
                      "!" if domain in local_domains and near < args.domain_min else ""])
         if domain in local_domains and near < args.domain_min:
             failures.add("domain", domain, f"{near} spare flops within {args.reach:g} um of its logic "
                          f"(centroid {cx:.1f} {cy:.1f}), at least {args.domain_min} required")
-    report(f"Spare flops within {args.reach:g} um of each domain's centroid:")
-    report.table(["domain", "flops", "centroid um", "spare flops", "within", "required", ""], rows)
+    if not args.used:
+        report(f"Spare flops within {args.reach:g} um of each domain's centroid:")
+        report.table(["domain", "flops", "centroid um", "spare flops", "within", "required", ""], rows)
+    else:
+        for domain in sorted(set(expected_use) - set(domains)):
+            failures.add("domain", domain, "used and unused flop counts given, no spare module or logic of this domain")
+        report("Spare flops used and unused in each domain. The required unused count applies to those within")
+        report(f"{args.reach:g} um of the centroid in the local domains, and to all of them in the others:")
+        report.table(["domain", "flops", "centroid um", "spare flops", "used", "expected", "unused", "unused within",
+                      "required", ""], rows)
     report()
     report("Spare flops of the local domains, distance in um to the centroid and to the nearest own flop:")
-    report.table(["domain", "spare flop", "at um", "to centroid", "to nearest flop"], detail)
+    report.table(["domain", "spare flop", "at um", "to centroid", "to nearest flop"] + (["used"] if args.used else []),
+                 detail)
     report()
 
     # ========================================================================
@@ -788,6 +991,16 @@ def main():
     # ========================================================================
     report(f"5. Reach: distance from the standard-cell area to the {args.nearest}th nearest spare module")
     labels = sorted(centres)
+
+    # A module whose gates are mostly used no longer counts as a spare
+    # module, for the reach here and for the promise below
+    if args.used:
+        free_gates = {module: sum(1 for role in found[module] if role.startswith("g")) - used_in[module[len("spare_"):]]
+                      for module in labels}
+        spent = [module for module in labels if free_gates[module] < args.keep_gates]
+        labels = [module for module in labels if module not in spent]
+        report(f"  A module with fewer than {args.keep_gates} unused gates is left out: "
+               + (", ".join(f"{module} ({free_gates[module]} unused)" for module in spent) or "none"))
     kept = raster.nearest([raster.snap(*centres[module]) for module in labels], args.nearest)
     worst = (-1, None)
     short = 0
@@ -877,6 +1090,45 @@ def main():
     report()
 
     # ========================================================================
+    # 7. Used spares
+    # ========================================================================
+    if args.used:
+        report("7. Used spares")
+        report("  Distances in um to the farthest fan-in driver and fan-out load, Manhattan between cell centres,")
+        report("  as listed in the table and as found in the layout, which must agree within 0.5 um.")
+
+        def farthest(name, others):
+            here = centre(name)
+            places = [centre(inst) for inst, _ in others if inst in layout.cells and inst != name]
+            return max(abs(x - here[0]) + abs(y - here[1]) for x, y in places) if places else None
+
+        used_rows = []
+        for name in sorted(used):
+            row = used[name]
+            pins = masters.get(layout.cells[name][0], {"pins": {}})["pins"]
+            is_gate = SPARE_NAME.match(name).group(2).startswith("g")
+            inputs = [pin for pin, direction in pins.items() if direction == "INPUT"] if is_gate else ["D"]
+            drivers = [driver for pin in inputs if (name, pin) in layout.pin_net
+                       for driver in driver_of(layout, masters, layout.pin_net[(name, pin)])]
+            loads = []
+            for pin, direction in pins.items():
+                net = layout.pin_net.get((name, pin))
+                if direction != "OUTPUT" or net is None:
+                    continue
+                loads += [load for load in layout.nets[net] if load != (name, pin)] if is_gate \
+                    else logic_loads(layout, masters, net, (name, pin))
+            fanin, fanout = farthest(name, drivers), farthest(name, loads)
+            for side, listed, found_um in (("fan-in", row["fanin_um"], fanin), ("fan-out", row["fanout_um"], fanout)):
+                if found_um is not None and abs(listed - found_um) > 0.5:
+                    failures.add("used_distance", name,
+                                 f"{side} {listed:.1f} um in the table, {found_um:.1f} um in the layout")
+            used_rows.append([name, layout.cells[name][0], row["function"], row["clock"],
+                              f"{row['fanin_um']:.1f}", "-" if fanin is None else f"{fanin:.1f}",
+                              f"{row['fanout_um']:.1f}", "-" if fanout is None else f"{fanout:.1f}"])
+        report.table(["instance", "master", "function", "clock", "fanin", "layout", "fanout", "layout"], used_rows)
+        report()
+
+    # ========================================================================
     # Verdict
     # ========================================================================
     if skipped and not args.placed:
@@ -886,7 +1138,8 @@ def main():
         report(line)
     not_run = "; clock tree, chains and slack NOT RUN" + (" (placement census)" if args.placed else "") if skipped else ""
     verdict = "FAIL" if failures.total() else "PASS"
-    report(f"spare-census: {verdict}, {failures.total()} failures, {len(found)} modules{not_run}")
+    in_use = f", {len(used_gates)} gates and {len(used_flops)} flops used" if args.used else ""
+    report(f"spare-census: {verdict}, {failures.total()} failures, {len(found)} modules{in_use}{not_run}")
     with open(args.report, "w") as out:
         out.write("\n".join(report.lines) + "\n")
     print("\n".join(report.lines))
