@@ -116,6 +116,7 @@ METAL_VARS       = FLOW_VARIANT=metal FLOW_CONFIG=$(SPARE_FLOW) SDC_DIR=constrai
                    SYNTH_NETLIST=$(METAL_SYNTH) CHECKS=$(METAL_CHECKS) UTILIZATION_MAX=58 \
                    STAGE_FILES='$(SPARE_STAGE_FILES)' UTILIZATION_BAND=1 SRAM_GATED_PINS=16 \
                    CHECK_CONFIG_BASES=$(PROJECT)/flow/config_lp.mk SPARE_PREFIX=spare_ \
+                   SPARE_CLOCK_FLOPS='$(SPARE_CLOCK_FLOPS_EXPECTED)' SPARE_USED=$(METAL_RESULTS)/spares_used.tsv \
                    RESET_TB=$(METAL_SRC)/scripts/reset_x_tb.sv LP_BENCH=$(METAL_BENCH) \
                    HANDOFF=$(FLOW_BUILD)/handoff_metal HANDOFF_WORK=$(FLOW_BUILD)/handoff_metal_work
 
