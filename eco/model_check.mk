@@ -30,12 +30,17 @@
 # slack on these pins than the block has, which the chip must know.
 #
 # Views written with RESET_ARCS=1 (tools/handoff.mk) have the capture
-# clock's early arrival at the pin's capture registers, the latest where
-# there are several, put back into each reset pin's setup arcs. With
-# MODEL_RESET_ARCS=1 their reset pins are held on raw slack like every
-# other pin: optimistic by at most the group's tolerance, and pessimistic by
-# at most the tolerance plus the spread of the capture clock's early
-# arrivals over its registers at that corner, which the flat side measures.
+# clock's early arrival at the pin's capture register put back into each
+# reset pin's setup arcs. Every reset pin has one capture register per
+# clock, the first stage of its synchronizer (two for the lane resets, one
+# in the lane's domain and one in the ring's). With MODEL_RESET_ARCS=1
+# their reset pins are held on raw slack like every other pin: optimistic
+# by at most the group's tolerance, and pessimistic by at most the tolerance
+# plus that register's own clock arrival at the view's corner, which the
+# flat side reads from the reset path. The arcs put back that arrival as
+# the view measured it, so a model more pessimistic than this carries an
+# error besides the arrival. A reset pin whose paths end at more than one
+# register for a clock fails, because the bound is then not defined.
 #
 # Exceptions. The wrapper reads the same SDC, so every exception on ports or
 # clocks applies at the wrapper's ports as in the block (set_false_path
@@ -84,7 +89,7 @@ model_spef       = $(call handoff_spef,$(1),$(word 2,$(subst _, ,$(2))))
 model_inputs     = { (cd $(1) && sha256sum $(DESIGN).v $(sort $(foreach run,$(MODEL_RUNS),$(notdir $(call model_spef,$(1),$(run))))) \
                        $(foreach run,$(MODEL_RUNS),$(DESIGN)_$(run).sdc)); \
                      sha256sum eco/model_compare.tcl $(sort $(foreach run,$(MODEL_RUNS),$(call handoff_libs,$(call corner_of,$(run))))); \
-                     $(if $(model_reset_arcs),echo "clock spreads of the reset pins";) }
+                     $(if $(model_reset_arcs),echo "capture registers of the reset pins";) }
 
 # $(1) package folder, $(2) run: the capture clock arrivals added to its reset arcs
 model_reset_table = $(1)/$(DESIGN)_$(2)_reset_arcs.tsv

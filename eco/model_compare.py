@@ -248,6 +248,7 @@ def compare(args):
     lines = []
     summary = []
     matrix = {}
+    resets = []
     views = [spec.split(':')[0] for spec in args.views]
     base = args.tolerance
     header = (f'{"view":9s} {"group":15s} {"kind":12s} {"clock":9s} {"flat ps":>10s} {"model ps":>10s} '
@@ -299,23 +300,25 @@ def compare(args):
                     continue
                 ignored = f_row['ignored'] == '1' or m_row['ignored'] == '1'
                 tolerance = base + wire.get(group, 0.0)
-                # Views whose reset arcs carry the capture clock's insertion are held on raw slack. Their
-                # arc takes the latest arrival at the pin's capture registers, so the model may read less
-                # slack than flat by as much as the spread of that clock's arrivals, and never more.
-                spread = None
+                # Views whose reset arcs carry the capture clock's insertion are held on raw slack. What
+                # the arcs put back is the clock's arrival at the pin's one capture register, so the
+                # model may read less slack than flat by at most that arrival, and never more.
+                arrival = None
                 if ignored and args.reset_arcs:
-                    if f_row.get('spread', '-') == '-':
+                    registers = [name for name in f_row.get('registers', '-').split(',') if name != '-']
+                    if len(registers) != 1:
                         failures.append(f'FAIL handoff-models: {view} {group} {kind} {clock}: '
-                                        f'no spread of the capture clock on the flat side')
+                                        f'{len(registers)} capture registers on the flat side, not one'
+                                        + (f' ({", ".join(registers)})' if registers else ''))
                         continue
-                    spread = float(f_row['spread'])
+                    arrival = float(f_row['latency'])
                     f_figure = float(f_row['slack'])
                     m_figure = float(m_row['slack'])
                 else:
                     f_figure = float(f_row['figure'])
                     m_figure = float(m_row['figure'])
                 diff = m_figure - f_figure
-                below = tolerance + (spread or 0.0)
+                below = tolerance + (arrival or 0.0)
                 compared += 1
                 verdict = 'ok' if -below <= diff <= tolerance else 'FAIL'
                 if abs(diff) > abs(worst[0]):
@@ -325,8 +328,9 @@ def compare(args):
                     tightest = (share, f'{group} {kind} {clock}')
                 matrix.setdefault((kind, group, clock), {})[view] = diff
                 note = ''
-                if spread is not None:
-                    note = f'  raw slack, pessimistic by up to {below:.3f} ({spread:.3f} spread of {clock})'
+                if arrival is not None:
+                    note = f'  raw slack, pessimistic by up to {below:.3f} ({arrival:.3f} arrival at {registers[0]})'
+                    resets.append((view, group, clock, registers[0], arrival, diff, tolerance, below, verdict))
                 elif ignored:
                     note = (f'  latency put back: raw slack {float(f_row["slack"]):.3f} flat, '
                             f'{float(m_row["slack"]):.3f} model')
@@ -334,8 +338,8 @@ def compare(args):
                              f'{diff:8.3f} {tolerance:7.3f}  {verdict:7s} {f_row["port"]} / {m_row["port"]}{note}')
                 if verdict == 'FAIL':
                     bound = f'{tolerance:.3f} ps'
-                    if diff < 0 and spread is not None:
-                        bound = f'{below:.3f} ps (tolerance and the {spread:.3f} ps spread of {clock})'
+                    if diff < 0 and arrival is not None:
+                        bound = f'{below:.3f} ps (tolerance and the {arrival:.3f} ps arrival of {clock} at {registers[0]})'
                     failures.append(f'FAIL handoff-models: {view} {group} {kind} {clock}: model {m_figure:.3f} ps, '
                                     f'flat {f_figure:.3f} ps, {diff:+.3f} ps beyond {bound}')
         if compared == 0:
@@ -344,7 +348,7 @@ def compare(args):
 
     if args.reset_arcs:
         reset_rule = ['related clock. Reset pins, which ignore clock latency, on raw slack as well: their setup arcs',
-                      'carry the latest early arrival of the capture clock at their capture registers.']
+                      'carry the early arrival of the capture clock at their capture register.']
     else:
         reset_rule = ['related clock (for reset pins, which ignore clock latency, slack plus the target clock delay).']
     report = ['Hand-off timing models against flat timing: the same netlist, SPEF and stand-alone SDC,',
@@ -364,7 +368,8 @@ def compare(args):
               'diff = model - flat: positive where the model is optimistic.']
     if args.reset_arcs:
         report += ['Reset pins: optimistic by at most the tolerance, pessimistic by at most the tolerance plus the',
-                   '  spread (earliest to latest) of the capture clock\'s early arrivals over its registers, flat.']
+                   '  capture clock\'s early arrival at the pin\'s one capture register (its insertion to that',
+                   '  register\'s clock pin), flat at the view\'s corner.']
     report += ['', header, '-' * len(header)]
     report += lines
     report += ['', 'Difference model - flat per group and view, ps:',
@@ -373,6 +378,13 @@ def compare(args):
         row = matrix[(kind, group, clock)]
         report.append(f'{kind:12s} {group:15s} {clock:9s}'
                       + ''.join(f' {row[view]:9.3f}' if view in row else f' {"-":>9s}' for view in views))
+    if resets:
+        report += ['', 'Reset pins, model - flat on raw slack against the bounds, ps:',
+                   f'{"view":9s} {"pin":12s} {"clock":9s} {"arrival":>8s} {"diff":>8s} {"bound":>19s}  '
+                   f'{"verdict":7s} capture register']
+        for view, group, clock, register, arrival, diff, tolerance, below, verdict in resets:
+            report.append(f'{view:9s} {group:12s} {clock:9s} {arrival:8.3f} {diff:8.3f} '
+                          f'{f"-{below:.3f} .. +{tolerance:.3f}":>19s}  {verdict:7s} {register}')
     report += ['', 'Worst difference per view, and the figure nearest its tolerance:']
     for view, figures, what, count in summary:
         if figures is None:

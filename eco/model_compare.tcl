@@ -29,12 +29,13 @@
 # on both sides (the latency put back the same way on each), and both raw
 # slacks are listed as well. Views written with RESET_ARCS=1 carry that
 # insertion in their reset arcs and are compared on raw slack; for them the
-# flat side also gives the spread of each capture clock's arrivals.
+# flat side also names the capture register of each reset path, whose clock
+# arrival (the latency column) bounds the model's pessimism.
 #
 # Environment: SIDE, LIBS, SDC, VIEW, OUT, and
 #   flat : NETLIST, SPEF, DESIGN
 #   model: MODEL (the view's Liberty), WRAPPER (Verilog), WRAPPER_TOP
-#   RESET_ARCS=1 for the spread
+#   RESET_ARCS=1 for the capture registers
 # Output: a tab-separated table, one line per group, kind and clock.
 
 proc fail {message} { puts "FAIL model-compare: $message"; exit 1 }
@@ -127,36 +128,6 @@ foreach line [split $text \n] {
 puts "$side: path delays that ignore clock latency from [lsort -dictionary [dict keys $ignore_latency]]"
 
 # ============================================================================
-# Spread of each clock's arrivals, flat
-# ============================================================================
-# Views whose reset arcs carry the latest arrival at the capture registers
-# (RESET_ARCS=1) may be pessimistic by up to the spread of the capture
-# clock's early arrivals over its registers. The arrivals are read before
-# the path searches below, after which some clock pins of the shift views
-# read 0. Registers that the clock does not reach in this mode read an
-# infinite arrival and are left out.
-set spreads {}
-if {$side eq "flat" && [info exists ::env(RESET_ARCS)] && $::env(RESET_ARCS) eq "1"} {
-    foreach clk [all_clocks] {
-        set arrivals {}
-        set unclocked 0
-        foreach pin [all_registers -rise_clock $clk -clock_pins -edge_triggered] {
-            set arrival [get_property $pin arrival_min_rise]
-            if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-                lappend arrivals $arrival
-            } else {
-                incr unclocked
-            }
-        }
-        if {![llength $arrivals]} { fail "no register arrival of [get_name $clk]" }
-        set arrivals [lsort -real $arrivals]
-        dict set spreads [get_name $clk] [format %.3f [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
-        puts "flat: [get_name $clk] arrives at [llength $arrivals] registers from [format %.3f [lindex $arrivals 0]]\
-              to [format %.3f [lindex $arrivals end]] ps, $unclocked registers unclocked"
-    }
-}
-
-# ============================================================================
 # Port groups
 # ============================================================================
 # Clock sources are no boundary data ports: their paths are the clock trees
@@ -186,13 +157,19 @@ foreach port [concat [all_inputs] [all_outputs]] {
 # clock, and one path per endpoint would keep only the worse of the two
 # (the lane reset pins, which reach their lane's and the ring's flops).
 set out [open $::env(OUT).tmp w]
-puts $out [join {view side group kind clock ends slack port figure ignored latency spread} \t]
+puts $out [join {view side group kind clock ends slack port figure ignored latency registers} \t]
+
+set capture_registers [expr {$side eq "flat" && [info exists ::env(RESET_ARCS)] && $::env(RESET_ARCS) eq "1"}]
 
 proc seconds_to_ps {value} { expr {$value * 1e12} }
 
-# Each search frees the paths of the one before, so they are taken at once
+# Each search frees the paths of the one before, so they are taken at once.
+# A reset path's latency is the capture clock's early arrival at its
+# register's clock pin, even though the path ignores it. It is read from
+# the path, because arrivals read between searches can come back as 0 in
+# the shift views.
 proc take_ends {ends direction} {
-    upvar worst worst
+    upvar worst worst registers registers
     foreach end $ends {
         set clk [$end target_clk]
         if {$clk eq "NULL" || $clk eq ""} { set clk_name none } else { set clk_name [get_name $clk] }
@@ -206,6 +183,9 @@ proc take_ends {ends direction} {
         set latency [seconds_to_ps [$end target_clk_delay]]
         set ignored [expr {[$end is_path_delay] && [dict exists $::ignore_latency $port]}]
         set figure [expr {$ignored ? $slack + $latency : $slack}]
+        if {$ignored && $::capture_registers} {
+            dict set registers $clk_name [get_full_name [get_cells -of_objects [$end pin]]] 1
+        }
         if {![dict exists $worst $clk_name]} {
             dict set worst $clk_name [list 0 $slack $port $figure $ignored $latency]
         }
@@ -224,6 +204,7 @@ dict for {key ports} $groups {
     foreach {kind path_delay} [expr {$direction eq "input" ? {input_setup max input_hold min} \
                                                           : {output_max max output_min min}}] {
         set worst {}
+        set registers {}
         if {$direction eq "input"} {
             foreach clk [all_clocks] {
                 take_ends [find_timing_paths -from $ports -to $clk -path_delay $path_delay \
@@ -238,9 +219,12 @@ dict for {key ports} $groups {
         }
         dict for {clk_name figures} $worst {
             lassign $figures count slack port figure ignored latency
-            set spread [expr {$ignored && [dict exists $spreads $clk_name] ? [dict get $spreads $clk_name] : "-"}]
+            set captured "-"
+            if {[dict exists $registers $clk_name]} {
+                set captured [join [lsort [dict keys [dict get $registers $clk_name]]] ,]
+            }
             puts $out [join [list $::env(VIEW) $side $group $kind $clk_name $count \
-                               [format %.3f $slack] $port [format %.3f $figure] $ignored [format %.3f $latency] $spread] \t]
+                               [format %.3f $slack] $port [format %.3f $figure] $ignored [format %.3f $latency] $captured] \t]
         }
     }
 }
