@@ -54,20 +54,42 @@ HANDOFF_FILES   = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v lane_report.txt \
                   $(foreach run,$(HANDOFF_RUNS),$(DESIGN)_$(run).lib $(DESIGN)_$(run).sdc) \
                   $(if $(reset_arcs_on),$(foreach run,$(HANDOFF_RUNS),$(notdir $(call reset_arcs_table,$(run)))))
 
+# HANDOFF_REPRODUCIBLE=1 writes a package that is the same byte for byte
+# whenever it is written from the same layout and sign-off. The dates in
+# the GDS headers (HANDOFF_DATE) and the SPEF's *DATE (HANDOFF_SPEF_DATE)
+# are fixed, and the lane report names sign-off's parasitics without the
+# build folder. Packages delivered before release 1.5 were written without
+# it and keep their bytes.
+HANDOFF_REPRODUCIBLE =
+handoff_fixed   = $(filter 1,$(HANDOFF_REPRODUCIBLE))
+HANDOFF_DATE    = 1970-01-01T00:00:00
+HANDOFF_SPEF_DATE = 00:00:00 Thursday January 1, 1970
+handoff_spef_date = 1,/^\*DATE /s/^\*DATE .*/*DATE "$(HANDOFF_SPEF_DATE)"/
+
+# $(1) sign-off SPEF, $(2) the package's copy
+handoff_spef_copy = $(if $(handoff_fixed),sed '$(handoff_spef_date)' $(1) > $(2) \
+                      && test "$$(grep -m 1 '^\*DATE ' $(2))" = '*DATE "$(HANDOFF_SPEF_DATE)"',cp $(1) $(2))
+
 handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.def
 	test -s $(CHECKS)/lanes/lane_report.rpt || { echo "handoff: no lane report, run make lane-report after sign-off"; exit 1; }
 	test $(CHECKS)/lanes/lane_report.rpt -nt $(RESULTS)/6_final.odb || { echo "handoff: the lane report is older than the layout"; exit 1; }
 	rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-views
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds
+	$(if $(handoff_fixed),python3 scripts/gds_dates.py $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds --date $(HANDOFF_DATE),\
+	  cp $(RESULTS)/6_final.gds $(HANDOFF)/$(DESIGN).gds)
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
-	cp $(CHECKS)/lanes/lane_report.rpt $(HANDOFF)/lane_report.txt
+	$(if $(handoff_fixed),sed -E 's#(from SPEF )/[^ ]*/(parasitics/[^/ ]+\.spef)$$#\1\2#' $(CHECKS)/lanes/lane_report.rpt > $(HANDOFF)/lane_report.txt,\
+	  cp $(CHECKS)/lanes/lane_report.rpt $(HANDOFF)/lane_report.txt)
+	$(if $(handoff_fixed),! grep -nE '(^|[[:space:]])/' $(HANDOFF)/lane_report.txt \
+	  || { echo "FAIL handoff: a build path is left in the lane report"; exit 1; })
 	cp $(HANDOFF_WORK)/$(DESIGN).lef $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/$(DESIGN)_$(run).lib $(HANDOFF_WORK)/$(DESIGN)_$(run).sdc) $(HANDOFF)/
 	$(if $(reset_arcs_on),cp $(foreach run,$(HANDOFF_RUNS),$(call reset_arcs_table,$(run))) $(HANDOFF)/)
 	if cmp -s $(call signoff_spef,SS) $(call signoff_spef,TT) && cmp -s $(call signoff_spef,SS) $(call signoff_spef,FF); then \
-	  cp $(call signoff_spef,SS) $(HANDOFF)/$(DESIGN).spef; \
+	  $(call handoff_spef_copy,$(call signoff_spef,SS),$(HANDOFF)/$(DESIGN).spef); \
 	else \
-	  for corner in ss tt ff; do cp $(SIGNOFF_OUT)/parasitics/$${corner^^}.spef $(HANDOFF)/$(DESIGN)_$$corner.spef; done; \
+	  for corner in ss tt ff; do \
+	    $(call handoff_spef_copy,$(SIGNOFF_OUT)/parasitics/$${corner^^}.spef,$(HANDOFF)/$(DESIGN)_$$corner.spef) || exit 1; \
+	  done; \
 	fi
 	for run in $(HANDOFF_RUNS); do \
 	  lib=$(HANDOFF)/$(DESIGN)_$$run.lib; \
