@@ -55,6 +55,7 @@ help:
 include $(sort $(wildcard tools/*.mk))
 include eco/model_check.mk
 include scripts/spare_census.mk
+include scripts/mask_list.mk
 include metal/metal_checks.mk
 
 # ============================================================================
@@ -565,8 +566,9 @@ SPARE_RESET_TWIN  = handoff-models-reset-bad
 # is release 1.4's, written so that it is the same byte for byte from the
 # same commit, with the mask list and the table of spares used.
 METAL_BENCH       = $(BUILD_ROOT)/metal_bench
-METAL_OWN_CHECKS  = $(SPARE_OWN_CHECKS) metal-wiring metal-wiring-bad
-METAL_HANDOFF_VARS = RESET_ARCS=1
+METAL_OWN_CHECKS  = $(SPARE_OWN_CHECKS) metal-mask-list mask-list-bad metal-wiring metal-wiring-bad
+METAL_HANDOFF_VARS = RESET_ARCS=1 HANDOFF_REPRODUCIBLE=1 \
+                   HANDOFF_EXTRA='$(METAL_RESULTS)/spares_used.tsv $(METAL_CHECKS)/mask_list/mask_list.tsv'
 
 # ============================================================================
 # Testbench, model and other checks

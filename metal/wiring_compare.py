@@ -8,10 +8,42 @@ section must be equal line for line, and so must every net's entry there
 are counted apart. Exit 1 on any difference, or if a touched net is
 unchanged while a changed net is not listed.
 
-Usage: wiring_compare.py OLD.def NEW.def TOUCHED.nets [--report FILE]"""
+With --windows (NAME X1 Y1 X2 Y2 in um, one a line), the touched nets
+whose new wiring crosses each window are listed.
+
+Usage: wiring_compare.py OLD.def NEW.def TOUCHED.nets [--windows FILE] [--report FILE]"""
 
 import argparse
+import re
 import sys
+
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def wire_boxes(entry):
+    """Boxes of the wire segments and vias of a net entry, in DEF units."""
+    boxes = []
+    for line in entry:
+        if "ROUTED" not in line and not line.startswith("NEW"):
+            continue
+        last = None
+        for x_text, y_text in POINT.findall(line):
+            x = last[0] if x_text == "*" else int(x_text)
+            y = last[1] if y_text == "*" else int(y_text)
+            if last is None:
+                boxes.append((x, y, x, y))
+            else:
+                boxes.append((min(x, last[0]), min(y, last[1]), max(x, last[0]), max(y, last[1])))
+            last = (x, y)
+    return boxes
+
+
+def units_of(path):
+    for line in open(path):
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            return int(match.group(1))
+    sys.exit(f"FAIL wiring_compare: no UNITS in {path}")
 
 
 def sections(path):
@@ -47,6 +79,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("old")
 parser.add_argument("new")
 parser.add_argument("touched")
+parser.add_argument("--windows")
 parser.add_argument("--report")
 args = parser.parse_args()
 
@@ -91,6 +124,25 @@ else:
 rerouted = [name for name in touched if name in old_nets and new_nets.get(name) != old_nets[name]]
 same = [name for name in touched if name in old_nets and new_nets.get(name) == old_nets[name]]
 lines.append(f"nets touched: {len(touched)} ({len(added)} new, {len(rerouted)} rewired, {len(same)} unchanged)")
+
+if args.windows:
+    units = units_of(args.new)
+    windows = []
+    for line in open(args.windows):
+        if line.strip():
+            name, *corners = line.split()
+            windows.append((name, [round(float(value) * units) for value in corners]))
+    if not windows:
+        lines.append(f"FAIL windows: none in {args.windows}")
+        failures += 1
+    inside = []
+    for name, (x1, y1, x2, y2) in windows:
+        crossing = sorted(net for net in touched if net in new_nets and any(
+            a <= x2 and c >= x1 and b <= y2 and d >= y1 for a, b, c, d in wire_boxes(new_nets[net])))
+        if crossing:
+            inside.append(f"  {name}: {' '.join(crossing)}")
+    lines.append(f"touched nets in the {len(windows)} DRC windows: {len(inside)} windows hold some")
+    lines += inside
 
 lines.append("WIRING FAIL" if failures else "WIRING PASS")
 text = "\n".join(lines) + "\n"
