@@ -61,6 +61,10 @@ HANDOFF_FILES   = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v lane_report.txt \
 # build folder. Packages delivered before release 1.5 were written without
 # it and keep their bytes.
 HANDOFF_REPRODUCIBLE =
+
+# Further files of a release, such as a metal-only change's mask list and
+# its table of spares used, go into the package as they are
+HANDOFF_EXTRA   =
 handoff_fixed   = $(filter 1,$(HANDOFF_REPRODUCIBLE))
 HANDOFF_DATE    = 1970-01-01T00:00:00
 HANDOFF_SPEF_DATE = 00:00:00 Thursday January 1, 1970
@@ -84,6 +88,7 @@ handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RE
 	  || { echo "FAIL handoff: a build path is left in the lane report"; exit 1; })
 	cp $(HANDOFF_WORK)/$(DESIGN).lef $(foreach run,$(HANDOFF_RUNS),$(HANDOFF_WORK)/$(DESIGN)_$(run).lib $(HANDOFF_WORK)/$(DESIGN)_$(run).sdc) $(HANDOFF)/
 	$(if $(reset_arcs_on),cp $(foreach run,$(HANDOFF_RUNS),$(call reset_arcs_table,$(run))) $(HANDOFF)/)
+	$(if $(HANDOFF_EXTRA),cp $(HANDOFF_EXTRA) $(HANDOFF)/)
 	if cmp -s $(call signoff_spef,SS) $(call signoff_spef,TT) && cmp -s $(call signoff_spef,SS) $(call signoff_spef,FF); then \
 	  $(call handoff_spef_copy,$(call signoff_spef,SS),$(HANDOFF)/$(DESIGN).spef); \
 	else \
@@ -103,7 +108,7 @@ handoff: $(RESULTS)/6_final.odb $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RE
 	    func_*)  [ $$scan -eq 0 ] || { echo "FAIL handoff: $$lib has scan_in setup arcs"; exit 1; };; \
 	  esac; \
 	done
-	cd $(HANDOFF) && for file in $(HANDOFF_FILES) $$(ls $(DESIGN)*.spef); do \
+	cd $(HANDOFF) && for file in $(HANDOFF_FILES) $(notdir $(HANDOFF_EXTRA)) $$(ls $(DESIGN)*.spef); do \
 	  test -s $$file || { echo "FAIL handoff: $$file is missing or empty" >&2; exit 1; }; \
 	  printf '%12d  %s  %s\n' $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-64) $$file; \
 	done > manifest.txt
