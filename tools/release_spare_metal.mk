@@ -34,14 +34,16 @@ metal-design: $(METAL_DESIGN)
 # ============================================================================
 # Synthesis at 1,000 ps
 # ============================================================================
-# The reference of equivalence only: the layout keeps release 1.4's cells
-$(METAL_SYNTH): $(METAL_SRC)/design.json tools/synth.tcl constraints/flow.sdc constraints/func.sdc
+# The reference of equivalence only: the layout keeps release 1.4's cells.
+# Its operators are built as in release 1.3's synthesis, whose netlist
+# release 1.4 laid out, so that the proof compares like multipliers.
+$(METAL_SYNTH): $(METAL_SRC)/design.json tools/synth.tcl constraints/flow.sdc constraints/func.sdc $(LP_SYNTH)
 	@mkdir -p $(METAL_SYNTH_DIR)
 	rm -rf $(METAL_SYNTH_DIR)/stages
-	DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+	DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) SYNTH_LIKE=$(LP_SYNTH_DIR) \
 	  $(GATESYN) tools/synth.tcl $(METAL_SYNTH_DIR) constraints/flow.sdc $(METAL_RTL_FILES) \
 	  > $(METAL_SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(METAL_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E "FLOW-04[0-9]|PROOF-001" $(METAL_SYNTH_DIR)/synth.log
+	grep -E "FLOW-04[0-9]|FLOW-063|PROOF-001" $(METAL_SYNTH_DIR)/synth.log
 
 metal-synth: $(METAL_SYNTH)
 

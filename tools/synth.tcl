@@ -65,9 +65,17 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 # ============================================================================
 # Synthesis
 # ============================================================================
-synthesize -stages $out_dir/stages
+# A change of one unit is built with an earlier run's operator choices
+# (SYNTH_LIKE), so that the units it leaves alone are built as they were
+# there and equivalence compares like multipliers
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)/choices.rpt
+} else {
+    synthesize -stages $out_dir/stages
+}
 
 report_results                  > $out_dir/results.rpt
+report_choices                  > $out_dir/choices.rpt
 report_estimate                 > $out_dir/estimate.rpt
 report_cell_usage               > $out_dir/cell_usage.rpt
 report_cell_usage -flat         > $out_dir/cell_usage_flat.rpt
