@@ -587,7 +587,9 @@ check-vectors:
 # Continuous integration
 # ============================================================================
 # The function checks of the sign-off command on the RTL and the bench, of
-# the base and of the patched copies of the releases, release 1.4's
+# the base and of the patched copies of the releases, release 1.5's lock and
+# design checks with its refusal tests run alone on the simulator, release
+# 1.4's
 # placement with its checks, then the base's layout flow to placement with
 # its checks
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
@@ -606,6 +608,9 @@ ci:
 	signoff run $(LP_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function_lp
 	$(MAKE) lp-bench
 	signoff run $(SPARE_CONFIG) --only lock,design -j 8 --out build/signoff_function_spare
+	$(MAKE) metal-design
+	signoff run $(METAL_CONFIG) --only lock,design -j 8 --out build/signoff_function_metal
+	$(MAKE) metal-bench-refusal
 	$(MAKE) ci-spare
 	$(MAKE) ci-flow
 
