@@ -128,3 +128,29 @@ metal:
 	$(MAKE) metal-final $(METAL_VARS)
 
 .PHONY: metal
+
+# ============================================================================
+# Short bench run of release 1.5's own tests
+# ============================================================================
+# The refusal tests ride in the ring run at sign-off; CI runs them alone on
+# the patched RTL with the simulator, which passes on BENCH PASS as the last
+# line
+METAL_BENCH_DIR  = $(METAL_BUILD)/bench_refusal
+METAL_BENCH_INFO = python3 -c 'import json, sys, tomllib; \
+  d = json.load(open(sys.argv[1])); \
+  m = [f for x in tomllib.load(open("$(METAL_CONFIG)", "rb")).get("macro", []) for f in x["model"]]; \
+  print("\n".join(d["files"] + m + d["bench"]["files"]))'
+
+metal-bench-refusal: $(METAL_SRC)/design.json
+	@mkdir -p $(METAL_BENCH_DIR)
+	$(METAL_BENCH_INFO) $< > $(METAL_BENCH_DIR)/bench.f
+	$(POPPY) sim -f $(METAL_BENCH_DIR)/bench.f -v $(KIT_CELLS) --timescale 1ns/1ps --top $(BENCH_TOP) \
+	  --seed $(BENCH_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --cache $(METAL_BENCH_DIR)/cache \
+	  +test=refusal +period_ns=1.0 < /dev/null > $(METAL_BENCH_DIR)/refusal.log 2>&1 || true
+	grep -m 5 "BENCH FAIL" $(METAL_BENCH_DIR)/refusal.log || true
+	test "$$(grep -v '^- ' $(METAL_BENCH_DIR)/refusal.log | grep -v '^[[:space:]]*$$' | tail -n 1)" = "BENCH PASS" \
+	  && ! grep -q "BENCH FAIL" $(METAL_BENCH_DIR)/refusal.log \
+	  || { tail -5 $(METAL_BENCH_DIR)/refusal.log; echo "FAIL metal-bench-refusal"; exit 1; }
+	@echo "metal-bench-refusal: BENCH PASS"
+
+.PHONY: metal-bench-refusal
