@@ -589,9 +589,8 @@ check-vectors:
 # The function checks of the sign-off command on the RTL and the bench, of
 # the base and of the patched copies of the releases, release 1.5's lock and
 # design checks with its refusal tests run alone on the simulator, release
-# 1.4's
-# placement with its checks, then the base's layout flow to placement with
-# its checks
+# 1.4's placement with its checks, then the base's layout flow to placement
+# with its checks
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 # The grade's RTL is release 1.1's, whose mutants and coverage run above;
 # its bench runs at the grade's 908 ps
