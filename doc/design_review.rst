@@ -385,7 +385,7 @@ sound. The findings and their cover are below.
  * - Q5
    - "Never optimistic" is stricter than the rule for every other pin, and core_clk's skew is the wrong pessimism bound for arcs captured on ring_clk or a lane clock.
    - minor
-   - Optimism within the group's tolerance, pessimism bounded by the spread of the capture clock's register arrivals at that corner.
+   - Optimism within the group's tolerance, pessimism bounded by the spread of the capture clock's register arrivals at that corner. Since release 1.5, each reset pin's pessimism is bounded by its one capture register's own clock arrival at the corner, in release 1.4's and release 1.5's comparisons.
    - release 1.4's model comparison
  * - Q6
    - Arithmetic: 1.5% of 58,022 is 870, release 1.3 has 11,897 registers and 16 SRAM pins, its clock report reads 278.2 / 63.1 ps, and the utilization step was overstated.
@@ -407,3 +407,54 @@ sound. The findings and their cover are below.
    - minor
    - The integration notes take the new chain table and full-load length from release 1.4's layout, and release 1.4 is signed off in the first wave of the release run.
    - integration notes, section 7; the release run record
+
+9 Release 1.5 metal-only change
+===============================
+
+The plan for release 1.5 (the REFUSAL register and ID 0x5D03, made from
+release 1.4's spare cells and new wires on its routed layout) was reviewed
+before its files were written, against the requirements and the plan. The
+review worked the register frame by frame against the released refusal
+logic, two-cause frames, write-1-to-clear, the resets alone and in
+mid-traffic, the scan chains, reset from X, hold on the new paths, the
+counts against the spares near the ring logic, ring timing, power,
+equivalence with renamed registers and the release run's memory. Nothing
+was simulated or laid out for it. The register's behaviour, the spares
+(about 40 to 80 of the 162 gates within 40 um, three of the four ring_clk
+flops), ring timing and power were found sound. The findings and their
+cover are below.
+
+.. list-table:: Release 1.5 review
+ :header-rows: 1
+ :widths: 6 34 8 32 20
+
+ * - ID
+   - Failing case
+   - Severity
+   - Fix
+   - Covered by
+ * - R1
+   - An incremental global and detailed route on the routed database also moves neighbouring nets and clock trunks, whatever their wire type or ``dont_touch``, and can stop on untouched nets without pin access. Nets rerouted then exceed the touched nets, the clock figures leave release 1.4's and more masks change.
+   - serious
+   - Every untouched net is held: in a session from release 1.4's DEF each one is made special with its shapes as special wires, only the touched nets are routed, and their wiring is spliced into release 1.4's DEF. The wiring of the clock nets and of every untouched net is compared with release 1.4's.
+   - sign-off's ``frozen`` and the goal on nets rerouted; ``make metal-wiring`` and its twin; the mask list; run R41
+ * - R2
+   - Three sign-offs side by side peak at 51 to 56 GB, over the 47 GB of a machine without swap.
+   - serious
+   - Sign-offs run two at a time, release 1.5 and release 1.4 first, and each one's peak memory is written to the release log.
+   - the release run R41, on the machine without swap, and its record
+ * - R3
+   - Release 1.4's own checks run unchanged fail on release 1.5: the reset-from-X check expects ID 0x5D02, and the floorplan check needs floorplan and placement files that a variant starting from the final database lacks.
+   - serious
+   - A checks patch of release 1.5 sets ID 0x5D03 and its twin still fails. The floorplan check reads release 1.4's floorplan and placement, which release 1.5 keeps.
+   - release 1.5's own checks with their twins in run R41
+ * - R4
+   - The spare census expects at least four ring_clk spare flops, and one is left after the change.
+   - serious
+   - The census reads the used spares from the patch's table and takes release 1.5's counts (ring_clk three used and at least one left, the other domains as release 1.4). Its twin puts a used spare's input back on its tie net.
+   - ``make spare-census`` and ``spare-census-bad`` on release 1.5
+ * - R5
+   - ID bit 0 from a spare inverter with its input on the tie net leaves a used spare tied, and serves nothing, because read-data bit 0 needs the address-0 decode anyway.
+   - minor
+   - The address-0 read decode is ORed into read-data bit 0, and no used spare keeps a tied input.
+   - sign-off's ``equiv`` and ``rtl``; the spare census of release 1.5
