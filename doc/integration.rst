@@ -21,8 +21,11 @@ of the release 1.1 RTL closed with core_clk at 909 ps. Release 1.3 is a
 lower-power layout of the 1.0 GHz grade with a clock gate at each SRAM clock
 pin (section 1.2). Release 1.4 lays out release 1.3's netlist anew with
 spare cells for metal-only changes (section 1.3), and it is the 1.0 GHz
-design of record from release 1.4 on. The 1.1 GHz grade stays release 1.2's
-layout, without the gates or the spares. All four layouts have the same
+design of record from release 1.4 on. Release 1.5 adds the REFUSAL register
+to release 1.4 from its spare cells, changing metal and via masks only
+(section 1.4), and is the 1.0 GHz design of record from then on. The 1.1
+GHz grade stays release 1.2's layout, without the gates or the spares. All
+five layouts have the same
 outline, pins and supply pins, so the chip's floorplan takes any of the
 abstracts unchanged. Every other file of a
 package belongs to its own layout, and a chip takes one package whole. The
@@ -227,6 +230,46 @@ netlist, as said above.
 The spare flops lengthen the scan chains (section 7). A metal-only change
 that uses a spare flop leaves it on its chain, or stitches it out and
 updates the chain table that the chip's test program reads.
+
+1.4 Release 1.5
+---------------
+
+Release 1.5 is release 1.4 with one more register, made from release 1.4's
+spare cells and new wires alone, so that only metal and via masks change
+and the 1.0 GHz design of record moves to it. For software, the ID reads
+0x5D03, and REFUSAL at address 0x06 (RW1C) records why a frame was refused:
+bit 0 BUSY, bit 1 RESET and bit 2 REQUEST (``doc/interface.rst``, sections
+3 and 4). Address 0x06 no longer returns ERROR, and 0x07 and above still
+do. For the chip, the base layers, outline, pins, supply pins, scan chains,
+clock trees, SDCs and port budgets are release 1.4's, and the timing views
+differ from release 1.4's only where the ring logic changed. The table says
+which files go with it.
+
+==================== ==============================================
+Item                 Release 1.5
+==================== ==============================================
+Package folder       ``build/flow/handoff_metal``
+Masks made again     V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6, from
+                     ``mask_list.tsv`` in the package. No device layer
+                     and no cell changes, and M1 keeps its mask.
+Spares used          ``spares_used.tsv`` in the package: 40 gates and
+                     three ring_clk flops in nine modules
+Timing models        from the release 1.5 layout, with release 1.4's
+                     reset-pin arcs and tables
+Abstract             equal to release 1.1's (``make abstract-compare``
+                     with ``NEW_LEF`` set, and its failing twin)
+Scan chains          release 1.4's (section 7); the three flops that
+                     hold REFUSAL stay on chain 11
+Sign-off             ``signoff/similaun_dpd_metal.toml``
+configuration
+==================== ==============================================
+
+Release 1.5's package is the same byte for byte each time it is written
+from the same commit: its GDS header dates and SPEF date are fixed and its
+lane report names no build folder. The earlier packages keep the bytes
+they were delivered with. One ring_clk spare flop is left for a later
+change, with all 180 core_clk and the four of each lane clock, and 1,688
+of the 1,728 spare gates (specification, section 8.2).
 
 2 Placement in the chip
 =======================
