@@ -91,7 +91,9 @@ puts "eco: $held nets held with $boxes shapes"
 # ============================================================================
 # Routing of the touched nets
 # ============================================================================
-set_routing_layers -signal M2-M7
+# The touched nets keep to M2 to M5, the layers that their old wiring
+# used, so that the M6 and V5 masks stay as made
+set_routing_layers -signal M2-M5
 global_route -critical_nets_percentage 0 -verbose
 detailed_route -no_timing -droute_end_iter 64 -output_drc [file rootname $::env(RESULT_DEF)]_drc.rpt -verbose 1
 
