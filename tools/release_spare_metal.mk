@@ -94,8 +94,10 @@ $(METAL_RESULTS)/6_1_fill.odb: $(METAL_WORK)/routed.def metal/def_splice.py
 	  > $(METAL_WORK)/spliced.tcl
 	$(LAYPNR_RUN) $(METAL_WORK)/spliced.tcl > $(METAL_WORK)/spliced.log 2>&1 || { tail -20 $(METAL_WORK)/spliced.log; exit 1; }
 	cp $(SPARE_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_final.sdc $(METAL_RESULTS)/
-	cp $(SPARE_RESULTS)/2_floorplan.odb $(SPARE_RESULTS)/2_floorplan.def $(SPARE_RESULTS)/3_place.def \
-	  $(SPARE_RESULTS)/4_cts.odb $(SPARE_RESULTS)/scan_chains.tsv $(SPARE_RESULTS)/spare_modules.tsv $(METAL_RESULTS)/
+	# release 1.4's floorplan, placement and clock tree stages, which
+	# release 1.5 keeps, for the checks that read them
+	cp $(SPARE_RESULTS)/2_floorplan.odb $(SPARE_RESULTS)/3_place.odb $(SPARE_RESULTS)/4_cts.odb \
+	  $(SPARE_RESULTS)/scan_chains.tsv $(SPARE_RESULTS)/spare_modules.tsv $(METAL_RESULTS)/
 	cp $(METAL_WORK)/spares_used.tsv $(METAL_WORK)/edits.nets $(METAL_RESULTS)/
 	mv $@.tmp $@
 	cat $(METAL_WORK)/patch_report.txt
@@ -128,6 +130,10 @@ metal:
 	$(MAKE) metal-final $(METAL_VARS)
 
 .PHONY: metal
+
+# Any other rule on release 1.5's folders: make metal-check-floorplan, say
+metal-%:
+	$(MAKE) $* $(METAL_VARS)
 
 # ============================================================================
 # Short bench run of release 1.5's own tests
