@@ -56,6 +56,21 @@ similaun_dpd_lp,setup_slack_ns,0.023106
 similaun_dpd_lp,synth_cells,52328
 similaun_dpd_lp,timed_endpoints,51792
 similaun_dpd_lp,wire_length_um,362665
+similaun_dpd_metal,bench_row_pair_cycles,602
+similaun_dpd_metal,cell_area_um2,10008.6
+similaun_dpd_metal,core_area_um2,30785.5
+similaun_dpd_metal,die_area_um2,31569.8
+similaun_dpd_metal,excepted_endpoints,560
+similaun_dpd_metal,exceptions,32
+similaun_dpd_metal,hold_slack_ns,0.01225
+similaun_dpd_metal,logic_power_mw,14.9335
+similaun_dpd_metal,max_delays_ns,1
+similaun_dpd_metal,period_ns,1
+similaun_dpd_metal,power_mw,44.4514
+similaun_dpd_metal,setup_slack_ns,0.02871
+similaun_dpd_metal,synth_cells,52020
+similaun_dpd_metal,timed_endpoints,52182
+similaun_dpd_metal,wire_length_um,372073
 similaun_dpd_spare,bench_row_pair_cycles,602
 similaun_dpd_spare,cell_area_um2,10008.6
 similaun_dpd_spare,core_area_um2,30785.5
