@@ -395,3 +395,40 @@ Static drop, VDD and VSS              0.53%, 0.71% (limit 3%)
 
 ``runs/release_1_4.rst`` has the layout runs, the spare census, the clocks,
 the reset-pin models and the power record.
+
+11 Release 1.5 metal-only change
+================================
+
+Release 1.5 is release 1.4's final layout with the REFUSAL register and ID
+0x5D03 made from its spare cells and new wires (``metal/``). Every cell,
+fill included, stays where release 1.4 put it, and so do the die, the core,
+the pins and every wire but those of the 77 touched nets. The picture shows
+the routed layout of the release run R43, with the unused spare cells in
+red and the 43 used ones in yellow, most of them in the modules beside the
+register ring at the south-west.
+
+.. image:: similaun_dpd_metal_layout.png
+   :width: 100%
+
+The touched nets are the 40 new nets, the tie nets of the used spares'
+rows, the nets that gain a load and the old data inputs that the read data
+bits and the refusal OR leave. They are routed on M2 to M5 in a session in
+which every other net is held as special wiring, so that the router can
+neither move a neighbour nor a clock trunk, and their wiring is spliced
+into release 1.4's DEF. The table gives release 1.5's figures that differ
+from release 1.4's, from the release run R43.
+
+===================================== ==============================
+Figure                                Value
+===================================== ==============================
+Spare cells used                      40 gates, 3 ring_clk flops
+Nets routed anew                      77 (40 new, 37 rewired)
+Untouched nets, clock nets            64,718 and 943, wiring equal to
+                                      release 1.4's
+Masks made again                      V1, M2, V2, M3, V3, M4, V4, M5
+Wire length                           372.1 mm
+Power at the workload                 44.45 mW, logic 14.93 mW
+===================================== ==============================
+
+``runs/release_1_5.rst`` has the runs, the spares used, the mask list and
+the wiring comparison.
