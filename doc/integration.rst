@@ -249,7 +249,7 @@ which files go with it.
 Item                 Release 1.5
 ==================== ==============================================
 Package folder       ``build/flow/handoff_metal``
-Masks made again     V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6, from
+Masks made again     V1, M2, V2, M3, V3, M4, V4 and M5, from
                      ``mask_list.tsv`` in the package. No device layer
                      and no cell changes, and M1 keeps its mask.
 Spares used          ``spares_used.tsv`` in the package: 40 gates and
