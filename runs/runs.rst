@@ -13,7 +13,9 @@ layout of its own of the release 1.1 RTL, synthesized at 909 ps, and its
 slack is at 909 ps. R27 and R28 lay out release 1.3, the release 1.1 RTL
 with a clock gate at each SRAM clock pin, synthesized at 1,000 ps. R31 to
 R34 and R36 to R38 lay out release 1.4, release 1.3's netlist with spare
-modules. Overflow counts the global router's overflowing gcell edges after
+modules. R39 to R43 change release 1.4's final layout into release 1.5 by
+connections and wires alone, with global routing on the touched nets only
+(no overflow figure). Overflow counts the global router's overflowing gcell edges after
 its extra iterations where a run reports it. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
@@ -163,6 +165,26 @@ R38 ``make release`` on          sign-off  +28.7   0       +12.3        0       
     hand-offs passed (grade's
     model miss as listed);
     release 1.4 closed
+R39 release 1.5 change on R38's  sign-off  +28.7   0       +12.3        --       0      17,443     release_1_5
+    release 1.4 layout, before
+    the bench patch: bench and
+    equiv failed
+R40 bench patch, reference with  sign-off  +28.7   0       +12.3        --       0      17,443     release_1_5
+    release 1.3's operator
+    choices: signed off; ten
+    masks, M6 among them
+R41 ``make release``, stopped    layouts   --      --      --           --       --     --         release_1_5
+    for the M2 to M5 routing
+R42 ``make release`` on ae9336e: layouts   --      --      --           --       --     --         release_1_5
+    stopped at release 1.5's
+    stage copies
+R43 ``make release`` on          sign-off  +28.7   0       +12.3        --       0      17,443     release_1_5
+    c8a5760 without swap:
+    all six signed off, own
+    checks and hand-offs
+    passed (grade's model miss
+    as listed); release 1.5
+    closed
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
