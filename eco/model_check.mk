@@ -34,13 +34,13 @@
 # reset pin's setup arcs. Every reset pin has one capture register per
 # clock, the first stage of its synchronizer (two for the lane resets, one
 # in the lane's domain and one in the ring's). With MODEL_RESET_ARCS=1
-# their reset pins are held on raw slack like every other pin: optimistic
-# by at most the group's tolerance, and pessimistic by at most the tolerance
-# plus that register's own clock arrival at the view's corner, which the
-# flat side reads from the reset path. The arcs put back that arrival as
-# the view measured it, so a model more pessimistic than this carries an
-# error besides the arrival. A reset pin whose paths end at more than one
-# register for a clock fails, because the bound is then not defined.
+# their reset pins are held on raw slack like every other pin, within the
+# group's tolerance on both sides. The arc already holds that register's
+# arrival, so a difference beyond the tolerance either way is an error of
+# the model. The report lists the arrival, which the flat side reads from
+# the reset path, but it widens no bound. A reset pin whose paths end at
+# more than one register for a clock fails, because its arc can then hold
+# the arrival of only one of them.
 #
 # Exceptions. The wrapper reads the same SDC, so every exception on ports or
 # clocks applies at the wrapper's ports as in the block (set_false_path
@@ -215,36 +215,59 @@ handoff-models-bad: $(HANDOFF_GATES)
 	@echo "handoff-models-bad: the check failed as expected"
 
 # ============================================================================
-# Failing twin of the reset arcs
+# Failing twins of the reset arcs
 # ============================================================================
-# For views written with RESET_ARCS=1: a copy of the package in which the
-# setup arcs of one reset pin in one view are put back as the view session
-# wrote them, the arrivals of its table taken off again. The check must
-# fail on that pin of that view and on nothing else.
-MODEL_RESET_BAD       = $(MODEL_CHECK_OUT)/broken_reset
-MODEL_RESET_BAD_VIEWS = $(MODEL_RESET_BAD)/package
-MODEL_RESET_BAD_RUN   = func_ss
-MODEL_RESET_BAD_PIN   = core_rst_n
-model_reset_bad_lib   = $(DESIGN)_$(MODEL_RESET_BAD_RUN).lib
-model_reset_bad_fault = ^FAIL handoff-models: $(MODEL_RESET_BAD_RUN) $(MODEL_RESET_BAD_PIN) input_setup
+# For views written with RESET_ARCS=1: two copies of the package, each with
+# the setup arcs of one reset pin in one view changed. The optimistic twin
+# takes the arrivals of the view's table off again, as the view session
+# wrote the arcs. The pessimistic twin adds MODEL_RESET_SHIFT (ps) to
+# every entry of the delivered arcs, which already carry the arrival. 10 ps
+# is four times the largest reset tolerance (2.3 ps) and less than the
+# smallest arrival (42 ps at FF), so a bound widened by the arrival would
+# pass it. Each twin must fail on every clock of its pin, on the side of its
+# fault, and on nothing else.
+MODEL_RESET_BAD             = $(MODEL_CHECK_OUT)/broken_reset
+MODEL_RESET_BAD_RUN         = func_ss
+MODEL_RESET_BAD_PIN         = core_rst_n
+MODEL_RESET_PESSIMISTIC     = $(MODEL_CHECK_OUT)/broken_reset_pessimistic
+MODEL_RESET_PESSIMISTIC_RUN = func_ff
+MODEL_RESET_PESSIMISTIC_PIN = orxa_rst_n
+MODEL_RESET_SHIFT           = 10
 
-handoff-models-reset-bad: $(HANDOFF_GATES)
+# $(1) twin folder, $(2) run, $(3) pin, $(4) side of the fault, $(5) options of scripts/reset_arcs.py
+define model_reset_twin
 	@test -s $(HANDOFF)/manifest.txt || { echo "FAIL $@: no hand-off in $(HANDOFF), run make handoff"; exit 1; }
 	@test -n "$(model_reset_arcs)" || { echo "FAIL $@: MODEL_RESET_ARCS is not 1"; exit 1; }
 	$(call model_reset_views,$@,$(HANDOFF))
-	rm -rf $(MODEL_RESET_BAD) && mkdir -p $(MODEL_RESET_BAD_VIEWS) $(MODEL_RESET_BAD)/flat
-	ln -s $(abspath $(HANDOFF))/* $(MODEL_RESET_BAD_VIEWS)/
-	rm $(MODEL_RESET_BAD_VIEWS)/$(model_reset_bad_lib)
-	python3 scripts/reset_arcs.py $(HANDOFF)/$(model_reset_bad_lib) $(MODEL_RESET_BAD_VIEWS)/$(model_reset_bad_lib) \
-	  $(call model_reset_table,$(HANDOFF),$(MODEL_RESET_BAD_RUN)) --pins '^$(MODEL_RESET_BAD_PIN)$$' --subtract
-	$(call model_twin_runs,$(MODEL_RESET_BAD),$(MODEL_RESET_BAD_VIEWS))
-	if $(call model_report,$(MODEL_RESET_BAD),$(MODEL_RESET_BAD_VIEWS),$(MODEL_RESET_BAD)/report.txt) > $(MODEL_RESET_BAD)/check.out 2>&1; then \
+	rm -rf $(1) && mkdir -p $(1)/package $(1)/flat
+	ln -s $(abspath $(HANDOFF))/* $(1)/package/
+	rm $(1)/package/$(DESIGN)_$(2).lib
+	python3 scripts/reset_arcs.py $(HANDOFF)/$(DESIGN)_$(2).lib $(1)/package/$(DESIGN)_$(2).lib \
+	  $(call model_reset_table,$(HANDOFF),$(2)) --pins '^$(3)$$' $(5)
+	$(call model_twin_runs,$(1),$(1)/package)
+	if $(call model_report,$(1),$(1)/package,$(1)/report.txt) > $(1)/check.out 2>&1; then \
 	  echo "$@: the check passed a broken package"; exit 1; fi
-	@echo "$@: failures:"; grep "^FAIL" $(MODEL_RESET_BAD)/check.out | sed 's/^/  /'
-	grep -q "$(model_reset_bad_fault) " $(MODEL_RESET_BAD)/check.out \
-	  || { echo "$@: no failure of $(MODEL_RESET_BAD_PIN) in $(MODEL_RESET_BAD_RUN)"; exit 1; }
-	if grep "^FAIL" $(MODEL_RESET_BAD)/check.out | grep -vE "$(model_reset_bad_fault) " | grep -vE "$(model_listed_re)"; then \
+	@echo "$@: failures:"; grep "^FAIL" $(1)/check.out | sed 's/^/  /'
+	clocks=$$(awk -F'\t' '$$1 == "$(3)" { print $$2 }' $(call model_reset_table,$(HANDOFF),$(2))); \
+	test -n "$$clocks" || { echo "$@: no clock of $(3) in $(notdir $(call model_reset_table,$(HANDOFF),$(2)))"; exit 1; }; \
+	for clock in $$clocks; do \
+	  grep -qE "^FAIL handoff-models: $(2) $(3) input_setup $$clock: .*, model $(4)" $(1)/check.out \
+	    || { echo "$@: no $(4) failure of $(3) to $$clock in $(2)"; exit 1; }; \
+	done
+	if grep "^FAIL" $(1)/check.out | grep -vE "^FAIL handoff-models: $(2) $(3) input_setup " | grep -vE "$(model_listed_re)"; then \
 	  echo "$@: another group or view failed"; exit 1; fi
 	@echo "$@: the check failed as expected"
+endef
 
-.PHONY: handoff-models handoff-models-bad handoff-models-reset-bad
+handoff-models-reset-bad: $(HANDOFF_GATES)
+	$(call model_reset_twin,$(MODEL_RESET_BAD),$(MODEL_RESET_BAD_RUN),$(MODEL_RESET_BAD_PIN),optimistic,--subtract)
+
+handoff-models-reset-pessimistic-bad: $(HANDOFF_GATES)
+	$(call model_reset_twin,$(MODEL_RESET_PESSIMISTIC),$(MODEL_RESET_PESSIMISTIC_RUN),$(MODEL_RESET_PESSIMISTIC_PIN),pessimistic,--shift $(MODEL_RESET_SHIFT))
+
+# Both twins, one after the other
+handoff-models-reset-twins:
+	$(MODEL_MAKE) handoff-models-reset-bad
+	$(MODEL_MAKE) handoff-models-reset-pessimistic-bad
+
+.PHONY: handoff-models handoff-models-bad handoff-models-reset-bad handoff-models-reset-pessimistic-bad handoff-models-reset-twins

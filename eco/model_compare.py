@@ -300,9 +300,9 @@ def compare(args):
                     continue
                 ignored = f_row['ignored'] == '1' or m_row['ignored'] == '1'
                 tolerance = base + wire.get(group, 0.0)
-                # Views whose reset arcs carry the capture clock's insertion are held on raw slack. What
-                # the arcs put back is the clock's arrival at the pin's one capture register, so the
-                # model may read less slack than flat by at most that arrival, and never more.
+                # Views whose reset arcs carry the capture clock's insertion are held on raw slack, to the
+                # same tolerance on both sides. The arcs hold the arrival at exactly one capture register
+                # per clock, so a second register for a clock leaves the flat figure without a counterpart.
                 arrival = None
                 if ignored and args.reset_arcs:
                     registers = [name for name in f_row.get('registers', '-').split(',') if name != '-']
@@ -318,30 +318,29 @@ def compare(args):
                     f_figure = float(f_row['figure'])
                     m_figure = float(m_row['figure'])
                 diff = m_figure - f_figure
-                below = tolerance + (arrival or 0.0)
                 compared += 1
-                verdict = 'ok' if -below <= diff <= tolerance else 'FAIL'
+                verdict = 'ok' if abs(diff) <= tolerance else 'FAIL'
+                side = 'optimistic' if diff > 0 else 'pessimistic'
                 if abs(diff) > abs(worst[0]):
                     worst = (diff, f'{group} {kind} {clock}')
-                share = diff / tolerance if diff > 0 else -diff / below
+                share = abs(diff) / tolerance
                 if share > tightest[0]:
                     tightest = (share, f'{group} {kind} {clock}')
                 matrix.setdefault((kind, group, clock), {})[view] = diff
                 note = ''
                 if arrival is not None:
-                    note = f'  raw slack, pessimistic by up to {below:.3f} ({arrival:.3f} arrival at {registers[0]})'
-                    resets.append((view, group, clock, registers[0], arrival, diff, tolerance, below, verdict))
+                    note = f'  raw slack, {arrival:.3f} arrival at {registers[0]}'
+                    resets.append((view, group, clock, f_figure, m_figure, arrival, diff, tolerance, verdict, registers[0]))
                 elif ignored:
                     note = (f'  latency put back: raw slack {float(f_row["slack"]):.3f} flat, '
                             f'{float(m_row["slack"]):.3f} model')
                 lines.append(f'{view:9s} {group:15s} {kind:12s} {clock:9s} {f_figure:10.3f} {m_figure:10.3f} '
                              f'{diff:8.3f} {tolerance:7.3f}  {verdict:7s} {f_row["port"]} / {m_row["port"]}{note}')
                 if verdict == 'FAIL':
-                    bound = f'{tolerance:.3f} ps'
-                    if diff < 0 and arrival is not None:
-                        bound = f'{below:.3f} ps (tolerance and the {arrival:.3f} ps arrival of {clock} at {registers[0]})'
-                    failures.append(f'FAIL handoff-models: {view} {group} {kind} {clock}: model {m_figure:.3f} ps, '
-                                    f'flat {f_figure:.3f} ps, {diff:+.3f} ps beyond {bound}')
+                    what = 'raw slack model' if arrival is not None else 'model'
+                    failures.append(f'FAIL handoff-models: {view} {group} {kind} {clock}: {what} {m_figure:.3f} ps, '
+                                    f'flat {f_figure:.3f} ps, {diff:+.3f} ps beyond {tolerance:.3f} ps, model {side}'
+                                    + (f' ({arrival:.3f} ps arrival at {registers[0]})' if arrival is not None else ''))
         if compared == 0:
             failures.append(f'FAIL handoff-models: {view}: no group compared')
         summary.append((view, (worst, tightest), 'compared', compared))
@@ -367,9 +366,9 @@ def compare(args):
               '    from the delivered SPEF (0 without wire resistance, where the lumped net is exact).',
               'diff = model - flat: positive where the model is optimistic.']
     if args.reset_arcs:
-        report += ['Reset pins: optimistic by at most the tolerance, pessimistic by at most the tolerance plus the',
-                   '  capture clock\'s early arrival at the pin\'s one capture register (its insertion to that',
-                   '  register\'s clock pin), flat at the view\'s corner.']
+        report += ['Reset pins: within the tolerance on both sides, like every other group. Their setup arcs',
+                   '  already carry the capture clock\'s early arrival at the pin\'s one capture register per clock,',
+                   '  which is listed for reference and widens no bound.']
     report += ['', header, '-' * len(header)]
     report += lines
     report += ['', 'Difference model - flat per group and view, ps:',
@@ -379,12 +378,12 @@ def compare(args):
         report.append(f'{kind:12s} {group:15s} {clock:9s}'
                       + ''.join(f' {row[view]:9.3f}' if view in row else f' {"-":>9s}' for view in views))
     if resets:
-        report += ['', 'Reset pins, model - flat on raw slack against the bounds, ps:',
-                   f'{"view":9s} {"pin":12s} {"clock":9s} {"arrival":>8s} {"diff":>8s} {"bound":>19s}  '
-                   f'{"verdict":7s} capture register']
-        for view, group, clock, register, arrival, diff, tolerance, below, verdict in resets:
-            report.append(f'{view:9s} {group:12s} {clock:9s} {arrival:8.3f} {diff:8.3f} '
-                          f'{f"-{below:.3f} .. +{tolerance:.3f}":>19s}  {verdict:7s} {register}')
+        report += ['', 'Reset pins on raw slack, |model - flat| against the tolerance, ps:',
+                   f'{"view":9s} {"pin":12s} {"clock":9s} {"flat":>9s} {"model":>9s} {"arrival":>8s} {"diff":>8s} '
+                   f'{"tol":>6s}  {"verdict":7s} capture register']
+        for view, group, clock, f_slack, m_slack, arrival, diff, tolerance, verdict, register in resets:
+            report.append(f'{view:9s} {group:12s} {clock:9s} {f_slack:9.3f} {m_slack:9.3f} {arrival:8.3f} {diff:8.3f} '
+                          f'{tolerance:6.3f}  {verdict:7s} {register}')
     report += ['', 'Worst difference per view, and the figure nearest its tolerance:']
     for view, figures, what, count in summary:
         if figures is None:

@@ -28,9 +28,10 @@
 # path the compared figure is therefore slack plus the target clock delay
 # on both sides (the latency put back the same way on each), and both raw
 # slacks are listed as well. Views written with RESET_ARCS=1 carry that
-# insertion in their reset arcs and are compared on raw slack; for them the
-# flat side also names the capture register of each reset path, whose clock
-# arrival (the latency column) bounds the model's pessimism.
+# insertion in their reset arcs and are compared on raw slack within the
+# group's tolerance on both sides; for them the flat side also names the
+# capture register of each reset path and its clock arrival (the latency
+# column), which the arcs already hold.
 #
 # Environment: SIDE, LIBS, SDC, VIEW, OUT, and
 #   flat : NETLIST, SPEF, DESIGN

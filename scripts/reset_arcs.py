@@ -69,7 +69,9 @@ def main():
     parser.add_argument('target')
     parser.add_argument('table', help='capture clock arrivals per reset pin and clock')
     parser.add_argument('--pins', nargs='+', default=['.'], help='regular expressions of the pins to change')
-    parser.add_argument('--subtract', action='store_true', help='take the arrivals off again')
+    change = parser.add_mutually_exclusive_group()
+    change.add_argument('--subtract', action='store_true', help='take the arrivals off again')
+    change.add_argument('--shift', type=float, help='add this many ps to every entry instead of the arrivals')
     args = parser.parse_args()
 
     arcs = read_table(args.table)
@@ -136,6 +138,8 @@ def main():
                         added = [interpolate(slews, arrivals, table['index_1'][row])] * len(table['index_2'])
                     else:
                         added = [interpolate(slews, arrivals, slew) for slew in table['index_1']]
+                    if args.shift is not None:
+                        added = [args.shift] * len(added)
                     numbers = [float(number) for number in NUMBER.findall(quoted)]
                     if len(numbers) != len(added):
                         sys.exit(f'reset_arcs: {args.source}: row {row} of a setup table of {pin} '
