@@ -68,6 +68,12 @@ if {$fixed_outline} { dict set limits utilization_max $::env(UTILIZATION_MAX) }
 # Release 1.3 keeps the base's band at the floorplan in its fixed outline
 set floorplan_band [expr {[info exists ::env(UTILIZATION_BAND)] && $::env(UTILIZATION_BAND) eq "1"}]
 
+# An outline sized from its area goal states its own figure at the
+# floorplan, which takes the place of the base's 54%
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) ne ""} {
+    dict set limits utilization $::env(UTILIZATION_TARGET)
+}
+
 proc setting {key} {
     if {![dict exists $::settings $key]} { return "" }
     dict get $::settings $key

@@ -1,0 +1,32 @@
+# ============================================================================
+# config_compact.mk : flow settings of release 1.6, the compact outline
+# ============================================================================
+# Release 1.5's netlist with release 1.4's spare modules and lane buffer
+# chains, in an outline a fifth smaller than release 1.1's. Everything else
+# is release 1.4's (config_spare.mk).
+
+include $(dir $(DESIGN_CONFIG))config_spare.mk
+
+# ============================================================================
+# Outline
+# ============================================================================
+# The die follows from the area goal of at most 25,255 um2 at 1.6:1, long
+# side east-west. With the 1.08 um margin, the core's height is a whole
+# number of 0.27 um rows and its top edge lies on an M4 track (12 nm above
+# a multiple of 48 nm), which holds for a multiple of eight rows above the
+# bottom margin: 456 rows give a 123.12 um core and a 125.28 um die. The
+# width at 1.6:1 is then 200.448 um, a core of 3,672 sites of 0.054 um.
+# Die 25,112.1 um2, 79.5% of release 1.1's 31,569.8 um2.
+export DIE_AREA              = 0 0 200.448 125.280
+export CORE_AREA             = 1.080 1.080 199.368 124.200
+
+# ============================================================================
+# Placement
+# ============================================================================
+# The placed cells fill about two thirds of the rows outside the macro
+# halos, against under half in release 1.1's outline, so the target
+# density rises with them. At 0.72 the placer packed the R banks' read
+# multiplexers into the top of the third bank channel, and global routing
+# kept one M6 edge over the bank beside it a track short; 0.70 (the
+# placer's least feasible density is 0.63) spreads them and routes clean.
+export PLACE_DENSITY         = 0.70
