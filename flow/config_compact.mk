@@ -30,3 +30,20 @@ export CORE_AREA             = 1.080 1.080 199.368 124.200
 # kept one M6 edge over the bank beside it a track short; 0.70 (the
 # placer's least feasible density is 0.63) spreads them and routes clean.
 export PLACE_DENSITY         = 0.70
+
+# Full adders and the wide AND-OR gates of the multipliers bring five to
+# seven pins on a few sites. At 0.70 alone they packed to 78% in the south
+# band's centre, where M2 ran a track short; a free site either side of each
+# keeps them apart.
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/place_padding.tcl
+export PLACE_PAD_MASTERS     = FAx1_ASAP7_75t_* AO222x2_ASAP7_75t_* OA222x2_ASAP7_75t_*
+
+# ============================================================================
+# Spare modules
+# ============================================================================
+# Lane B's flops, lane A's and the ring's all sit in the southwest corner of
+# the smaller outline, where six lattice modules serve the three domains.
+# Taken in the order of release 1.4, lane A and the ring left lane B a
+# second module 42 um away. Lane B chooses first: lane A and the ring each
+# keep a free module within 26 um of their flops.
+export SPARE_DOMAINS         = orxb_clk:2 orxa_clk:2 ring_clk:2
