@@ -15,7 +15,7 @@ COMPACT_CHECKS   = $(BUILD_ROOT)/checks_compact
 COMPACT_BENCH    = $(BUILD_ROOT)/compact_bench
 COMPACT_RESULTS  = $(FLOW_BUILD)/results/asap7/$(DESIGN)/compact
 COMPACT_REPORTS  = $(FLOW_BUILD)/reports/asap7/$(DESIGN)/compact
-COMPACT_STAGE_FILES = flow/config_spare.mk $(SPARE_STAGE_FILES)
+COMPACT_STAGE_FILES = flow/config_spare.mk flow/place_padding.tcl $(SPARE_STAGE_FILES)
 
 # Utilization (cells with scan twins, taps and macros over the core) at the
 # floorplan as the specification states it (section 13.1), and the bound
@@ -23,8 +23,8 @@ COMPACT_STAGE_FILES = flow/config_spare.mk $(SPARE_STAGE_FILES)
 COMPACT_UTILIZATION     = 68.15
 COMPACT_UTILIZATION_MAX = 72.15
 
-# Spare flops per clock: two per module, six modules on the other clocks
-COMPACT_CLOCK_FLOPS = core_clk:0 ring_clk:4 orxa_clk:4 orxb_clk:4
+# Spare flops per clock: 84 modules of two, six of them on the other clocks
+COMPACT_CLOCK_FLOPS = core_clk:156 ring_clk:4 orxa_clk:4 orxb_clk:4
 
 COMPACT_VARS     = FLOW_VARIANT=compact FLOW_CONFIG=$(COMPACT_FLOW) SDC_DIR=constraints \
                    SYNTH_NETLIST=$(METAL_SYNTH) CHECKS=$(COMPACT_CHECKS) \
