@@ -35,6 +35,8 @@ help:
 	@echo "doc-picture-grade  the same image from the 1.1 GHz grade's layout"
 	@echo "doc-picture-lp     the same image from the release 1.3 layout"
 	@echo "doc-picture-spare  the same image from the release 1.4 layout, spare modules marked"
+	@echo "doc-picture-metal  the same image from the release 1.5 layout, used spares marked"
+	@echo "doc-picture-compact  the same image from the release 1.6 layout, spare modules marked"
 	@echo "eco                release 1.1: the logic change on the base layout, to its final DEF and GDS"
 	@echo "grade              release 1.2: the 1.1 GHz grade's layout of the release 1.1 RTL, to GDS"
 	@echo "grade-start        release 1.2: setup misses of the release 1.1 layout under the 909 ps constraints"
@@ -43,12 +45,18 @@ help:
 	@echo "lp-TARGET          any target above on release 1.3's folders (lp-clock-report, say)"
 	@echo "spare              release 1.4: release 1.3's netlist laid out with spare modules, to GDS"
 	@echo "spare-TARGET       any target above on release 1.4's folders (spare-clock-report, say)"
-	@echo "signoff            rebuild the base, release 1.1, the grade, release 1.3 and release 1.4 from nothing, and sign off all five"
+	@echo "metal              release 1.5: release 1.4's final layout changed by metal alone, to GDS"
+	@echo "metal-TARGET       any target above on release 1.5's folders (metal-clock-report, say)"
+	@echo "compact            release 1.6: release 1.5's netlist laid out in the compact outline, to GDS"
+	@echo "compact-TARGET     any target above on release 1.6's folders (compact-check-floorplan, say)"
+	@echo "signoff-all        rebuild all seven layouts from nothing, and sign off each of them"
 	@echo "signoff-quick      slack and electrical limits of the layout as built"
-	@echo "release            clean rebuild of all five, sign-off (release bars on all but the base), own checks and hand-offs"
+	@echo "release            clean rebuild of all seven; sign-off of the base, releases 1.5 and 1.6 and the grade, own checks"
+	@echo "                   and hand-offs; releases 1.1, 1.3 and 1.4 held to run R43's files by SHA-256"
 	@echo "worst-paths        worst endpoints and bounds on sign-off's parasitics, for the run record"
 	@echo "check-floorplan    floorplan and scan targets on the layout"
 	@echo "check-floorplan-bad  the same check on a broken copy, which must fail"
+	@echo "check-floorplan-utilization-bad  the check on a core cut by a quarter, which must fail on utilization"
 	@echo "ci-flow            flow to placement with its checks"
 
 # Tool commands and their rules; each group adds its own include file
@@ -57,6 +65,8 @@ include eco/model_check.mk
 include scripts/spare_census.mk
 include scripts/mask_list.mk
 include metal/metal_checks.mk
+include scripts/handoff_checks.mk
+include scripts/release_hashes.mk
 
 # ============================================================================
 # Synthesis
@@ -111,6 +121,10 @@ doc-picture-metal:
 	$(MAKE) doc-picture $(METAL_VARS) DOC_PICTURE=doc/$(DESIGN)_metal_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (release 1.5)' \
 	  PICTURE_MARK=$(SPARE_PREFIX_NAME) PICTURE_MARK_USED=$(METAL_RESULTS)/spares_used.tsv
 
+doc-picture-compact:
+	$(MAKE) doc-picture $(COMPACT_VARS) DOC_PICTURE=doc/$(DESIGN)_compact_layout.png LAYOUT_RUN='$(LAYOUT_RUN) (release 1.6)' \
+	  PICTURE_MARK=$(SPARE_PREFIX_NAME)
+
 $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	@mkdir -p $(REPORTS)
 	QT_QPA_PLATFORM=offscreen LEFS='$(LAYOUT_LEFS)' DEF=$< IMAGE=$@ WIDTH=$(PICTURE_WIDTH) ROUTING=$(or $(PICTURE_ROUTING),0) \
@@ -140,6 +154,23 @@ check-floorplan-bad: $(RESULTS)/3_place.def
 	done
 	@echo "check-floorplan-bad: the check failed as expected"
 
+# Copies of the floorplan and the placed design whose core has lost its
+# northern quarter of rows: the same cells over a smaller core must fail
+# the utilization check at both stages
+BAD_UTILIZATION = $(FLOW_BUILD)/check_bad/utilization_$(FLOW_VARIANT)
+
+check-floorplan-utilization-bad: $(RESULTS)/2_floorplan.def $(RESULTS)/3_place.def
+	@mkdir -p $(BAD_UTILIZATION)
+	for stage in floorplan placed; do \
+	  def=$$([ $$stage = floorplan ] && echo $(RESULTS)/2_floorplan.def || echo $(RESULTS)/3_place.def); \
+	  python3 scripts/break_targets.py floorplan $$def $(BAD_UTILIZATION)/$$stage.def; \
+	  if CHECK_DEF=$(BAD_UTILIZATION)/$$stage.def CHECK_STAGE=$$stage $(CHECK_FLOORPLAN) > $(BAD_UTILIZATION)/$$stage.log 2>&1; then \
+	    echo "check-floorplan-utilization-bad: the check passed a cut core at the $$stage stage"; exit 1; fi; \
+	  grep "FAIL utilization" $(BAD_UTILIZATION)/$$stage.log \
+	    || { echo "check-floorplan-utilization-bad: no utilization failure at the $$stage stage"; exit 1; }; \
+	done
+	@echo "check-floorplan-utilization-bad: the check failed as expected"
+
 # ============================================================================
 # Continuous integration: synthesis to placement with its checks
 # ============================================================================
@@ -161,7 +192,7 @@ ci-flow:
 	$(MAKE) flow-checks-bad check-floorplan-bad equiv-bad
 
 .PHONY: help synth floorplan place cts route final picture picture-final doc-picture doc-picture-eco doc-picture-grade doc-picture-lp doc-picture-metal \
-        doc-picture-spare check-floorplan check-floorplan-bad ci-flow
+        doc-picture-spare doc-picture-compact check-floorplan check-floorplan-bad check-floorplan-utilization-bad ci-flow
 
 # ============================================================================
 # Release 1.1 change
@@ -184,8 +215,8 @@ eco: eco-final
 # ============================================================================
 # The whole sign-off of every configuration on layouts rebuilt from nothing:
 # the build folders are emptied first, so that no result of an earlier run
-# stands in. The six are signed off two at a time once their layouts exist,
-# release 1.5 and release 1.4 first: a sign-off holds up to about 18 GB
+# stands in. The seven are signed off two at a time once their layouts
+# exist, releases 1.6 and 1.5 first: a sign-off holds up to about 18 GB
 # with its tool runs, and three side by side needed swap on a 47 GB
 # machine in the release runs R36 to R38.
 # signoff-quick judges slack and electrical limits of a layout as it is.
@@ -198,18 +229,26 @@ GRADE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_grade
 LP_SIGNOFF_OUT  = $(BUILD_ROOT)/signoff_lp
 SPARE_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_spare
 METAL_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_metal
+COMPACT_SIGNOFF_OUT = $(BUILD_ROOT)/signoff_compact
 SIGNOFF_FLAGS   =
 
-signoff:
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(METAL_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
-	  $(LP_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(SPARE_BENCH) $(METAL_BENCH)
+# Every layout's folders, emptied by signoff-all and the release
+ALL_BUILDS      = $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(METAL_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
+                  $(LP_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(COMPACT_CHECKS) $(SPARE_BENCH) $(METAL_BENCH) $(COMPACT_BENCH)
+
+all-layouts:
 	$(MAKE) final
 	$(MAKE) eco-final
 	$(MAKE) grade
 	$(MAKE) lp
 	$(MAKE) spare
 	$(MAKE) metal
-	$(MAKE) -j $(SIGNOFF_SIDE) signoff-metal signoff-spare signoff-lp signoff-eco signoff-grade signoff-base
+	$(MAKE) compact
+
+signoff-all:
+	rm -rf $(ALL_BUILDS)
+	$(MAKE) all-layouts
+	$(MAKE) -j $(SIGNOFF_SIDE) signoff-compact signoff-metal signoff-spare signoff-lp signoff-eco signoff-grade signoff-base
 
 signoff-base:
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
@@ -265,6 +304,15 @@ signoff-metal:
 	$(MAKE) own-checks $(METAL_VARS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT) OWN_CHECKS='$(METAL_OWN_CHECKS)'
 	$(MAKE) worst-paths $(METAL_VARS) SIGNOFF_OUT=$(METAL_SIGNOFF_OUT)
 
+signoff-compact:
+	$(MAKE) metal-design metal-synth
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > $(COMPACT_SIGNOFF_OUT).log 2>&1 || { tail -40 $(COMPACT_SIGNOFF_OUT).log; exit 1; }
+	tail -40 $(COMPACT_SIGNOFF_OUT).log
+	$(MAKE) clock-report $(COMPACT_VARS) CLOCK_SPEF_DIR=$(COMPACT_SIGNOFF_OUT)/parasitics
+	$(MAKE) own-checks $(COMPACT_VARS) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) OWN_CHECKS='$(COMPACT_OWN_CHECKS)'
+	$(MAKE) worst-paths $(COMPACT_VARS) SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT)
+
 signoff-quick: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
 	signoff run signoff/$(DESIGN).toml -D layout=$(RESULTS) -j $(SIGNOFF_JOBS) \
 	  --only slack,electrical --out $(BUILD_ROOT)/signoff_quick
@@ -284,21 +332,29 @@ spare-signoff-quick: $(SPARE_RESULTS)/6_final.gds $(LP_DESIGN)
 metal-signoff-quick: $(METAL_RESULTS)/6_final.gds $(METAL_DESIGN)
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --only frozen,goals,slack,electrical --out $(BUILD_ROOT)/signoff_metal_quick
 
-.PHONY: signoff signoff-base signoff-eco signoff-grade signoff-lp signoff-spare signoff-quick eco-signoff-quick grade-signoff-quick \
-        lp-signoff-quick spare-signoff-quick signoff-metal metal-signoff-quick
+compact-signoff-quick: $(COMPACT_RESULTS)/6_final.gds
+	$(MAKE) metal-design metal-synth
+	signoff run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) --only goals,slack,electrical --out $(BUILD_ROOT)/signoff_compact_quick
+
+.PHONY: all-layouts signoff-all signoff-base signoff-eco signoff-grade signoff-lp signoff-spare signoff-quick eco-signoff-quick \
+        grade-signoff-quick lp-signoff-quick spare-signoff-quick signoff-metal metal-signoff-quick signoff-compact compact-signoff-quick
 
 # ============================================================================
 # Release
 # ============================================================================
-# The release run: from a clean checkout and an emptied build, the six
-# layouts to GDS, then two at a time, release 1.5 and release 1.4 first,
-# the sign-offs of release 1.5, release 1.4, release 1.3, release 1.1 and
-# the grade with the release bars and the base's, each with the clock
-# report, the own checks (lane report included) and the worst-path report,
-# and each sign-off's peak memory. The hand-off views come from the five
-# releases' layouts, with their read check and their comparison with flat
-# timing, and the abstracts of the grade, release 1.3, release 1.4 and
-# release 1.5 are compared with release 1.1's. Any failure or missing file
+# The release run: from a clean checkout and an emptied build, the seven
+# layouts to GDS. The final DEF, GDS and netlist of releases 1.1, 1.3 and
+# 1.4 must equal the files that run R43 signed off (runs/release_files.tsv),
+# whose sign-off stands while the sign-off command, the kit and their
+# sign-off configurations and constraints are R43's too. The base, release
+# 1.5, the grade and release 1.6 are then signed off two at a time, releases
+# 1.6 and 1.5 first, each with the clock report, the own checks (lane
+# report included), the worst-path report and its peak memory; on a tool,
+# kit or configuration difference all seven are. The hand-off views of
+# releases 1.6 and 1.5 and of the grade are written from their layouts with
+# their read check and their comparison with flat timing, release 1.6's
+# pins are held to release 1.5's abstract, and its chain table in the
+# integration notes to its scan flush check's. Any failure or missing file
 # stops it.
 RELEASE_OUT     = $(BUILD_ROOT)/signoff_release_base
 ECO_RELEASE_OUT = $(BUILD_ROOT)/signoff_release
@@ -306,66 +362,71 @@ GRADE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_1100
 LP_RELEASE_OUT  = $(BUILD_ROOT)/signoff_release_lp
 SPARE_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_spare
 METAL_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_metal
+COMPACT_RELEASE_OUT = $(BUILD_ROOT)/signoff_release_compact
 RELEASE_LOG     = $(BUILD_ROOT)/release.txt
 RELEASE_SIDE    = $(SIGNOFF_SIDE)
 PEAK_MEMORY     = python3 scripts/peak_memory.py
 
+# Files whose change since R43 voids the sign-off of releases 1.1, 1.3 and
+# 1.4 that R43 made
+R43_COMMIT      = $(shell sed -n 's/^source\tcommit\t\([0-9a-f]*\).*/\1/p' $(RELEASE_HASHES_TABLE))
+R43_SIGNOFF_FILES = signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_lp.toml signoff/$(DESIGN)_lp.limits.toml \
+                  signoff/$(DESIGN)_spare.toml signoff/$(DESIGN)_spare.limits.toml signoff/$(DESIGN).limits.toml \
+                  constraints design.json
+
+# Sign-offs of a release run: four, or all seven when R43's no longer stand
+RELEASE_SIGNOFFS = release-compact release-metal release-grade release-base
+RELEASE_SIGNOFFS_ALL = release-compact release-metal release-spare release-lp release-eco release-grade release-base
+
 release:
 	@test -z "$$(git status --porcelain)" || { git status --short; echo "FAIL release: the checkout is not clean"; exit 1; }
-	rm -rf $(FLOW_BUILD) $(ECO_BUILD) $(GRADE_BUILD) $(LP_BUILD) $(METAL_BUILD) $(CHECKS) $(ECO_CHECKS) $(GRADE_CHECKS) \
-	  $(LP_CHECKS) $(SPARE_CHECKS) $(METAL_CHECKS) $(SPARE_BENCH) $(METAL_BENCH) $(RELEASE_OUT) $(ECO_RELEASE_OUT) \
-	  $(GRADE_RELEASE_OUT) $(LP_RELEASE_OUT) $(SPARE_RELEASE_OUT) $(METAL_RELEASE_OUT)
+	rm -rf $(ALL_BUILDS) $(RELEASE_OUT) $(ECO_RELEASE_OUT) $(GRADE_RELEASE_OUT) $(LP_RELEASE_OUT) $(SPARE_RELEASE_OUT) \
+	  $(METAL_RELEASE_OUT) $(COMPACT_RELEASE_OUT) $(RELEASE_HASHES_OUT) $(RELEASE_HASHES_SIGNOFF) $(RELEASE_HASHES_BAD)
 	@mkdir -p $(BUILD_ROOT)
 	echo "release of commit $$(git rev-parse --short HEAD), started $$(date -u '+%Y-%m-%d %H:%M UTC')" > $(RELEASE_LOG)
-	$(MAKE) final
-	$(MAKE) eco-final
-	$(MAKE) grade
-	$(MAKE) lp
-	$(MAKE) spare
-	$(MAKE) metal
-	$(MAKE) -j $(RELEASE_SIDE) release-metal release-spare release-lp release-eco release-grade release-base
-	$(MAKE) -j 2 release-handoff-metal release-handoff-spare
-	$(MAKE) -j 2 release-handoff-eco release-handoff-grade
-	$(MAKE) release-handoff-lp
-	$(MAKE) abstract-compare abstract-compare-bad
-	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(LP_LEF) ABSTRACT_DIR=$(LP_CHECKS)/abstract
-	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(SPARE_LEF) ABSTRACT_DIR=$(SPARE_CHECKS)/abstract
-	$(MAKE) abstract-compare abstract-compare-bad NEW_LEF=$(METAL_LEF) ABSTRACT_DIR=$(METAL_CHECKS)/abstract
+	$(MAKE) all-layouts
+	$(MAKE) release-hashes
+	$(MAKE) release-hashes-bad 2>&1 | tee $(BUILD_ROOT)/release_hashes_bad.out
+	git diff --quiet $(R43_COMMIT) HEAD -- $(R43_SIGNOFF_FILES) \
+	  || { echo "sign-off configurations or constraints changed since $(R43_COMMIT)" | tee -a $(RELEASE_HASHES_SIGNOFF); }
+	if test -e $(RELEASE_HASHES_SIGNOFF); then \
+	  echo "R43's sign-off of releases 1.1, 1.3 and 1.4 does not stand: all seven are signed off"; \
+	  $(MAKE) -j $(RELEASE_SIDE) $(RELEASE_SIGNOFFS_ALL); \
+	else \
+	  $(MAKE) -j $(RELEASE_SIDE) $(RELEASE_SIGNOFFS); \
+	fi
+	$(MAKE) -j 2 release-handoff-compact release-handoff-metal
+	$(MAKE) release-handoff-grade
+	echo "releases 1.1, 1.3 and 1.4 against R43's files (runs/release_files.tsv):" >> $(RELEASE_LOG)
+	cat $(RELEASE_HASHES_OUT) >> $(RELEASE_LOG)
+	grep "^release-hashes-bad" $(BUILD_ROOT)/release_hashes_bad.out >> $(RELEASE_LOG)
+	if test -e $(RELEASE_HASHES_SIGNOFF); then cat $(RELEASE_HASHES_SIGNOFF) >> $(RELEASE_LOG); \
+	  for out in $(ECO_RELEASE_OUT) $(LP_RELEASE_OUT) $(SPARE_RELEASE_OUT); do \
+	    grep "^SIGNOFF" $$out.log >> $(RELEASE_LOG); cat $$out.memory >> $(RELEASE_LOG); done; \
+	else echo "sign-off of releases 1.1, 1.3 and 1.4: R43's stands" >> $(RELEASE_LOG); fi
 	echo "base (release 1.0 layout, signoff/$(DESIGN).toml):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(RELEASE_OUT).log >> $(RELEASE_LOG)
 	cat $(RELEASE_OUT).memory >> $(RELEASE_LOG)
 	cat $(CHECKS)/own_checks.txt >> $(RELEASE_LOG)
-	echo "release 1.1 ($(ECO_CONFIG), --release):" >> $(RELEASE_LOG)
-	grep "^SIGNOFF" $(ECO_RELEASE_OUT).log >> $(RELEASE_LOG)
-	cat $(ECO_RELEASE_OUT).memory >> $(RELEASE_LOG)
-	cat $(ECO_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
-	cat $(FLOW_BUILD)/handoff/manifest.txt >> $(RELEASE_LOG)
 	echo "release 1.2, the 1.1 GHz grade ($(GRADE_CONFIG), --release):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(GRADE_RELEASE_OUT).log >> $(RELEASE_LOG)
 	cat $(GRADE_RELEASE_OUT).memory >> $(RELEASE_LOG)
 	cat $(GRADE_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
-	grep "^abstract-compare: PASS" $(GRADE_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_1100/manifest.txt >> $(RELEASE_LOG)
-	echo "release 1.3, SRAM clock gating ($(LP_CONFIG), --release):" >> $(RELEASE_LOG)
-	grep "^SIGNOFF" $(LP_RELEASE_OUT).log >> $(RELEASE_LOG)
-	cat $(LP_RELEASE_OUT).memory >> $(RELEASE_LOG)
-	cat $(LP_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
-	grep "^abstract-compare: PASS" $(LP_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
-	cat $(FLOW_BUILD)/handoff_lp/manifest.txt >> $(RELEASE_LOG)
-	echo "release 1.4, spare cells ($(SPARE_CONFIG), --release):" >> $(RELEASE_LOG)
-	grep "^SIGNOFF" $(SPARE_RELEASE_OUT).log >> $(RELEASE_LOG)
-	cat $(SPARE_RELEASE_OUT).memory >> $(RELEASE_LOG)
-	cat $(SPARE_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
-	grep "^abstract-compare: PASS" $(SPARE_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
-	cat $(FLOW_BUILD)/handoff_spare/manifest.txt >> $(RELEASE_LOG)
-	cat $(FLOW_BUILD)/handoff_spare/$(DESIGN)_*_reset_arcs.tsv >> $(RELEASE_LOG)
 	echo "release 1.5, metal-only change ($(METAL_CONFIG), --release):" >> $(RELEASE_LOG)
 	grep "^SIGNOFF" $(METAL_RELEASE_OUT).log >> $(RELEASE_LOG)
 	cat $(METAL_RELEASE_OUT).memory >> $(RELEASE_LOG)
 	cat $(METAL_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
-	grep "^abstract-compare: PASS" $(METAL_CHECKS)/abstract/compare.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_metal/manifest.txt >> $(RELEASE_LOG)
 	cat $(FLOW_BUILD)/handoff_metal/$(DESIGN)_*_reset_arcs.tsv >> $(RELEASE_LOG)
+	echo "release 1.6, compact outline ($(COMPACT_CONFIG), --release):" >> $(RELEASE_LOG)
+	grep "^SIGNOFF" $(COMPACT_RELEASE_OUT).log >> $(RELEASE_LOG)
+	cat $(COMPACT_RELEASE_OUT).memory >> $(RELEASE_LOG)
+	cat $(COMPACT_CHECKS)/own_checks.txt >> $(RELEASE_LOG)
+	grep -v "^PASS " $(COMPACT_CHECKS)/pin_order/check.txt >> $(RELEASE_LOG)
+	tail -n 1 $(COMPACT_CHECKS)/chain_notes/check.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff_compact/manifest.txt >> $(RELEASE_LOG)
+	cat $(FLOW_BUILD)/handoff_compact/$(DESIGN)_*_reset_arcs.tsv >> $(RELEASE_LOG)
 	echo "release ended $$(date -u '+%Y-%m-%d %H:%M UTC')" >> $(RELEASE_LOG)
 	cat $(RELEASE_LOG)
 
@@ -435,6 +496,17 @@ release-metal:
 	$(MAKE) own-checks $(METAL_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT) OWN_CHECKS='$(METAL_OWN_CHECKS)'
 	$(MAKE) worst-paths $(METAL_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT)
 
+release-compact:
+	$(MAKE) metal-design metal-synth
+	$(PEAK_MEMORY) --name release_1.6 --out $(COMPACT_RELEASE_OUT).memory -- \
+	  signoff run $(COMPACT_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(COMPACT_RELEASE_OUT) \
+	  > $(COMPACT_RELEASE_OUT).log 2>&1 || { tail -40 $(COMPACT_RELEASE_OUT).log; exit 1; }
+	tail -40 $(COMPACT_RELEASE_OUT).log
+	grep -q "^SIGNOFF PASS" $(COMPACT_RELEASE_OUT).log
+	$(MAKE) clock-report $(COMPACT_VARS) CLOCK_SPEF_DIR=$(COMPACT_RELEASE_OUT)/parasitics
+	$(MAKE) own-checks $(COMPACT_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT) OWN_CHECKS='$(COMPACT_OWN_CHECKS)'
+	$(MAKE) worst-paths $(COMPACT_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT)
+
 # The hand-off of each release from its own layout and sign-off, with the
 # read check and the comparison of its timing models with flat timing. A
 # failing own check stops the release unless tb/pending lists it under
@@ -480,8 +552,17 @@ release-handoff-metal:
 	$(MAKE) handoff-models-bad $(METAL_VARS) $(METAL_HANDOFF_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT)
 	$(MAKE) $(SPARE_RESET_TWIN) $(METAL_VARS) $(METAL_HANDOFF_VARS) SIGNOFF_OUT=$(METAL_RELEASE_OUT)
 
-.PHONY: release release-base release-eco release-grade release-lp release-spare release-metal release-handoff-eco \
-        release-handoff-grade release-handoff-lp release-handoff-spare release-handoff-metal
+release-handoff-compact:
+	$(MAKE) handoff $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT)
+	$(call listed_miss,handoff-check-compact,handoff-check $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT))
+	$(call listed_miss,handoff-models-compact,handoff-models $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT))
+	$(MAKE) handoff-models-bad $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT)
+	$(MAKE) $(SPARE_RESET_TWIN) $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT)
+	$(MAKE) pin-order pin-order-bad $(COMPACT_VARS)
+	$(MAKE) chain-notes chain-notes-bad $(COMPACT_VARS)
+
+.PHONY: release release-base release-eco release-grade release-lp release-spare release-metal release-compact release-handoff-eco \
+        release-handoff-grade release-handoff-lp release-handoff-spare release-handoff-metal release-handoff-compact
 
 # ============================================================================
 # Release 1.2: the 1.1 GHz grade
@@ -552,7 +633,7 @@ SPARE_BENCH       = $(BUILD_ROOT)/spare_bench
 SPARE_PREFIX_NAME = spare_
 SPARE_OWN_CHECKS  = $(OWN_CHECKS) check-floorplan clock-report-bad clock-check-final spare-census spare-census-bad
 SPARE_HANDOFF_VARS = RESET_ARCS=1
-SPARE_RESET_TWIN  = handoff-models-reset-bad
+SPARE_RESET_TWIN  = handoff-models-reset-twins
 
 # ============================================================================
 # Release 1.5: metal-only change from the spares
@@ -569,6 +650,21 @@ METAL_BENCH       = $(BUILD_ROOT)/metal_bench
 METAL_OWN_CHECKS  = $(SPARE_OWN_CHECKS) metal-mask-list mask-list-bad metal-wiring metal-wiring-bad
 METAL_HANDOFF_VARS = RESET_ARCS=1 HANDOFF_REPRODUCIBLE=1 \
                    HANDOFF_EXTRA='$(METAL_RESULTS)/spares_used.tsv $(METAL_CHECKS)/mask_list/mask_list.tsv'
+
+# ============================================================================
+# Release 1.6: the compact outline
+# ============================================================================
+# Release 1.6 lays out release 1.5's netlist anew with release 1.4's spare
+# modules in an outline a fifth smaller (tools/release_compact.mk). Its own
+# checks are release 1.4's on its layout, with its own utilization bounds
+# and a twin of them, and the spare census with every spare unused. Its
+# hand-off package is written as release 1.5's, the same byte for byte
+# from the same commit. Its pins are held to release 1.5's abstract by
+# edge, layer and order, and the integration notes' chain table to the
+# scan flush check's.
+COMPACT_OWN_CHECKS = $(OWN_CHECKS) check-floorplan check-floorplan-utilization-bad clock-report-bad clock-check-final \
+                     spare-census spare-census-bad
+COMPACT_HANDOFF_VARS = RESET_ARCS=1 HANDOFF_REPRODUCIBLE=1
 
 # ============================================================================
 # Testbench, model and other checks
@@ -589,8 +685,8 @@ check-vectors:
 # The function checks of the sign-off command on the RTL and the bench, of
 # the base and of the patched copies of the releases, release 1.5's lock and
 # design checks with its refusal tests run alone on the simulator, release
-# 1.4's placement with its checks, then the base's layout flow to placement
-# with its checks
+# 1.6's lock and design checks, the placements of releases 1.4 and 1.6 with
+# their checks, then the base's layout flow to placement with its checks
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
 # The grade's RTL is release 1.1's, whose mutants and coverage run above;
 # its bench runs at the grade's 908 ps
@@ -610,7 +706,10 @@ ci:
 	$(MAKE) metal-design
 	signoff run $(METAL_CONFIG) --only lock,design -j 8 --out build/signoff_function_metal
 	$(MAKE) metal-bench-refusal
+	$(MAKE) metal-synth
+	signoff run $(COMPACT_CONFIG) --only lock,design -j 8 --out build/signoff_function_compact
 	$(MAKE) ci-spare
+	$(MAKE) ci-compact
 	$(MAKE) ci-flow
 
 # Release 1.4's layout flow through placement, its floorplan targets and
@@ -621,4 +720,10 @@ ci-spare:
 	$(MAKE) spare-census-placed $(SPARE_VARS)
 	$(MAKE) spare-census-bad $(SPARE_VARS) SPARE_BAD_STAGE=3_place
 
-.PHONY: ci ci-spare
+# Release 1.6's layout flow through placement, with its floorplan targets
+# at its own utilization bounds, each with its twin
+ci-compact:
+	$(MAKE) compact-place
+	$(MAKE) compact-check-floorplan compact-check-floorplan-bad compact-check-floorplan-utilization-bad
+
+.PHONY: ci ci-spare ci-compact
