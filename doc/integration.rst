@@ -24,10 +24,11 @@ spare cells for metal-only changes (section 1.3), and it is the 1.0 GHz
 design of record from release 1.4 on. Release 1.5 adds the REFUSAL register
 to release 1.4 from its spare cells, changing metal and via masks only
 (section 1.4), and is the 1.0 GHz design of record from then on. The 1.1
-GHz grade stays release 1.2's layout, without the gates or the spares. All
-five layouts have the same
-outline, pins and supply pins, so the chip's floorplan takes any of the
-abstracts unchanged. Every other file of a
+GHz grade stays release 1.2's layout, without the gates or the spares.
+These five layouts have the same outline, pins and supply pins, so the
+chip's floorplan takes any of their abstracts unchanged. Release 1.6 lays
+out release 1.5's function anew in an outline a fifth smaller for chips
+floorplanned anew (section 1.5), with pins of its own in the same order. Every other file of a
 package belongs to its own layout, and a chip takes one package whole. The
 figures of these notes are those of release 1.1 unless sections 1.1 and 1.2
 give the others'.
@@ -271,6 +272,40 @@ they were delivered with. One ring_clk spare flop is left for a later
 change, with all 180 core_clk and the four of each lane clock, and 1,688
 of the 1,728 spare gates (specification, section 8.2).
 
+1.5 Release 1.6
+---------------
+
+Release 1.6 is release 1.5's function in an outline a fifth smaller, for a
+chip that is floorplanned anew. It is a second 1.0 GHz design of record:
+release 1.5 stays the design for chips that have placed its outline. The
+ID reads 0x5D03 in both, since their registers and behaviour are the same,
+and the chip tells them apart by the abstract it instantiates. Ports,
+port budgets, clocks, resets, the chain count and order by domain, and
+software are release 1.5's. The outline, pin places, supply pins, scan
+chain lengths, clock figures and every view are its own. The table says
+which files go with it.
+
+==================== ==============================================
+Item                 Release 1.6
+==================== ==============================================
+Package folder       ``build/flow/handoff_compact``
+Outline              200.448 x 125.280 um (25,112.1 um2), 1.6:1, long
+                     side east-west
+Pins                 release 1.5's edges, layers and order, respaced
+                     along the shorter edges (``make
+                     compact-pin-order`` and its failing twin)
+Supply pins          M8, 15 straps a rail (section 2)
+Timing models        from the release 1.6 layout, with reset-pin arcs
+                     and tables as release 1.5's
+Scan chains          release 1.6's own (section 7)
+Sign-off             ``signoff/similaun_dpd_compact.toml``
+configuration
+==================== ==============================================
+
+Release 1.6's package is the same byte for byte each time it is written
+from the same commit, as release 1.5's is. Every one of its masks is new,
+so it carries no mask list. Its 84 spare modules are all unused.
+
 2 Placement in the chip
 =======================
 
@@ -305,6 +340,23 @@ East   M4     67      48       y = 2.076 to 51.324      0.192
 West   M4     70      0        y = 16.284 to 51.324     0.480
 South  M5     32      29       x = 3.084 to 217.596     0.192
 ====== ====== ======= ======== ======================== ===================
+
+Release 1.6's outline is 200.448 by 125.280 um, with the same edges, the
+SRAMs along the north edge and the pins in the same order on the same
+layers. The side pins are respaced by release 1.1's rules, which keep them
+4 um below the SRAMs, and the table gives them.
+
+====== ====== ======= ======== ======================== ===================
+Edge   Layer  Inputs  Outputs  Span (um)                Closest pitch (um)
+====== ====== ======= ======== ======================== ===================
+East   M4     67      48       y = 2.076 to 36.204      0.192
+West   M4     70      0        y = 8.172 to 36.204      0.384
+South  M5     32      29       x = 3.084 to 193.884     0.192
+====== ====== ======= ======== ======================== ===================
+
+The supply pins are M8 straps 1.6 um wide across the core, from x = 1.080
+to 199.368 um, 8 um apart per rail: 15 VDD straps from y = 7.68 um and
+15 VSS straps from y = 5.08 um (17 of each in release 1.5's outline).
 
 3 Clocks
 ========
@@ -548,6 +600,8 @@ Every flop is a scan flop, and twelve chains run from ``scan_in[n]`` to
 with its length and with the polarity of ``scan_out`` against ``scan_in``,
 from the flush test of the final netlist.
 
+.. _scan-chains-1.1:
+
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
 ============== ========== ======== ========== =====
@@ -573,7 +627,10 @@ asserted was not simulated.
 
 Release 1.4's spare flops join the chains of their own domains, 180 on
 core_clk, four on each lane clock and four on ring_clk, so its chains are
-longer. The table gives them from the flush test of its final netlist.
+longer. The table gives them from the flush test of its final netlist, and
+release 1.5 keeps them.
+
+.. _scan-chains-1.4:
 
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
@@ -587,6 +644,30 @@ Chain          Clock      Flops    Polarity   Run
 
 A full load of release 1.4 takes 1,342 shift cycles. A spare flop's D is
 tied low, so after a functional clock it holds 0 until a change uses it.
+
+Release 1.6 is a synthesis of its own, stitched by its own placement, with
+84 spare modules instead of 96, so its chains differ from release 1.5's.
+Patterns for release 1.6 must be built from this table, which the hand-off
+check ``make compact-chain-notes`` holds to the flush test of its final
+netlist.
+
+.. _scan-chains-1.6:
+
+============== ========== ======== ========== =====
+Chain          Clock      Flops    Polarity   Run
+============== ========== ======== ========== =====
+0 to 3         core_clk   1,339    inverted   R45
+4              core_clk   1,340    true       R45
+5 to 7         core_clk   1,339    inverted   R45
+8              core_clk   1,340    true       R45
+9              orxa_clk   320      true       R45
+10             orxb_clk   320      true       R45
+11             ring_clk   114      true       R45
+============== ========== ======== ========== =====
+
+A full load of release 1.6 takes 1,340 shift cycles. Its 156 core_clk spare
+flops lie on chains 0 to 8, and chain 11 holds the three REFUSAL flops and
+four ring_clk spare flops.
 
 In the functional mode each ``scan_out`` shows the last flop of its chain.
 The scan stitching chooses that flop among ungated flops that their

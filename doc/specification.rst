@@ -746,3 +746,45 @@ SLVT share of standard cells                       at most 35%
 Signal routing layers                              M1 to M7
 Row pair period at ENGINES = 2                     at most 640 cycles
 ================================================== ============================
+
+10.5 Release 1.6
+----------------
+
+Release 1.6 is release 1.5's function laid out anew in an outline a fifth
+smaller, for chips that are floorplanned anew. The netlist is release 1.5's
+RTL synthesized at 1,000 ps with release 1.3's operator choices, with
+``REFUSAL`` and ID 0x5D03 from synthesis, and the layout inserts the spare
+modules of section 8.2 and release 1.4's lane buffer chains. Release 1.5
+stays the design for chips that have placed its outline, and the two read
+the same ID, since their registers and behaviour are the same. Release 1.6
+departs by design from the 54% starting utilization of section 10, as the
+1.1 GHz grade departs from 1.0 GHz: the die follows from its area goal, and
+its own utilization figure takes the place of 54%. The base layout keeps
+54% and is signed off in every release run. Every other target of section
+10 and the spare targets of release 1.4 hold. The table gives its own.
+
+================================================== ============================
+Target                                             Limit
+================================================== ============================
+Die area, 1.6:1 with the long side east-west       at most 25,255 um2
+                                                   (200.448 x 125.280 um,
+                                                   25,112.1 um2)
+Utilization at the floorplan (cells, taps and      68.15% within 0.5 point
+macros over the core)
+Utilization after placement                        at most 72.15%
+Pins and supply pins                               release 1.5's edges,
+                                                   layers and order,
+                                                   respaced; supply pins on
+                                                   M8
+Global-route overflow                              0
+Power on the workload at TT (``test=workload``)    at most 50.0 mW
+Logic power (clock, sequential and combinational)  at most 15.0 mW
+Spare cells                                        every spare unused
+================================================== ============================
+
+The die height is 456 rows of 0.27 um plus the two 1.08 um margins, the
+height whose core top lies on an M4 track nearest the area goal at 1.6:1.
+The 68.15% counts 9,335.0 um2 of cells (each flop as its scan twin) and taps
+and 7,303.3 um2 of macros over a core of 24,413.2 um2. Net of the 2 um macro
+halos the rows cover 15,236.9 um2, and the standard-cell density there is
+about 65% after placement.
