@@ -47,3 +47,10 @@ export PLACE_PAD_MASTERS     = FAx1_ASAP7_75t_* AO222x2_ASAP7_75t_* OA222x2_ASAP
 # second module 42 um away. Lane B chooses first: lane A and the ring each
 # keep a free module within 26 um of their flops.
 export SPARE_DOMAINS         = orxb_clk:2 orxa_clk:2 ring_clk:2
+
+# The lattice is centred across the core. At release 1.4's 18 um pitch the
+# narrower core leaves 9.1 um beyond the outer columns, and the corners of
+# the south band reach their fourth module at 44 um. At 17.4 um a twelfth
+# column fits, the margin falls to 3.4 um and the corners reach it within
+# 40 um.
+export SPARE_PITCH_X         = 17.4
