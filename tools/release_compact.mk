@@ -23,8 +23,8 @@ COMPACT_STAGE_FILES = flow/config_spare.mk flow/place_padding.tcl $(SPARE_STAGE_
 COMPACT_UTILIZATION     = 68.15
 COMPACT_UTILIZATION_MAX = 72.15
 
-# Spare flops per clock: 84 modules of two, six of them on the other clocks
-COMPACT_CLOCK_FLOPS = core_clk:156 ring_clk:4 orxa_clk:4 orxb_clk:4
+# Spare flops per clock: 90 modules of two, six of them on the other clocks
+COMPACT_CLOCK_FLOPS = core_clk:168 ring_clk:4 orxa_clk:4 orxb_clk:4
 
 COMPACT_VARS     = FLOW_VARIANT=compact FLOW_CONFIG=$(COMPACT_FLOW) SDC_DIR=constraints \
                    SYNTH_NETLIST=$(METAL_SYNTH) CHECKS=$(COMPACT_CHECKS) \
