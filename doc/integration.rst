@@ -304,7 +304,7 @@ configuration
 
 Release 1.6's package is the same byte for byte each time it is written
 from the same commit, as release 1.5's is. Every one of its masks is new,
-so it carries no mask list. Its 84 spare modules are all unused.
+so it carries no mask list. Its 90 spare modules are all unused.
 
 2 Placement in the chip
 =======================
@@ -646,7 +646,7 @@ A full load of release 1.4 takes 1,342 shift cycles. A spare flop's D is
 tied low, so after a functional clock it holds 0 until a change uses it.
 
 Release 1.6 is a synthesis of its own, stitched by its own placement, with
-84 spare modules instead of 96, so its chains differ from release 1.5's.
+90 spare modules instead of 96, so its chains differ from release 1.5's.
 Patterns for release 1.6 must be built from this table, which the hand-off
 check ``make compact-chain-notes`` holds to the flush test of its final
 netlist.
@@ -656,16 +656,20 @@ netlist.
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
 ============== ========== ======== ========== =====
-0 to 3         core_clk   1,339    inverted   R45
-4              core_clk   1,340    true       R45
-5 to 7         core_clk   1,339    inverted   R45
-8              core_clk   1,340    true       R45
-9              orxa_clk   320      true       R45
-10             orxb_clk   320      true       R45
-11             ring_clk   114      true       R45
+0              core_clk   1,340    true       R50
+1              core_clk   1,341    inverted   R50
+2              core_clk   1,340    true       R50
+3              core_clk   1,341    inverted   R50
+4              core_clk   1,340    true       R50
+5              core_clk   1,341    inverted   R50
+6              core_clk   1,340    true       R50
+7 to 8         core_clk   1,341    inverted   R50
+9              orxa_clk   320      true       R50
+10             orxb_clk   320      true       R50
+11             ring_clk   114      true       R50
 ============== ========== ======== ========== =====
 
-A full load of release 1.6 takes 1,340 shift cycles. Its 156 core_clk spare
+A full load of release 1.6 takes 1,341 shift cycles. Its 168 core_clk spare
 flops lie on chains 0 to 8, and chain 11 holds the three REFUSAL flops and
 four ring_clk spare flops.
 
