@@ -419,6 +419,7 @@ release:
 	  $(MAKE) -j $(RELEASE_SIDE) $(RELEASE_SIGNOFFS); \
 	fi
 	$(MAKE) -j 2 release-handoff-compact release-handoff-metal
+	$(MAKE) pin-order pin-order-bad $(COMPACT_VARS)
 	$(MAKE) release-handoff-grade
 	echo "releases 1.1, 1.3 and 1.4 against R43's files (runs/release_files.tsv):" >> $(RELEASE_LOG)
 	cat $(RELEASE_HASHES_OUT) >> $(RELEASE_LOG)
@@ -581,7 +582,6 @@ release-handoff-compact:
 	$(call listed_miss,handoff-models-compact,handoff-models $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT))
 	$(MAKE) handoff-models-bad $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT)
 	$(MAKE) $(SPARE_RESET_TWIN) $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT)
-	$(MAKE) pin-order pin-order-bad $(COMPACT_VARS)
 	$(MAKE) chain-notes chain-notes-bad $(COMPACT_VARS)
 
 .PHONY: release release-base release-eco release-grade release-lp release-spare release-metal release-compact release-handoff-eco \
