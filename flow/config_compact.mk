@@ -20,6 +20,10 @@ include $(dir $(DESIGN_CONFIG))config_spare.mk
 export DIE_AREA              = 0 0 200.448 125.280
 export CORE_AREA             = 1.080 1.080 199.368 124.200
 
+# South pins in release 1.5's order: their places are found on release
+# 1.1's core width and scaled to this core
+export PIN_SOUTH_REFERENCE_WIDTH = 222.696
+
 # ============================================================================
 # Placement
 # ============================================================================

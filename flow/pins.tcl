@@ -122,7 +122,15 @@ place_side [lsearch -all -inline -not -index 0 $placed {}] east $side_layer
 # each from the bottom of its strip's west half to the bottom of its east
 # half. Chains 9 and 10 (lanes) start at the west end, 11 with the ring.
 set core_width [expr {$core_right - $core_left}]
-set strip      [expr {$core_width / 9.0}]
+
+# A smaller outline keeps the order of release 1.1's south pins: their
+# places are worked out on that core's width and then scaled to this one,
+# since the ring group's fixed pitch would otherwise overlap other pins
+set south_width $core_width
+if {[info exists ::env(PIN_SOUTH_REFERENCE_WIDTH)] && $::env(PIN_SOUTH_REFERENCE_WIDTH) ne ""} {
+    set south_width $::env(PIN_SOUTH_REFERENCE_WIDTH)
+}
+set strip      [expr {$south_width / 9.0}]
 set step       [lindex $south_tracks 1]
 
 set wanted {}
@@ -138,14 +146,20 @@ for {set chain 0} {$chain < 9} {incr chain} {
 
 # The ring group sits in the west third, its clock in the middle
 set ring_pins [concat ring_in_valid [bus ring_in_data] ring_rst_n ring_clk ring_out_valid [bus ring_out_data]]
-set ring_start [expr {$core_left + 0.2 * $core_width}]
+set ring_start [expr {$core_left + 0.2 * $south_width}]
 foreach entry [run_of $ring_pins $ring_start 1 8 $south_tracks] {
     lappend wanted $entry
 }
 set ring_end [expr {[lindex $entry 1] + 8 * $step}]
 lappend wanted [list scan_in\[11\]  [expr {$ring_end + 1.0}]]
 lappend wanted [list scan_out\[11\] [expr {$ring_end + 2.0}]]
-lappend wanted [list scan_en [expr {$core_left + 0.5 * $core_width}]]
+lappend wanted [list scan_en [expr {$core_left + 0.5 * $south_width}]]
+if {$south_width != $core_width} {
+    set wanted [lmap entry $wanted {
+        lassign $entry pin at
+        list $pin [expr {$core_left + ($at - $core_left) * $core_width / $south_width}]
+    }]
+}
 
 # Pins keep at least four tracks apart, moved east of a taken place in the
 # order of their wanted position
