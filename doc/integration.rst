@@ -656,17 +656,17 @@ netlist.
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
 ============== ========== ======== ========== =====
-0              core_clk   1,340    true       R50
-1              core_clk   1,341    inverted   R50
-2              core_clk   1,340    true       R50
-3              core_clk   1,341    inverted   R50
-4              core_clk   1,340    true       R50
-5              core_clk   1,341    inverted   R50
-6              core_clk   1,340    true       R50
-7 to 8         core_clk   1,341    inverted   R50
-9              orxa_clk   320      true       R50
-10             orxb_clk   320      true       R50
-11             ring_clk   114      true       R50
+0              core_clk   1,340    true       R52
+1              core_clk   1,341    inverted   R52
+2              core_clk   1,340    true       R52
+3              core_clk   1,341    inverted   R52
+4              core_clk   1,340    true       R52
+5              core_clk   1,341    inverted   R52
+6              core_clk   1,340    true       R52
+7 to 8         core_clk   1,341    inverted   R52
+9              orxa_clk   320      true       R52
+10             orxb_clk   320      true       R52
+11             ring_clk   114      true       R52
 ============== ========== ======== ========== =====
 
 A full load of release 1.6 takes 1,341 shift cycles. Its 168 core_clk spare
