@@ -58,3 +58,12 @@ export SPARE_DOMAINS         = orxb_clk:2 orxa_clk:2 ring_clk:2
 # column fits, the margin falls to 3.4 um and the corners reach it within
 # 40 um.
 export SPARE_PITCH_X         = 17.4
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# With BUFx4 on the list, the builder of run R51 drove its leaves with 238
+# of them in place of BUFx8, and the clock drew 3.34 mW against 3.20 mW in
+# R49, which left the logic power over its 15.0 mW limit. Without it the
+# logic power is 14.79 mW.
+export CTS_BUF_LIST          = BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
