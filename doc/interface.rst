@@ -46,6 +46,11 @@ taken when ``orx*_valid`` is 1. Lane data is stable from 450 ps before to
 450 ps after each rising edge at the pins. A reference sample pair is taken in
 every ``core_clk`` cycle with ``ref_valid`` at 1.
 
+The edges are those of every release. Release 1.6 has a smaller outline
+(200.448 x 125.280 um against 224.856 x 140.400 um), with the pins in the
+same order on the same edges and layers at other places; its ports,
+registers and behaviour are release 1.5's.
+
 2 Ring frames
 =============
 
