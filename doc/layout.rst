@@ -432,3 +432,102 @@ Power at the workload                 44.45 mW, logic 14.93 mW
 
 ``runs/release_1_5.rst`` has the runs, the spares used, the mask list and
 the wiring comparison.
+
+12 Release 1.6 compact outline
+==============================
+
+Release 1.6 lays out release 1.5's netlist anew, with release 1.4's spare
+modules and lane buffer chains, in a die of 200.448 x 125.280 um
+(``flow/config_compact.mk``), 79.5% of release 1.5's. The die follows from
+the area goal at 1.6:1 (specification, section 10.5). Macros, pins, taps,
+the power grid, the clock trunk, the SRAM clock gates and the spare lattice
+come from release 1.4's scripts, which find everything by query, so the
+arrangement of section 2 is kept: the macro groups flush north, the
+observation SRAMs north-west, the R banks over the solver and the reference
+SRAMs north-east, with 16 um and 10 um channels. The two gaps between the
+macro groups fall from 21.8 to 9.6 um, the band below the macros from
+54.2 to 39.1 um, and the east pin run from 49.2 to 34.1 um. The picture
+shows the routed layout of run R52, with the spare modules ringed.
+
+.. image:: similaun_dpd_compact_layout.png
+   :width: 100%
+
+The core holds 68.15% at the floorplan (cells with scan twins, taps and
+macros) and 70.08% after placement. Net of the macro halos its rows cover
+15,236.9 um2, filled to 64.4% after placement and 66.2% after the clock
+tree and repair, against about 46% in release 1.5. The solver's cells spill
+from under the banks into the centre of the south band, beside the basis
+generator and the multipliers of the parameter unit, as planned.
+
+The layout was judged at global route in runs R44 to R52, and each fix
+below answers what one of them showed.
+
+- At a target density of 0.72 the placer packed the R banks' read
+  multiplexers into the top of the third bank channel, and one M6 edge
+  over the bank beside it was a track short. At 0.70 it cleared, while
+  0.68 and 0.66 pushed more cells into the bank channels and overflowed M6
+  there (two and seven edges).
+- Taking the lanes' spare modules in release 1.4's order left lane B a
+  second module 42 um from its flops, because lane A and the ring had
+  taken the four nearest in the southwest corner. Lane B now chooses
+  first, and the farthest of the six is 19 um from its domain's flops.
+- The multipliers' full adders and AND-OR gates reached 78% of a 10 by
+  8 um window in the south band, and M2 was a track short there. A free
+  site either side of each FAx1, AO222x2 and OA222x2 cleared it, for about
+  5% more global-route wire. Padding the full adders alone left ten edges.
+- At release 1.4's 18 um lattice pitch the narrower core left 9.1 um
+  beyond the outer columns, and the spare census found the south corners'
+  fourth module 44 um away. At 17.4 um a twelfth column fits, 90 modules in
+  all, and the worst reach is 38 um.
+- The south pins' places scale with the core's width, but the ring group
+  keeps its fixed pitch, so in the narrower core ``scan_in[2]`` fell among
+  other ring pins and ``scan_in[0]`` before ``scan_out[10]``, out of release
+  1.5's order. Their places are now worked out on release 1.1's core width
+  and scaled to this core (``PIN_SOUTH_REFERENCE_WIDTH``).
+- With that placement the tree builder drove its leaves with 238 BUFx4 in
+  place of BUFx8, and the logic power came to 15.03 mW, over its 15.0 mW
+  limit, with the clock at 3.34 mW against 3.20 mW before. Without BUFx4
+  on the list the clock draws 3.12 mW and the logic 14.79 mW.
+
+With these changes global routing ends with six M6 edges each a track
+over its adjusted capacity (7 tracks of demand on edges of 6), all on the
+R bank strip at the top of the core: at the west side of the fourth bank
+beside the second bank channel, and at the east side of the fifth bank
+beside the third. There the solver's read-data nets cross a bank into a
+channel, and only M6 runs east-west over the banks. The count moved
+between none and seven from run to run, and the clock tree's buffers
+alone moved it from one to six. The router reports free tracks there, and
+detailed routing is clean. Soft blockages at 50% over the bank channels
+and lower densities made it worse. The macro groups and pin runs were not
+moved, since no timing path and no other overflow pointed at them. The
+overflow target of 0 is therefore missed (``doc/releases.rst``).
+
+The table gives release 1.6's figures from run R52.
+
+===================================== ==============================
+Figure                                Value
+===================================== ==============================
+Die                                   200.448 x 125.280 um,
+                                      25,112.1 um2 (at most 25,255)
+Utilization, floorplan and placed     68.15% and 70.08%
+Standard-cell density, net of halos   64.4% placed, 66.2% routed
+Spare modules                         90 (84 on core_clk, 2 on each
+                                      of ring_clk, orxa_clk and
+                                      orxb_clk), all unused
+Standard cells after routing          60,267
+SLVT share of standard cells          13.0% (limit 35%)
+Global-route overflow                 6 edges, 1 track each
+                                      (target 0)
+Setup slack, func at SS               +21.5 ps
+Hold slack, func and shift at FF      +12.3 ps
+core_clk insertion and skew at SS     277.9 and 69.5 ps
+Lane clock insertion at SS, A and B   83.0 and 80.3 ps
+Lane data-minus-clock spread at SS    1.1 and 1.3 ps
+Wire length                           380.8 mm
+Power at the workload                 44.31 mW, logic 14.79 mW
+Static drop, VDD and VSS              0.82%, 0.74% (limit 3%)
+===================================== ==============================
+
+``runs/release_1_6.rst`` has the runs, the density and congestion maps,
+the clock and lane figures, the worst paths and the comparison with
+release 1.5.
