@@ -15,7 +15,9 @@ with a clock gate at each SRAM clock pin, synthesized at 1,000 ps. R31 to
 R34 and R36 to R38 lay out release 1.4, release 1.3's netlist with spare
 modules. R39 to R43 change release 1.4's final layout into release 1.5 by
 connections and wires alone, with global routing on the touched nets only
-(no overflow figure). Overflow counts the global router's overflowing gcell edges after
+(no overflow figure). From R44 on, release 1.6 lays out release 1.5's
+netlist (synthesized with release 1.3's operator choices) in the compact
+outline. Overflow counts the global router's overflowing gcell edges after
 its extra iterations where a run reports it. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
@@ -185,6 +187,41 @@ R43 ``make release`` on          sign-off  +28.7   0       +12.3        --      
     passed (grade's model miss
     as listed); release 1.5
     closed
+R44 release 1.6 in the compact   sign-off  --      --      --           1        0      --         release_1_6
+    outline at density 0.72;     stopped
+    sign-off stopped for the
+    overflow
+R45 densities 0.70, 0.68 and     global    +10.2   0       --           0, 2, 7  --     --         release_1_6
+    0.66                         route
+R46 0.70, lane B's spares        detailed  --      --      --           1        0      --         release_1_6
+    chosen first                 route
+R47 one free site beside FAx1,   sign-off  +20.8   0       +12.9        0        0      17,388     release_1_6
+    AO222x2 and OA222x2; all
+    passed but the record (no
+    row yet); spare census
+    failed (reach 44 um); FAx1
+    alone: 10 edges
+R48 spare lattice at 17.4 um,    detailed  --      --      --           1        0      --         release_1_6
+    90 modules; soft bank        route
+    channel blockages at 50%:
+    6 edges
+R49 R48's layout, sign-off with  sign-off  +23.7   0       +12.9        1        0      17,358     release_1_6
+    ``--record``
+R50 ``make release`` on f622ac6, stopped    --      --      --           --       --     --         release_1_6
+    stopped after the hash check
+    passed: release 1.6's south
+    pins were out of release
+    1.5's order
+R51 south pins placed on release sign-off  +25.9   0       +12.3        1        0      17,377     release_1_6
+    1.1's width and scaled;
+    sign-off with ``--record``
+    failed the logic power goal
+    (15.03 mW)
+R52 clock tree without BUFx4;    sign-off  +21.5   0       +12.3        6        0      17,384     release_1_6
+    SIGNOFF PASS without the
+    release bars (logic
+    14.79 mW); BUFx8 and
+    BUFx12f alone: 15.01 mW
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
