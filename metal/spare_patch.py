@@ -3,7 +3,8 @@
 # spare_patch.py : release 1.5 logic from release 1.4's spare cells
 # ============================================================================
 """Write the connection edits that build release 1.5's REFUSAL register and
-ID change from spare gates and flops of release 1.4's final layout.
+ID change from spare gates and flops of release 1.4's final layout, and
+that keep the run flags through a core reset by one moved gate input.
 
 The new logic is the gate list below. Its inputs are nets of the layout
 found by their function: each is given as a function of named registers and
@@ -48,6 +49,15 @@ LEAVES.update({
     "out_valid":     ("register", "u_ring/out_valid_q"),
     "in_valid":      ("port", "ring_in_valid"),
 })
+
+# Leaves of the run flags' clear in the core domain
+FLAG_LEAVES = {
+    "status_rst":    ("register", "u_status/rst_q"),
+    "run_start":     ("register", "u_regs/run_start_q"),
+    "ring_in_reset": ("register", "u_regs/u_ring_rst_to_core/stage2_q"),
+}
+FLAG_REGISTERS = [f"u_status/{name}_q" for name in
+                  ("saturated", "overflow_a", "overflow_b", "silent_a", "silent_b", "lane_reset")]
 
 
 def address(v, value):
@@ -112,6 +122,15 @@ FOUND = {
     "execute":              (FRAME, execute),
     "execute_read":         (FRAME + ["addr14"], lambda v: execute(v) & ~v["addr14"])}
 FOUND.update({f"not_wdata{k}": ([f"wdata{k}"], (lambda bit: lambda v: ~v[f"wdata{bit}"])(k)) for k in range(3)})
+
+# Run flags kept through a core reset: the gate that enables the flags
+# while neither a core reset nor a start clears them takes the ring reset's
+# core copy in place of the core reset. (gate output, input moved, new input)
+FLAG_FOUND = {
+    "flags_kept":    (["status_rst", "run_start"], lambda v: ~v["status_rst"] & ~v["run_start"]),
+    "not_core_rst":  (["status_rst"], lambda v: ~v["status_rst"]),
+    "not_ring_rst":  (["ring_in_reset"], lambda v: ~v["ring_in_reset"])}
+PIN_MOVES = [("flags_kept", "not_core_rst", "not_ring_rst")]
 
 # Data inputs of existing registers that the change takes over: the read
 # data bits 2:0 as the ring node loads them
@@ -227,9 +246,9 @@ def distance(a, b):
 class Leaves:
     """Leaf keys of the simulator for the named registers and ports."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, table=LEAVES):
         self.key = {}
-        for name, (kind, target) in LEAVES.items():
+        for name, (kind, target) in table.items():
             if kind == "port":
                 if target not in netlist.ports:
                     sys.exit(f"FAIL spare_patch: no port {target}")
@@ -311,6 +330,89 @@ def find_nets(netlist, cells, leaves):
     return found_nets
 
 
+def matching_nets(netlist, cells, keys, target, prefixes):
+    """Nets driven under the prefixes, or at the top, whose truth table over
+    keys is target."""
+    simulator = ld.Simulator(netlist, cells, {"scan_en"})
+    table = TruthTable(netlist, cells, keys)
+    matches = []
+    for net, (inst, pin) in netlist.driver.items():
+        if inst == "port" or not (inst.startswith(prefixes) or "/" not in inst):
+            continue
+        found = support(simulator, netlist, net)
+        if found and found <= set(keys) and table.signature(net) & table.mask == target:
+            matches.append(net)
+    return sorted(matches)
+
+
+def forward_registers(netlist, cells, net):
+    """Registers and macros that net reaches through logic alone."""
+    seen, stack, reached = set(), [net], set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for inst, pin in netlist.loads.get(current, []):
+            if inst == "port":
+                reached.add("port:" + current)
+                continue
+            master, pins = netlist.insts[inst]
+            if master != "BUF" and (cells[master].sequential or cells[master].macro):
+                reached.add(inst)
+                continue
+            stack.extend(net for name, net in pins.items()
+                         if master == "BUF" and name == "Y" or master != "BUF" and name in cells[master].outputs)
+    return reached
+
+
+def find_pin_moves(netlist, cells, places):
+    """Connection edits of the run flags' clear: (cell, pin, old net, new net)."""
+    leaves = Leaves(netlist, FLAG_LEAVES)
+    flag_cells = {leaves_register(netlist, name) for name in FLAG_REGISTERS}
+    moves = []
+    for gate_name, old_name, new_name in PIN_MOVES:
+        names, function = FLAG_FOUND[gate_name]
+        keys = [leaves.key[n] for n in names]
+        table = TruthTable(netlist, cells, keys)
+        target = function({n: table.columns[k] for n, k in zip(names, keys)}) & table.mask
+        gates = [net for net in matching_nets(netlist, cells, keys, target, ("u_status/",))
+                 if not netlist.insts[netlist.driver[net][0]][0] == "BUF"]
+        names, function = FLAG_FOUND[old_name]
+        old_keys = [leaves.key[n] for n in names]
+        old_table = TruthTable(netlist, cells, old_keys)
+        old_target = function({n: old_table.columns[k] for n, k in zip(names, old_keys)}) & old_table.mask
+        edits = []
+        for net in gates:
+            inst = netlist.driver[net][0]
+            master, pins = netlist.insts[inst]
+            for pin, source in sorted(pins.items()):
+                if pin in cells[master].outputs:
+                    continue
+                support_set = support(ld.Simulator(netlist, cells, {"scan_en"}), netlist, source)
+                if support_set and support_set <= set(old_keys) \
+                        and old_table.signature(source) & old_table.mask == old_target:
+                    edits.append((inst, pin, source, net))
+        if len(edits) != 1:
+            sys.exit(f"FAIL spare_patch: {len(edits)} gates compute {gate_name} from {old_name}, 1 expected")
+        inst, pin, source, net = edits[0]
+        reached = forward_registers(netlist, cells, net)
+        if not reached or not reached <= flag_cells:
+            sys.exit(f"FAIL spare_patch: {gate_name} reaches {sorted(reached - flag_cells)[:4]} beside the run flags")
+        names, function = FLAG_FOUND[new_name]
+        new_keys = [leaves.key[n] for n in names]
+        new_table = TruthTable(netlist, cells, new_keys)
+        new_target = function({n: new_table.columns[k] for n, k in zip(names, new_keys)}) & new_table.mask
+        options = matching_nets(netlist, cells, new_keys, new_target, ("u_status/", "u_regs/"))
+        if not options:
+            sys.exit(f"FAIL spare_patch: no net of the layout computes {new_name}")
+        here = places[inst]
+        nearest = min(options, key=lambda option: (round(distance(places.get(netlist.driver[option][0], here), here), 3),
+                                                   option))
+        moves.append((inst, pin, source, nearest))
+    return moves
+
+
 # ============================================================================
 # Spare choice
 # ============================================================================
@@ -336,6 +438,9 @@ def main():
     leaves = Leaves(netlist)
     found = find_nets(netlist, cells, leaves)
     report = [f"{name:22s} {net}" for name, net in found.items()]
+    pin_moves = find_pin_moves(netlist, cells, places)
+    report += [f"pin moved              {inst}/{pin} from {old_net} to {new_net}"
+               for inst, pin, old_net, new_net in pin_moves]
 
     # Existing nets by role
     nets = dict(found)
@@ -423,6 +528,9 @@ def main():
         inst = leaves_register(netlist, register)
         touched.add(netlist.insts[inst][1]["D"])
         edits.append(f"eco_connect {{{inst}}} D {{{new}}}")
+    for inst, pin, old_net, new_net in pin_moves:
+        edits.append(f"eco_connect {{{inst}}} {pin} {{{new_net}}}")
+        touched.update((old_net, new_net))
     Path(args.edits).write_text("\n".join(edits) + "\n")
     Path(args.nets).write_text("\n".join(sorted(touched)) + "\n")
 
@@ -452,7 +560,8 @@ def main():
 
     modules = sorted({row.split("\t")[0] for row in rows[1:]})
     report += [f"spare gates used: {len(GATES)}", f"spare flops used: {len(FLOP_D)}",
-               f"modules used: {len(modules)} ({' '.join(modules)})", f"nets touched: {len(touched)}"]
+               f"modules used: {len(modules)} ({' '.join(modules)})", f"pins moved: {len(pin_moves)}",
+               f"nets touched: {len(touched)}"]
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(report))
 

@@ -4,8 +4,9 @@
 include = "signoff/similaun_dpd_1100.limits.toml"
 design  = "$grade/design.json"
 
-# The release 1.1 sources, the grade's layout and the release 1.1 layout
-# whose outline and pins it keeps; -D judges other builds of them
+# The release 1.1 sources with the run flags' mend, the grade's layout and
+# the release 1.1 layout whose outline and pins it keeps; -D judges other
+# builds of them
 [vars]
 grade   = "build/grade_1100"
 layout  = "build/flow/results/asap7/similaun_dpd/grade_1100"

@@ -331,7 +331,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The spare patch's count of touched nets (its report, "nets touched")
+# The spare patch's count of touched nets (its report, "nets touched"): 77
+# for the REFUSAL register and ID, 2 for the run flags' moved gate input
 [[goal]]
 figure = "nets_rerouted"
-max = 77
+max = 79
