@@ -2,15 +2,17 @@
 # release_spare_metal.mk : release 1.5, metal-only change from the spares
 # ============================================================================
 # Sorts after release_lp.mk and release_spare.mk, whose variables it uses.
-# Release 1.5 applies its own patches after release 1.3's to a source copy
-# of its own, synthesizes it as the reference of equivalence, and changes
-# release 1.4's final database by connections alone. None of its folders is
+# Release 1.5 applies its own patches after release 1.3's, and the run
+# flags' mend after them, to a source copy of its own, synthesizes it as
+# the reference of equivalence, and changes release 1.4's final database by
+# connections alone. None of its folders is
 # read by the other layouts.
 
 METAL_BUILD      = $(BUILD_ROOT)/metal
 METAL_SRC        = $(METAL_BUILD)/src
 METAL_SRC_PREFIX = build/metal/src
-METAL_PATCHES    = $(LP_PATCHES) metal/rtl.patch $(wildcard metal/bench.patch metal/checks.patch)
+METAL_PATCHES    = $(LP_PATCHES) metal/rtl.patch $(wildcard metal/bench.patch metal/checks.patch) \
+                   flags/rtl.patch flags/pending.patch $(wildcard flags/bench.patch)
 METAL_RTL_FILES  = $(addprefix $(METAL_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 METAL_SYNTH_DIR  = $(METAL_BUILD)/synth
 METAL_SYNTH      = $(METAL_SYNTH_DIR)/$(DESIGN).v
