@@ -119,9 +119,10 @@ set_input_delay -clock orxa_clk 0.0 [get_ports orxa_rst_n]
 set_input_delay -clock orxb_clk 0.0 [get_ports orxb_rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 
-# Each reset pin is asynchronous and feeds only the first stage of its own
-# two-flop reset synchronizer, so its path is bounded instead of timed
-# against a clock edge
+# Each reset pin is asynchronous and feeds only the first stage of two-flop
+# synchronizers, so its path is bounded instead of timed against a clock
+# edge. Every pin feeds its own domain's reset synchronizer, and each lane
+# reset pin also feeds the ring_clk synchronizer of its lane reset bit
 set_max_delay 909.0 -ignore_clock_latency -from [get_ports {core_rst_n orxa_rst_n orxb_rst_n ring_rst_n}]
 # Hold at an asynchronous pin is covered by the synchronizer, not by timing
 set_false_path -hold -from [get_ports {core_rst_n orxa_rst_n orxb_rst_n ring_rst_n}]
