@@ -391,11 +391,24 @@ RELEASE_SIDE    = $(SIGNOFF_SIDE)
 PEAK_MEMORY     = python3 scripts/peak_memory.py
 
 # Files whose change since R43 voids the sign-off of releases 1.1, 1.3 and
-# 1.4 that R43 made
+# 1.4 that R43 made. Comments and blank lines are read by no tool, so a
+# change to them alone leaves that sign-off standing.
 R43_COMMIT      = $(shell sed -n 's/^source\tcommit\t\([0-9a-f]*\).*/\1/p' $(RELEASE_HASHES_TABLE))
 R43_SIGNOFF_FILES = signoff/$(DESIGN)_eco.toml signoff/$(DESIGN)_lp.toml signoff/$(DESIGN)_lp.limits.toml \
                   signoff/$(DESIGN)_spare.toml signoff/$(DESIGN)_spare.limits.toml signoff/$(DESIGN).limits.toml \
                   constraints design.json
+
+RELEASE_SETTINGS_DIFF = $(BUILD_ROOT)/release_settings.diff
+
+# Failing twin: one changed setting line added to the diff since R43
+release-settings-bad:
+	{ cat $(RELEASE_SETTINGS_DIFF); printf '%s\n' '--- a/constraints/func.sdc' '+++ b/constraints/func.sdc' '@@ -1 +1 @@' \
+	  '-set_max_delay 1000.0 -from [get_clocks ring_clk]' '+set_max_delay 999.0 -from [get_clocks ring_clk]'; } \
+	  | python3 scripts/setting_changes.py > $(BUILD_ROOT)/release_settings_bad.txt \
+	  && { echo "FAIL release-settings-bad: a changed setting was not seen"; exit 1; } || true
+	grep -q "^b/constraints/func.sdc: +set_max_delay 999.0" $(BUILD_ROOT)/release_settings_bad.txt \
+	  || { echo "FAIL release-settings-bad: the changed line is not reported"; exit 1; }
+	@echo "release-settings-bad: the check failed as expected"
 
 # Sign-offs of a release run: four, or all seven when R43's no longer stand
 RELEASE_SIGNOFFS = release-compact release-metal release-grade release-base
@@ -410,8 +423,10 @@ release:
 	$(MAKE) all-layouts
 	$(MAKE) release-hashes
 	$(MAKE) release-hashes-bad 2>&1 | tee $(BUILD_ROOT)/release_hashes_bad.out
-	git diff --quiet $(R43_COMMIT) HEAD -- $(R43_SIGNOFF_FILES) \
+	git diff -U0 $(R43_COMMIT) HEAD -- $(R43_SIGNOFF_FILES) > $(RELEASE_SETTINGS_DIFF)
+	python3 scripts/setting_changes.py < $(RELEASE_SETTINGS_DIFF) \
 	  || { echo "sign-off configurations or constraints changed since $(R43_COMMIT)" | tee -a $(RELEASE_HASHES_SIGNOFF); }
+	$(MAKE) release-settings-bad
 	if test -e $(RELEASE_HASHES_SIGNOFF); then \
 	  echo "R43's sign-off of releases 1.1, 1.3 and 1.4 does not stand: all seven are signed off"; \
 	  $(MAKE) -j $(RELEASE_SIDE) $(RELEASE_SIGNOFFS_ALL); \
@@ -584,7 +599,7 @@ release-handoff-compact:
 	$(MAKE) $(SPARE_RESET_TWIN) $(COMPACT_VARS) $(COMPACT_HANDOFF_VARS) SIGNOFF_OUT=$(COMPACT_RELEASE_OUT)
 	$(MAKE) chain-notes chain-notes-bad $(COMPACT_VARS)
 
-.PHONY: release release-base release-eco release-grade release-lp release-spare release-metal release-compact release-handoff-eco \
+.PHONY: release release-settings-bad release-base release-eco release-grade release-lp release-spare release-metal release-compact release-handoff-eco \
         release-handoff-grade release-handoff-lp release-handoff-spare release-handoff-metal release-handoff-compact
 
 # ============================================================================
