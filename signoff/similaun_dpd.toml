@@ -291,7 +291,7 @@ scheme = "qualified"
 from   = ["u_status.lane_reset_q", "u_status.overflow_a_q", "u_status.overflow_b_q", "u_status.saturated_q",
           "u_status.silent_a_q", "u_status.silent_b_q"]
 to     = ["u_regs.flags_q"]
-reason = "run flags are held until the ring side takes them on the synchronized done toggle"
+reason = "run flags are held until the ring side takes them on the synchronized done toggle, except that a core reset clears them at once, also while the toggle is in the synchronizer: a fault of the release 1.0 to 1.4 RTL, where STATUS can then read DONE without the run's flags"
 
 # Scan is stitched in the layout
 [[inserted]]

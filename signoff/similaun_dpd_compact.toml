@@ -258,7 +258,7 @@ scheme = "qualified"
 from   = ["u_status.lane_reset_q", "u_status.overflow_a_q", "u_status.overflow_b_q", "u_status.saturated_q",
           "u_status.silent_a_q", "u_status.silent_b_q"]
 to     = ["u_regs.flags_q"]
-reason = "run flags are held until the ring side takes them on the synchronized done toggle"
+reason = "run flags are held, also through a core reset, until the ring side takes them on the synchronized done toggle, and only a start or a ring reset clears them"
 
 # Scan is stitched in the layout
 [[inserted]]
