@@ -726,9 +726,14 @@ check-vectors:
 # 1.6's lock and design checks, the placements of releases 1.4 and 1.6 with
 # their checks, then the base's layout flow to placement with its checks
 CI_FUNCTION_CHECKS = lock,design,bench,mutants,coverage
-# The grade's RTL is release 1.1's, whose mutants and coverage run above;
-# its bench runs at the grade's 908 ps
+# The grade's RTL is release 1.1's with the run flags' mend, whose mutants
+# and coverage run on release 1.1's and on the delivered 1.0 GHz RTL; its
+# bench runs at the grade's 908 ps
 CI_GRADE_CHECKS    = lock,design,bench
+# Release 1.3's and 1.4's RTL is frozen, and its patches are part of the
+# delivered RTL of releases 1.5 and 1.6, whose bench, mutants and coverage
+# run in full
+CI_FROZEN_CHECKS   = lock,design
 
 ci:
 	$(MAKE) check-vectors
@@ -738,12 +743,11 @@ ci:
 	$(MAKE) grade-design
 	signoff run $(GRADE_CONFIG) --only $(CI_GRADE_CHECKS) -j 8 --out build/signoff_function_1100
 	$(MAKE) lp-design
-	signoff run $(LP_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function_lp
+	signoff run $(LP_CONFIG) --only $(CI_FROZEN_CHECKS) -j 8 --out build/signoff_function_lp
 	$(MAKE) lp-bench
-	signoff run $(SPARE_CONFIG) --only lock,design -j 8 --out build/signoff_function_spare
+	signoff run $(SPARE_CONFIG) --only $(CI_FROZEN_CHECKS) -j 8 --out build/signoff_function_spare
 	$(MAKE) metal-design
-	signoff run $(METAL_CONFIG) --only lock,design -j 8 --out build/signoff_function_metal
-	$(MAKE) metal-bench-refusal
+	signoff run $(METAL_CONFIG) --only $(CI_FUNCTION_CHECKS) -j 8 --out build/signoff_function_metal
 	$(MAKE) metal-synth
 	signoff run $(COMPACT_CONFIG) --only lock,design -j 8 --out build/signoff_function_compact
 	$(MAKE) ci-spare

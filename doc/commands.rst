@@ -32,13 +32,13 @@ Command                       Result
 ============================= ==================================================
 ``make ci``                   the test command: the testbench vectors against
                               the model, sign-off's lock, design, bench, mutant
-                              and coverage checks on the RTL and on the patched
-                              copies of release 1.1 and release 1.3, the
-                              grade's lock, design and bench checks at 908 ps,
-                              release 1.3's SRAM clock checks with their twins,
-                              the lock and design checks of releases 1.4, 1.5
-                              and 1.6, release 1.5's refusal tests alone on the
-                              simulator, release 1.4's layout to placement with
+                              and coverage checks on the base RTL, on release
+                              1.1's patched copy and on the delivered RTL of
+                              releases 1.5 and 1.6, the grade's lock, design
+                              and bench checks at 908 ps, the lock and design
+                              checks of releases 1.3, 1.4 and 1.6, release
+                              1.3's SRAM clock checks with their twins,
+                              release 1.4's layout to placement with
                               the floorplan check and the placed spare census,
                               release 1.6's layout to placement with the
                               floorplan check at its own utilization bounds,
