@@ -140,9 +140,9 @@ metal-%:
 # ============================================================================
 # Short bench run of release 1.5's own tests
 # ============================================================================
-# The refusal tests ride in the ring run at sign-off; CI runs them alone on
-# the patched RTL with the simulator, which passes on BENCH PASS as the last
-# line
+# The refusal tests ride in the ring run of the bench, which sign-off and
+# CI run on the delivered RTL; this runs them alone with the simulator,
+# which passes on BENCH PASS as the last line
 METAL_BENCH_DIR  = $(METAL_BUILD)/bench_refusal
 METAL_BENCH_INFO = python3 -c 'import json, sys, tomllib; \
   d = json.load(open(sys.argv[1])); \
