@@ -565,10 +565,13 @@ be released in any order. The table gives what each reset does alone.
 ============== ======================== =========================================
 Reset          Domain leaves reset      Effect of this reset alone
 ============== ======================== =========================================
-``core_rst_n`` 4 core cycles after the  ends any run at once with no further
-               pin rises                coefficient, so ``coef_last`` of an
-                                        interrupted set is never sent. The ring
-                                        side clears BUSY and sets ABORTED.
+``core_rst_n`` 4th core edge after the  ends any run at once with no further
+               pin rises (below)        coefficient, so ``coef_last`` of an
+                                        interrupted set is never sent. If a run
+                                        is busy, the ring side clears BUSY and
+                                        sets ABORTED one ring cycle after
+                                        CORE_RESET becomes 1. The run flags are
+                                        kept.
 ``orxa_rst_n`` 2 lane cycles after the  empties the lane's FIFO. A running
                pin rises                capture ends, and the run finishes with
                                         LANE_RESET and writes no coefficients.
@@ -578,6 +581,10 @@ Reset          Domain leaves reset      Effect of this reset alone
                                         run number. The core aborts a running
                                         run as for a core reset.
 ============== ======================== =========================================
+
+The 4th rising edge of ``core_clk`` after ``core_rst_n`` rises, counting
+the first edge that samples the pin high as the first, takes the first
+reference sample.
 
 A receiver that is switched off should hold its lane's reset pin low. The
 pin is sampled on ``ring_clk`` into STATUS bit 10 (lane A) or 11 (lane B),

@@ -78,9 +78,14 @@ A node handles each frame as follows:
 Every word leaves ``ring_out_*`` exactly three ring cycles after it entered. A
 burst of valid words of a length other than two passes unchanged and is not
 executed. The third cycle is needed for that rule, because a burst of three is
-told from a frame only by ``ring_in_valid`` in the cycle after its second word. A node that leaves reset drops words until it has seen
-``ring_in_valid`` at 0, so a partly received frame is dropped whole, and
-``ring_out_valid`` is 0 while the node is in reset.
+told from a frame only by ``ring_in_valid`` in the cycle after its second
+word. ``ring_out_valid`` is 0 while the node is in reset.
+
+After a reset the node takes words only once it has sampled
+``ring_in_valid`` at 0 on an edge out of reset, at the earliest the 3rd
+rising edge of ``ring_clk`` after ``ring_rst_n`` rises (counting the first
+edge that samples the pin high as the first), so the first frame may start
+on the 4th. A frame that is partly received by then is dropped whole.
 
 3 Registers
 ===========
@@ -103,7 +108,9 @@ Address Name       Type  Reset     Function
 0x06    REFUSAL    RW1C  0x0000    bits 2:0, causes of refused frames, see below
 ======= ========== ===== ========= ==================================================
 
-Unused bits read as zero. The bits of ``STATUS`` are listed below.
+Unused bits read as zero. A ``ROWS`` write is refused unless the whole
+16-bit data word lies in 24 to 1,021. The bits of ``STATUS`` are listed
+below.
 
 ====== ============ ====================================================================
 Bit    Name         Meaning
@@ -116,7 +123,7 @@ Bit    Name         Meaning
 5      SILENT_A     band A was silent; its pass-through set was written
 6      SILENT_B     band B was silent; its pass-through set was written
 7      LANE_RESET   a lane reset ended the last capture; no coefficients were written
-8      ABORTED      the last run was ended by a core or ring reset
+8      ABORTED      the last run was ended by a core reset; DONE stays 0
 9      CORE_RESET   the core domain is in reset now
 10     LANE_A_RESET the lane A reset pin ``orxa_rst_n`` is low now
 11     LANE_B_RESET the lane B reset pin ``orxb_rst_n`` is low now
@@ -124,13 +131,16 @@ Bit    Name         Meaning
 ====== ============ ====================================================================
 
 Bits 2 to 7 are reported together as the run finishes, and bits 1 to 8 are
-cleared as START is accepted. Bits 9 to 11 show the resets as they stand:
-START does not clear them, and a ring reset does not either, so ``STATUS``
-reads its reset value 0x0000 after a ring reset only with both lane reset pins
-high. Bits 10 and 11 take the pins through a two-flop synchronizer on
-``ring_clk`` and need no lane clock; they change one to two ring cycles after
-the pin, and a read executed more than two ring cycles after a pin change
-returns its new level (specification, section 2.4).
+cleared as START is accepted. DONE, with the run's flags, is set within four
+ring cycles after ``coef_last``, or after the lane reset that ends a
+capture. A ring reset clears the bits of a run without setting ABORTED.
+Bits 9 to 11 show the resets as they stand: START does not clear them, and
+a ring reset does not either, so ``STATUS`` reads its reset value 0x0000
+after a ring reset only with both lane reset pins high. Bits 10 and 11 take
+the pins through a two-flop synchronizer on ``ring_clk`` and need no lane
+clock; they change one to two ring cycles after the pin, and a read
+executed more than two ring cycles after a pin change returns its new level
+(specification, section 2.4).
 
 ``REFUSAL`` tells software why a frame was refused. The node that executes a
 refused frame sets ERROR in it and, from release 1.5, the bit of each cause in
@@ -177,6 +187,8 @@ START while BUSY                                         refused: ERROR and REFU
 START while the core is in reset                         refused: ERROR and REFUSAL.RESET set, and
                                                          REFUSAL.BUSY as well if BUSY is 1
 START while LANE_A_RESET or LANE_B_RESET is 1            refused: ERROR and REFUSAL.RESET set
+START accepted while a lane reset pin is low but its     the run finishes with LANE_RESET and writes no
+bit still reads 0                                        coefficients
 Access to CONTROL or STATUS while the core is in reset   ERROR and REFUSAL.RESET set; a STATUS read still
                                                          returns the status, LANE_A_RESET and LANE_B_RESET
                                                          included
@@ -191,14 +203,19 @@ REFUSAL read in the frame right after a refused frame    returns the bits of tha
 Setup writes in back-to-back frames                      each executed in order; the later one wins
 STATUS read in the frame right after START               BUSY = 1, DONE = 0, RUN incremented
 Ring frame while the ring domain is in reset             dropped; ``ring_out_valid`` stays 0
-Ring frame arriving during the node's first cycles       dropped whole until ``ring_in_valid`` has been 0
-after reset
+Ring frame arriving during the node's first cycles       dropped whole until the node has sampled
+after reset                                              ``ring_in_valid`` at 0 on an edge out of reset; the
+                                                         first frame may start on the 4th rising ``ring_clk``
+                                                         edge after ``ring_rst_n`` rises (section 2)
 R bank read and write of one address in one cycle        the read returns the old contents
 Lane sample while the lane FIFO is full                  sample dropped; OVERFLOW of that lane set for the run
 Lane sample while the lane or core domain is in reset    dropped
 Reference sample while the core is in reset              dropped
 Core reset in the middle of a coefficient set            no further write and no ``coef_last``; the actuator keeps
                                                          its active set; ABORTED set
+Core reset within 12 ns after ``coef_last``              STATUS may read ABORTED; the set is complete and
+                                                         applied
+Core reset 12 ns or more after ``coef_last``             STATUS reads DONE with the run's own flags
 Ring reset during a run                                  the core aborts as for a core reset; setup and status
                                                          return to their reset values, except that
                                                          LANE_A_RESET and LANE_B_RESET show the pins
@@ -207,6 +224,7 @@ Core reset or lane reset with REFUSAL bits set           every bit kept, and a f
                                                          sets REFUSAL.RESET
 Lane reset during capture                                capture ends; the run finishes with LANE_RESET and
                                                          writes no coefficients
+Core reset after a lane reset that ends a capture        STATUS reads DONE with LANE_RESET, or ABORTED
 Lane reset outside capture                               the sample counters restart together when the lane
                                                          leaves reset
 Lane reset pin low while its lane clock is stopped       LANE_A_RESET or LANE_B_RESET is 1 and START is refused;

@@ -35,6 +35,13 @@ A run proceeds as follows:
    to 47, with ``coef_last`` on index 47.
 5. ``STATUS`` reports the run as done with its flags.
 
+Software that times a run out can take ``coef_last`` to follow ``START`` by
+ROWS row pair periods (section 5.4) and about 22,800 core cycles more, at two
+and at three engines, with the streams delivering samples at their full
+rate. The 22,800 cycles cover the capture (1,024 samples of each stream from
+N0, or N0 + DELAY, section 3), the fill of the solver and back-substitution,
+which takes about 20,000 of them when both bands are solved.
+
 The parameter ``ENGINES`` (1 to 3, default 2) sets the number of rotation
 engines in the solver and with it the throughput.
 
@@ -63,24 +70,31 @@ the 1.1 GHz speed grade (section 10.1) and at 1,000 MHz otherwise.
 ----------
 
 Each reset port is active low and asynchronous. It passes a two-flop
-synchronizer in its own domain, and every flop of the domain is then reset
-synchronously (ASAP7 scan flops have no asynchronous reset). The core reset
-passes a further two register stages so that it reaches every core flop within
-one period.
+synchronizer in its own domain, and the flops of the domain are then reset
+synchronously (ASAP7 scan flops have no asynchronous reset). The six run
+flag flops of the core domain are the exception: a start or a ring reset
+clears them, and a core reset leaves them (in releases 1.0 to 1.4 a core
+reset clears them too). The core reset passes a further two register stages
+so that it reaches every core flop within one period.
 
 ============= ======================= =========================================
 Reset         Domain leaves reset     Clears
 ============= ======================= =========================================
-core_rst_n    4 core cycles after the capture, basis, solver, back-substitution,
-              pin rises               the core side of every crossing, the
-                                      sample counters, the coefficient port
+core_rst_n    4th core edge after the capture, basis, solver, back-substitution,
+              pin rises (below)       the core side of every crossing but the
+                                      run flags, the sample counters, the
+                                      coefficient port
 orxa_rst_n    2 lane cycles after the lane A pin flops, the write side of its
               pin rises               FIFO, the core side's view of lane A
 orxb_rst_n    as lane A               as lane A
 ring_rst_n    2 ring cycles after the ring node, setup registers, status,
               pin rises               ``REFUSAL``, the ring side of the
-                                      handshake
+                                      handshake, the core's run flags
 ============= ======================= =========================================
+
+The 4th rising edge of ``core_clk`` after ``core_rst_n`` rises, counting the
+first edge that samples the pin high as the first, takes the first reference
+sample.
 
 Each lane reset pin also passes a two-flop synchronizer of its own on
 ``ring_clk``, without reset and without the lane clock, which gives
@@ -114,11 +128,16 @@ arrive before their domain has left reset are dropped.
 A reset of one domain alone has these effects:
 
 - ``core_rst_n`` ends any run at once. No further coefficient is written, so
-  ``coef_last`` of an interrupted set is never sent. The ring side sees the
-  core enter reset, clears ``BUSY`` and sets ``ABORTED``. While the core is in
-  reset, ``STATUS.CORE_RESET`` is 1 and accesses to ``CONTROL`` and ``STATUS``
-  answer with the error bit. A ``STATUS`` read still returns the status,
-  ``LANE_A_RESET`` and ``LANE_B_RESET`` included.
+  ``coef_last`` of an interrupted set is never sent. If a run is busy, the
+  ring side clears ``BUSY`` and sets ``ABORTED`` one ring cycle after
+  ``CORE_RESET`` becomes 1. The run flags (``STATUS`` bits 2 to 7) are held
+  through a core reset, because the ring side takes them on the done toggle,
+  which may already be in its synchronizer when the reset comes. A run that
+  ends just before a core reset therefore reads either ``DONE`` with its own
+  flags or ``ABORTED``. While the core is in reset, ``STATUS.CORE_RESET`` is
+  1 and accesses to ``CONTROL`` and ``STATUS`` answer with the error bit. A
+  ``STATUS`` read still returns the status, ``LANE_A_RESET`` and
+  ``LANE_B_RESET`` included.
 - ``orxa_rst_n`` or ``orxb_rst_n`` empties that lane's FIFO. If a capture is
   running, it ends, the run finishes with ``LANE_RESET`` set and no
   coefficients are written. While the pin is low, ``STATUS.LANE_A_RESET``
@@ -411,7 +430,8 @@ A band whose R[0][0] is zero was silent: its tap-0 term was zero in every row,
 which is the case when every observed sample n = 3 to ROWS + 2 of the band has
 I and Q within 0 to 3.
 Its coefficients are the pass-through set, w[0] = 65,536 and every other
-coefficient zero, and its ``SILENT`` status bit is set.
+coefficient zero, and its ``SILENT`` status bit is set. A silent band is not
+solved, so it never sets ``SATURATED``.
 
 The 48 coefficients leave after both bands are solved, one per cycle with
 ``coef_valid``, index 0 to 23 for band A and 24 to 47 for band B, with
