@@ -28,20 +28,20 @@ similaun_dpd_1100,synth_cells,51573
 similaun_dpd_1100,timed_endpoints,52648
 similaun_dpd_1100,wire_length_um,356330
 similaun_dpd_compact,bench_row_pair_cycles,602
-similaun_dpd_compact,cell_area_um2,9964.02
+similaun_dpd_compact,cell_area_um2,9978.89
 similaun_dpd_compact,core_area_um2,24413.2
 similaun_dpd_compact,die_area_um2,25112.1
 similaun_dpd_compact,excepted_endpoints,560
 similaun_dpd_compact,exceptions,32
-similaun_dpd_compact,hold_slack_ns,0.012287
-similaun_dpd_compact,logic_power_mw,14.7927
+similaun_dpd_compact,hold_slack_ns,0.013565
+similaun_dpd_compact,logic_power_mw,14.9172
 similaun_dpd_compact,max_delays_ns,1
 similaun_dpd_compact,period_ns,1
-similaun_dpd_compact,power_mw,44.3112
-similaun_dpd_compact,setup_slack_ns,0.021491
-similaun_dpd_compact,synth_cells,52020
+similaun_dpd_compact,power_mw,44.4355
+similaun_dpd_compact,setup_slack_ns,0.035738
+similaun_dpd_compact,synth_cells,52440
 similaun_dpd_compact,timed_endpoints,52164
-similaun_dpd_compact,wire_length_um,380802
+similaun_dpd_compact,wire_length_um,367776
 similaun_dpd_eco,bench_row_pair_cycles,602
 similaun_dpd_eco,cell_area_um2,9730.21
 similaun_dpd_eco,core_area_um2,30785.5
