@@ -24,7 +24,7 @@ similaun_dpd_1100,max_delays_ns,0.909
 similaun_dpd_1100,period_ns,0.909
 similaun_dpd_1100,power_mw,92.2287
 similaun_dpd_1100,setup_slack_ns,0.021074
-similaun_dpd_1100,synth_cells,51573
+similaun_dpd_1100,synth_cells,52684
 similaun_dpd_1100,timed_endpoints,52648
 similaun_dpd_1100,wire_length_um,356330
 similaun_dpd_compact,bench_row_pair_cycles,602
