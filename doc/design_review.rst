@@ -486,12 +486,12 @@ found sound. The findings and their cover are below.
    - The outline fills about 68% of the core at the floorplan and 70% after placement, while the requirements set 54% starting utilization and release 1.4's floorplan and layout-target checks hold 54 +- 0.5% and at most 58%. Both checks fail on release 1.6, and at 54% the core would leave 5,938 um2 for 9,380 um2 of cells.
    - serious
    - Release 1.6 departs from 54% by design, as the grade departs from 1.0 GHz, and the specification says so (section 10.5). The base keeps 54% and is signed off in every release run. Release 1.6's checks take its own bounds: 68.15% within 0.5 point at the floorplan and at most 72.15% after placement.
-   - ``make compact-check-floorplan`` with ``check-floorplan-utilization-bad`` (a core cut by a quarter fails at both stages); ``check-targets`` and its twin in run R52; the base's sign-off in the release run, which is still to be made
+   - ``make compact-check-floorplan`` with ``check-floorplan-utilization-bad`` (a core cut by a quarter fails at both stages); ``check-targets`` and its twin in runs R52 and R56; the base's sign-off in the release run R56
  * - C2
    - The integration notes would give release 1.5's chain table, while release 1.6 is a new synthesis stitched by its own placement with fewer spare modules, so patterns built from release 1.5's table would load the wrong lengths.
    - serious
    - The notes give release 1.6's chain table and full-load length from its own flush test, and a hand-off check compares them with the scan flush check's table.
-   - ``make compact-chain-notes`` and ``chain-notes-bad`` (chain 11 one flop longer) on run R52's layout; ``check-scan``
+   - ``make compact-chain-notes`` and ``chain-notes-bad`` (chain 11 one flop longer) on the layouts of runs R52 and R56; ``check-scan``
  * - C3
    - Density was first given before halos. Net of the 2 um halos the placed cells stand at about 65% of the standard-cell rows, and the solver's region falls from 11,700 to 8,500 um2, so its cells spill into the south band.
    - minor
@@ -501,14 +501,14 @@ found sound. The findings and their cover are below.
    - The static drop was scaled by the die (0.80) where the rails load the standard-cell area (0.71): about 0.75 and 1.0%, not 0.7 and 0.9%.
    - minor
    - Estimate corrected. It is still within 3%.
-   - sign-off's ``ir`` in run R52
+   - sign-off's ``ir`` in runs R52 and R56 (0.78 and 0.86% in R56)
  * - C5
    - Two waves of sign-off do not make the release run two hours: R43 spent about 80 min outside its three waves, and release 1.6 adds its own synthesis and layout.
    - minor
    - The estimate is two and a half to three hours. Own checks may run beside a wave within the memory that two sign-offs leave.
-   - the record of the release run, which is still to be made (R50 was stopped after its layouts and hash check)
+   - the record of the release run R56 (``runs/run_flags.rst``): 1 h 54 min from its start to the end of its second wave of sign-offs, peak memory 14.0 to 19.5 GB per sign-off and 28.6 GB on the machine
  * - C6
    - A hash comparison of releases 1.1, 1.3 and 1.4 that covers only layout files passes with a new sign-off command or kit deck, so their sign-off would never run on the installed tools.
    - minor
-   - The committed table also holds the sign-off command's version and the hash of every kit file, and the release also compares the sign-off configurations and constraints with R43's commit. On any difference ``make release`` signs off all seven layouts.
-   - ``make release-hashes`` and ``release-hashes-bad`` in run R50
+   - The committed table also holds the sign-off command's version and the hash of every kit file, and the release also compares the setting lines of the sign-off configurations and constraints with R43's commit (comments aside). On any difference ``make release`` signs off all seven layouts.
+   - ``make release-hashes`` and ``release-hashes-bad`` in runs R50 and R56; ``release-settings-bad`` in R56

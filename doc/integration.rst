@@ -663,17 +663,17 @@ netlist.
 ============== ========== ======== ========== =====
 Chain          Clock      Flops    Polarity   Run
 ============== ========== ======== ========== =====
-0              core_clk   1,340    true       R52
-1              core_clk   1,341    inverted   R52
-2              core_clk   1,340    true       R52
-3              core_clk   1,341    inverted   R52
-4              core_clk   1,340    true       R52
-5              core_clk   1,341    inverted   R52
-6              core_clk   1,340    true       R52
-7 to 8         core_clk   1,341    inverted   R52
-9              orxa_clk   320      true       R52
-10             orxb_clk   320      true       R52
-11             ring_clk   114      true       R52
+0              core_clk   1,340    true       R56
+1              core_clk   1,341    inverted   R56
+2              core_clk   1,340    true       R56
+3              core_clk   1,341    inverted   R56
+4              core_clk   1,340    true       R56
+5              core_clk   1,341    inverted   R56
+6              core_clk   1,340    true       R56
+7 to 8         core_clk   1,341    inverted   R56
+9              orxa_clk   320      true       R56
+10             orxb_clk   320      true       R56
+11             ring_clk   114      true       R56
 ============== ========== ======== ========== =====
 
 A full load of release 1.6 takes 1,341 shift cycles. Its 168 core_clk spare
@@ -710,4 +710,11 @@ No spare cells             a logic change after tape-out needs new base
                            layers, since the block has no spare cells
 Supply feed                the drop assumes the chip's M9 straps every
                            40 um per rail (section 5.2)
+Run flags at a core reset  releases 1.0 to 1.4, and the packages of
+                           release 1.5 and the grade written before
+                           R56, clear the run flags at a core reset,
+                           so a STATUS read after a core reset that
+                           meets the end of a run can show DONE
+                           without that run's flags; the packages of
+                           R56 on carry the mend
 ========================== ============================================ =====

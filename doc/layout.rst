@@ -402,8 +402,10 @@ the reset-pin models and the power record.
 Release 1.5 is release 1.4's final layout with the REFUSAL register and ID
 0x5D03 made from its spare cells and new wires (``metal/``). Every cell,
 fill included, stays where release 1.4 put it, and so do the die, the core,
-the pins and every wire but those of the 77 touched nets. The picture shows
-the routed layout of the release run R43, with the unused spare cells in
+the pins and every wire but those of the 79 touched nets. The run flags'
+mend moves one gate input more (``u_status/_35_`` A to the ring reset's
+inverted core copy). The picture shows the routed layout of the release run
+R56, with the unused spare cells in
 red and the 43 used ones in yellow, most of them in the modules beside the
 register ring at the south-west.
 
@@ -416,14 +418,14 @@ bits and the refusal OR leave. They are routed on M2 to M5 in a session in
 which every other net is held as special wiring, so that the router can
 neither move a neighbour nor a clock trunk, and their wiring is spliced
 into release 1.4's DEF. The table gives release 1.5's figures that differ
-from release 1.4's, from the release run R43.
+from release 1.4's, from the release run R56.
 
 ===================================== ==============================
 Figure                                Value
 ===================================== ==============================
 Spare cells used                      40 gates, 3 ring_clk flops
-Nets routed anew                      77 (40 new, 37 rewired)
-Untouched nets, clock nets            64,718 and 943, wiring equal to
+Nets routed anew                      79 (40 new, 39 rewired)
+Untouched nets, clock nets            64,716 and 943, wiring equal to
                                       release 1.4's
 Masks made again                      V1, M2, V2, M3, V3, M4, V4, M5
 Wire length                           372.1 mm
@@ -447,20 +449,22 @@ observation SRAMs north-west, the R banks over the solver and the reference
 SRAMs north-east, with 16 um and 10 um channels. The two gaps between the
 macro groups fall from 21.8 to 9.6 um, the band below the macros from
 54.2 to 39.1 um, and the east pin run from 49.2 to 34.1 um. The picture
-shows the routed layout of run R52, with the spare modules ringed.
+shows the routed layout of the release run R56, with the spare modules
+ringed. It is the layout of the netlist with the run flags' mend, which
+the scripts and settings below laid out first in run R53.
 
 .. image:: similaun_dpd_compact_layout.png
    :width: 100%
 
 The core holds 68.15% at the floorplan (cells with scan twins, taps and
-macros) and 70.08% after placement. Net of the macro halos its rows cover
-15,236.9 um2, filled to 64.4% after placement and 66.2% after the clock
-tree and repair, against about 46% in release 1.5. The solver's cells spill
+macros) and 70.23% after placement. Net of the macro halos its rows cover
+15,236.9 um2, filled to 64.6% after placement and 66.3% after the clock
+tree and repair (cells and taps), against about 46% in release 1.5. The solver's cells spill
 from under the banks into the centre of the south band, beside the basis
 generator and the multipliers of the parameter unit, as planned.
 
-The layout was judged at global route in runs R44 to R52, and each fix
-below answers what one of them showed.
+The layout was judged at global route in runs R44 to R52, on the netlist
+before the mend, and each fix below answers what one of them showed.
 
 - At a target density of 0.72 the placer packed the R banks' read
   multiplexers into the top of the third bank channel, and one M6 edge
@@ -489,11 +493,14 @@ below answers what one of them showed.
   limit, with the clock at 3.34 mW against 3.20 mW before. Without BUFx4
   on the list the clock draws 3.12 mW and the logic 14.79 mW.
 
-With these changes global routing ends with six M6 edges each a track
-over its adjusted capacity (7 tracks of demand on edges of 6), all on the
-R bank strip at the top of the core: at the west side of the fourth bank
-beside the second bank channel, and at the east side of the fifth bank
-beside the third. There the solver's read-data nets cross a bank into a
+With these changes global routing of R52 ended with six M6 edges each a
+track over its adjusted capacity (7 tracks of demand on edges of 6), all
+on the R bank strip at the top of the core: at the west side of the fourth
+bank beside the second bank channel, and at the east side of the fifth
+bank beside the third. The mended netlist (R53, R56) ends with eight
+edges a track over, seven on M6 and one on M4, all at x = 118 to 122 um and
+y = 117 to 125 um, at the east side of the fifth bank beside the third
+channel and up to the core's top edge. There the solver's read-data nets cross a bank into a
 channel, and only M6 runs east-west over the banks. The count moved
 between none and seven from run to run, and the clock tree's buffers
 alone moved it from one to six. The router reports free tracks there, and
@@ -502,32 +509,33 @@ and lower densities made it worse. The macro groups and pin runs were not
 moved, since no timing path and no other overflow pointed at them. The
 overflow target of 0 is therefore missed (``doc/releases.rst``).
 
-The table gives release 1.6's figures from run R52.
+The table gives release 1.6's figures from the release run R56.
 
 ===================================== ==============================
 Figure                                Value
 ===================================== ==============================
 Die                                   200.448 x 125.280 um,
                                       25,112.1 um2 (at most 25,255)
-Utilization, floorplan and placed     68.15% and 70.08%
-Standard-cell density, net of halos   64.4% placed, 66.2% routed
+Utilization, floorplan and placed     68.15% and 70.23%
+Standard-cell density, net of halos   64.6% placed, 66.3% routed
 Spare modules                         90 (84 on core_clk, 2 on each
                                       of ring_clk, orxa_clk and
                                       orxb_clk), all unused
-Standard cells after routing          60,267
-SLVT share of standard cells          13.0% (limit 35%)
-Global-route overflow                 6 edges, 1 track each
+Standard cells after routing          60,474
+SLVT share of standard cells          12.6% (limit 35%)
+Global-route overflow                 8 edges, 1 track each
                                       (target 0)
-Setup slack, func at SS               +21.5 ps
-Hold slack, func and shift at FF      +12.3 ps
-core_clk insertion and skew at SS     277.9 and 69.5 ps
-Lane clock insertion at SS, A and B   83.0 and 80.3 ps
-Lane data-minus-clock spread at SS    1.1 and 1.3 ps
-Wire length                           380.8 mm
-Power at the workload                 44.31 mW, logic 14.79 mW
-Static drop, VDD and VSS              0.82%, 0.74% (limit 3%)
+Setup slack, func at SS               +35.7 ps
+Hold slack, func and shift at FF      +13.6 ps
+core_clk insertion and skew at SS     271.2 and 65.4 ps
+Lane clock insertion at SS, A and B   84.2 and 82.8 ps
+Lane data-minus-clock spread at SS    1.0 and 1.6 ps
+Wire length                           367.8 mm
+Power at the workload                 44.44 mW, logic 14.92 mW
+Static drop, VDD and VSS              0.78%, 0.86% (limit 3%)
 ===================================== ==============================
 
-``runs/release_1_6.rst`` has the runs, the density and congestion maps,
-the clock and lane figures, the worst paths and the comparison with
-release 1.5.
+``runs/release_1_6.rst`` has the runs before the mend, the density and
+congestion maps, the clock and lane figures, the worst paths and the
+comparison with release 1.5, and ``runs/run_flags.rst`` the runs of the
+mended layout.

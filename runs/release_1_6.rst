@@ -234,20 +234,23 @@ emptied build, no swap) rebuilt all seven layouts. Releases 1.1, 1.3 and
 all 197 kit files as in R43, and the twin failed on its changed byte. The
 base's, the grade's and release 1.5's final DEFs were byte-equal to R43's
 as well. It was stopped there, because the pin-order check on R49's layout
-had found seven south pins out of release 1.5's order. The release run of
-release 1.6 is still to be made: until it passes, release 1.5 remains the
-design of record, and R52 is a development sign-off without the release
-bars.
+had found seven south pins out of release 1.5's order.
+
+The release run of release 1.6 was made on the netlist with the run flags'
+mend, whose layout differs from R52's (``runs/run_flags.rst``). In R56
+(``make release`` on 714f48d) release 1.6 passed sign-off with the release
+bars and its fourteen own checks with their twins. Its figures stand
+beside R52's in ``runs/run_flags.rst``, section 4.
 
 8 Open items
 ============
 
-- The release run, with its sign-off of the base, releases 1.5 and 1.6 and
-  the grade, the packages, the peak memory of each sign-off and the run's
-  length.
-- Global-route overflow: six M6 edges over the R bank strip (section 3),
-  against 0.
-- The logic power's margin is 0.21 mW, and layouts that differed only in
-  placement or clock buffers read 14.79 to 15.03 mW.
-- R52 ran in a clone without the locked copy, so its lock check was not
-  applicable; ``signoff lock`` passes in the project's checkout.
+- Global-route overflow: eight edges (seven on M6, one on M4) at the east
+  side of the fifth bank in the mended layout of R56, six in R52, against
+  0 (section 3).
+- The logic power's margin is 0.08 mW in R56 (14.92 mW), and layouts that
+  differed only in placement, clock buffers or the mend's netlist read
+  14.79 to 15.03 mW.
+- The release runs ran in clones without the locked copy, so their lock
+  check was not applicable; ``signoff lock`` passes in the project's
+  checkout.
