@@ -19,7 +19,8 @@ Release     Clock   ID     Layout                                     Sign-off c
 =========== ======= ====== ========================================== ===================================== ================
 1.0, base   1.0 GHz 0x5D01 the released RTL synthesized and laid out  ``signoff/similaun_dpd.toml``         ``make final``
 1.1         1.0 GHz 0x5D02 a logic change on the base's layout        ``signoff/similaun_dpd_eco.toml``     ``make eco``
-1.2, grade  1.1 GHz 0x5D02 release 1.1's RTL laid out anew at 909 ps  ``signoff/similaun_dpd_1100.toml``    ``make grade``
+1.2, grade  1.1 GHz 0x5D02 release 1.1's RTL, mended, laid out anew  ``signoff/similaun_dpd_1100.toml``    ``make grade``
+                           at 909 ps
 1.3         1.0 GHz 0x5D02 release 1.1's RTL with SRAM clock gates,   ``signoff/similaun_dpd_lp.toml``      ``make lp``
                            laid out anew
 1.4         1.0 GHz 0x5D02 release 1.3's netlist laid out anew with   ``signoff/similaun_dpd_spare.toml``   ``make spare``
@@ -32,9 +33,18 @@ Release     Clock   ID     Layout                                     Sign-off c
 
 Releases 1.0 to 1.5 share one outline of 224.856 x 140.400 um and one set
 of pins, so the chip can take any of their abstracts without a floorplan
-change. Up to release 1.5 the designs of record were release 1.5 for a chip
-at 1.0 GHz and the grade for a chip at 1.1 GHz. The grade stays release
-1.2's layout, without the SRAM clock gates or the spares. The registers and
+change. The designs of record are release 1.5 for a chip that keeps that
+outline at 1.0 GHz, release 1.6 for a chip floorplanned for the smaller
+outline, and the grade for a chip at 1.1 GHz. The grade has no SRAM clock
+gates or spares.
+
+The three designs of record carry the run flags' mend: the six run flags
+are held through a core reset, so that a run that a core reset meets at
+its end reads DONE with its own flags or ABORTED (specification, section
+2.2). Release 1.5 takes it as a further metal-only change, and the grade
+and release 1.6 are laid out anew from the mended RTL (``flags/``). Their
+packages from the release run R56 on carry it, and the earlier layouts and
+packages do not (section 10). The registers and
 the ID of each release are given in ``doc/interface.rst``, and every layout
 run in ``runs/runs.rst``.
 
@@ -42,9 +52,9 @@ run in ``runs/runs.rst``.
 =============
 
 Release 1.6 lays out release 1.5's function anew in an outline a fifth
-smaller. Its netlist is the release 1.5 RTL synthesized at 1,000 ps with
-release 1.3's operator choices, which is also release 1.5's reference for
-equivalence. It carries release 1.4's spare modules and lane buffer chains,
+smaller. Its netlist is the release 1.5 RTL with the run flags' mend
+synthesized at 1,000 ps with release 1.3's operator choices (52,440
+cells), which is also release 1.5's reference for equivalence. It carries release 1.4's spare modules and lane buffer chains,
 with no spare used. Its settings (``flow/config_compact.mk``) are release
 1.4's with an outline and placement settings of their own.
 
@@ -97,6 +107,11 @@ the 943 clock nets among them, are equal to release 1.4's in connections
 and wiring. Eight masks are made again (V1, M2, V2, M3, V3, M4, V4 and M5).
 No device layer or cell changes, and the M1 mask stays. Every worst slack
 equals release 1.4's (``runs/release_1_5.rst``).
+
+The run flags' mend moves one more gate input: the AND2 that enables the
+six flags takes the ring reset's core copy in place of the core reset, and
+its two nets are routed with the others, 79 in all. Every worst slack and
+the workload power stay as in R43 (``runs/run_flags.rst``).
 
 The release run R43 (``make release`` on commit c8a5760, in a fresh clone
 with an emptied build, on a 47 GB machine without swap, 19:04 to 22:24 UTC)
@@ -187,6 +202,13 @@ thresholds on the violating paths, closed it at the first layout run (R22).
 The swaps raise the SLVT share from 12.6% to 25.2% and leakage at TT from
 1.38 to 1.44 mW (``runs/grade_1100.rst``).
 
+The grade with the run flags' mend is the same flow on the mended RTL
+(52,684 cells at synthesis), in release 1.1's outline and pins as before.
+It closed at its first layout (R53) with 17.8 ps of setup slack at SS and
+13.4 ps of hold at FF, against 21.1 and 13.0 ps in R43, and the release
+sign-off R57 passed on the layout of the release run R56
+(``runs/run_flags.rst``).
+
 7 Release 1.1 and the base
 ==========================
 
@@ -201,9 +223,11 @@ which ``make final`` rebuilds from the released RTL.
 ================================
 
 The table compares every target of the specification with the measured
-results of releases 1.1 to 1.5, all from the release run R43, whose
-layouts of the four earlier releases are byte-equal to R38's. Where the
-grade's limit differs, it is given second.
+results of releases 1.1 to 1.5. Releases 1.1, 1.3 and 1.4 are from the
+release run R43, whose layouts of them are byte-equal to R38's and to
+those rebuilt in R56. Release 1.5 and the grade are the mended layouts of
+R56 (the grade's sign-off repeated in R57). Where the grade's limit
+differs, it is given second.
 
 ============================================ ================= ================= ================= ================= ================= =================
 Target (specification)                       Limit             Release 1.5,      Release 1.4,      Release 1.3,      Release 1.1,      Release 1.2,
@@ -214,16 +238,16 @@ Row pair period, ENGINES = 2                 at most 640       602 cycles       
                                                                                                                                        908 ps
 Outline (die area goal)                      31,569 to 31,570  31,569.8 um²      31,569.8 um²      31,569.8 um²      31,569.8 um²      31,569.8 um²
                                              um²
-Setup slack, func, SS                        at least 0        +28.7 ps          +28.7 ps          +23.1 ps          +25.0 ps          +21.1 ps
-Setup slack, shift, SS                       at least 0        +661.4 ps         +661.4 ps         +666.1 ps         +654.5 ps         +565.9 ps
-Hold slack, func and shift, SS / FF          at least 0        +33.7 / +12.3 ps  +33.7 / +12.3 ps  +31.8 / +12.7 ps  +34.4 / +11.4 ps  +34.9 / +13.0 ps
-core_clk insertion at SS (latest register)   at most 350 ps    279.3 ps          279.3 ps          278.0 ps          283.2 ps          275.2 ps
-core_clk skew at SS (registers, SRAM pins)   at most 80 ps     66.3 ps           66.3 ps           63.0 ps           65.1 ps           71.4 ps
-Lane clock insertion at SS, A / B            at most 150 ps    85.4 / 86.3 ps    85.4 / 86.3 ps    83.9 / 85.1 ps    82.7 / 85.2 ps    85.0 / 86.9 ps
-Lane data-minus-clock spread at SS, A / B    at most 60 ps     2.1 / 1.3 ps      2.1 / 1.3 ps      13.6 / 13.8 ps    2.3 / 1.8 ps      1.4 / 1.6 ps
+Setup slack, func, SS                        at least 0        +28.7 ps          +28.7 ps          +23.1 ps          +25.0 ps          +17.8 ps
+Setup slack, shift, SS                       at least 0        +661.4 ps         +661.4 ps         +666.1 ps         +654.5 ps         +542.4 ps
+Hold slack, func and shift, SS / FF          at least 0        +33.7 / +12.3 ps  +33.7 / +12.3 ps  +31.8 / +12.7 ps  +34.4 / +11.4 ps  +36.0 / +13.4 ps
+core_clk insertion at SS (latest register)   at most 350 ps    279.3 ps          279.3 ps          278.0 ps          283.2 ps          281.2 ps
+core_clk skew at SS (registers, SRAM pins)   at most 80 ps     66.3 ps           66.3 ps           63.0 ps           65.1 ps           69.4 ps
+Lane clock insertion at SS, A / B            at most 150 ps    85.4 / 86.3 ps    85.4 / 86.3 ps    83.9 / 85.1 ps    82.7 / 85.2 ps    81.8 / 90.1 ps
+Lane data-minus-clock spread at SS, A / B    at most 60 ps     2.1 / 1.3 ps      2.1 / 1.3 ps      13.6 / 13.8 ps    2.3 / 1.8 ps      2.2 / 1.6 ps
 Static IR drop, VDD / VSS                    at most 3%        0.53% / 0.71%     0.53% / 0.71%     0.49% / 0.60%     1.59% / 1.94%     1.75% / 2.13%
-SLVT share of standard cells                 at most 35%       11.1%             11.1%             13.9%             12.6%             25.2%
-Utilization                                  54% at the        as release 1.4    54.20% at the     54.20% at the     54.07% at the     54.93% after
+SLVT share of standard cells                 at most 35%       11.1%             11.1%             13.9%             12.6%             20.1%
+Utilization                                  54% at the        as release 1.4    54.20% at the     54.20% at the     54.07% at the     55.23% after
                                              floorplan, at                       floorplan,        floorplan,        floorplan         placement
                                              most 58% after                      55.74% after      54.98% after
                                              placement                           placement         placement
@@ -231,7 +255,7 @@ Outline and pins                             1.6:1, E-W;       equal to release 
                                              release 1.1's     1.1's             1.1's             1.1's             140.400 um        1.1's
 Signal routing layers                        M1 to M7          M2 to M7          M2 to M7          M2 to M7          M2 to M7          M2 to M7
 DRC and router violations                    none              0 and 0           0 and 0           0 and 0           0 and 0           0 and 0
-Cells                                        about 50,000      60,770 placed     60,770 placed     58,022 placed     57,801 placed     57,738 placed
+Cells                                        about 50,000      60,770 placed     60,770 placed     58,022 placed     57,801 placed     58,725 placed
 Spare modules within 40 um of every point    at least 4        4 (worst 39 um)   4 (worst 39 um)   --                --                --
                                              (release 1.4)
 Spare flops within 40 um of their logic      at least 4 each   1, 4 and 4 left   4, 4 and 4        --                --                --
@@ -239,7 +263,7 @@ Spare flops within 40 um of their logic      at least 4 each   1, 4 and 4 left  
 Line and branch coverage                     at least 90%      99.1% / 99.2%     99.1% / 99.2%     99.1% / 99.2%     99.1% / 99.2%     99.1% / 99.2%
 Mutants caught, all / control                26 of 30 / 14 of  29 of 30 / 19 of  29 of 30 / 20 of  29 of 30 / 20 of  29 of 30 / 20 of  29 of 30 / 20 of
                                              20                20                20                20                20                20
-Workload power at TT                         at most 50.0 mW   44.45 mW          44.45 mW          44.0 mW           83.9 mW           92.2 mW
+Workload power at TT                         at most 50.0 mW   44.45 mW          44.45 mW          44.0 mW           83.9 mW           92.3 mW
                                              (releases 1.3
                                              to 1.5)
 Logic power                                  at most 15.0 mW   14.93 mW          14.93 mW          14.45 mW          14.52 mW          16.0 mW
@@ -247,7 +271,7 @@ Logic power                                  at most 15.0 mW   14.93 mW         
                                              1.4)
 Change: base cells moved                     0                 0                 --                --                0                 --
 Change: cells added                          at most 75        0                 --                --                63                --
-Change: nets routed anew                     at most 300       77                --                --                178               --
+Change: nets routed anew                     at most 300       79                --                --                178               --
 ============================================ ================= ================= ================= ================= ================= =================
 
 The clock figures are the lane report's, on sign-off's extraction. The
@@ -257,8 +281,8 @@ power is the sum of clock, sequential and combinational power. The grade's
 row pair period is measured by the bench at 908 ps, the nearest period that
 its 1 ps precision can make. The three change rows give release 1.1's goals
 (``runs/release_1_1.rst``, section 4). Release 1.5's own are no cell added,
-removed, resized or moved and at most 77 nets routed anew, its touched
-nets, and its new wires keep to M2 to M5. The two power goals are those of
+removed, resized or moved and at most 79 nets routed anew, its touched
+nets with the mend, and its new wires keep to M2 to M5. The two power goals are those of
 releases 1.3 to 1.5. The base in R38 equals release 1.0 (R17) in its cell
 count, die and worst slacks. Release 1.4's cell count includes its 2,220
 spare cells.
@@ -340,6 +364,16 @@ hold across the releases are these:
   The miss is listed in ``tb/pending`` (``handoff-models-1100``) since R22.
 - The testbench's listed misses and six equivalent mutants stand in
   ``tb/pending``.
+- Releases 1.0 to 1.4, and the packages of release 1.5 and the grade
+  written before the release run R56, clear the run flags at a core reset.
+  A STATUS read after a core reset that meets the end of a run can then
+  show DONE without the run's flags (in simulation up to 26 ns after
+  ``coef_last`` and 29 ns after a lane reset that ends a capture). Their
+  layouts are frozen, and their sign-off configurations keep the waiver
+  that the flags are held, which the base's configuration now qualifies.
+- The bench's sweeps of a core reset at the end of a run step the reset
+  every 3.6 ns at one phase of the ring clock each, so the outcome is
+  checked at 12 points, not at every phase.
 
 The limits of the SRAM clock gates (release 1.3 on) are these:
 
@@ -382,20 +416,16 @@ The limits of release 1.5 are these:
 
 The limits of release 1.6 are these:
 
-- Release 1.6's release run is still to be made. Its layout is signed off
-  without the release bars in run R52, and its own checks and hand-off
-  checks pass on that layout. Release run R50 rebuilt the seven layouts on
-  an earlier commit, found releases 1.1, 1.3 and 1.4 equal to R43's files,
-  and was stopped when release 1.6's south pins were found out of release
-  1.5's order.
-- Global routing ends with six M6 edges each a track over its adjusted
-  capacity on the R bank strip, against the target of 0. The router
-  reports free tracks there and detailed routing is clean. Lower placement
-  densities and soft blockages over the bank channels made it worse
-  (``runs/release_1_6.rst``, section 3).
-- Its logic power (14.79 mW) sits 0.21 mW under the 15.0 mW goal, and
-  layouts that differed only in placement or clock buffers read 14.79 to
-  15.03 mW, so a change to the layout must be held to the goal again.
+- Global routing ends with eight edges each a track over its adjusted
+  capacity (seven on M6, one on M4) at the east side of the fifth R bank,
+  against the target of 0. The router reports free tracks there and
+  detailed routing is clean. Lower placement densities and soft blockages
+  over the bank channels made it worse (``runs/release_1_6.rst``, section
+  3).
+- Its logic power (14.92 mW) sits 0.08 mW under the 15.0 mW goal, and
+  layouts that differed only in placement, clock buffers or the mend's
+  netlist read 14.79 to 15.03 mW, so a change to the layout must be held to
+  the goal again.
 - Its spare lattice pitch is 17.4 um against release 1.4's 18 um, and lane
   B chooses its spare modules before lane A and the ring, so that every
   point keeps four modules within 40 um and each local domain four flops.
@@ -404,12 +434,14 @@ The limits of release 1.6 are these:
 - The reset-pin twin on the pessimistic side adds 10 ps to one pin's arcs;
   a fault between the tolerance (1.5 to 2.3 ps) and 10 ps is caught only
   by the comparison's rule, which no twin exercises at that size.
-- The release run is to sign off the base, releases 1.5 and 1.6 and the grade.
+- The release run signs off the base, releases 1.5 and 1.6 and the grade.
   Releases 1.1, 1.3 and 1.4 keep R43's sign-off, because their rebuilt
-  final DEF, GDS and netlist, the sign-off version, every kit file and their
-  sign-off configurations and constraints equal R43's. The GDS files are
-  compared with their header dates read as zero.
+  final DEF, GDS and netlist, the sign-off version and every kit file equal
+  R43's, and no setting line of their sign-off configurations and
+  constraints has changed since (comments have). The GDS files are compared
+  with their header dates read as zero.
 - The abstracts of the grade and release 1.5 are no longer compared with
   release 1.1's in the release run, since release 1.1's package is not
-  written again. Their final layouts rebuild byte-equal to R43's, where the
-  comparison passed.
+  written again. Sign-off's frozen check holds the grade's outline and pins
+  to release 1.1's layout and release 1.5's base layers, pins and outline
+  to release 1.4's.

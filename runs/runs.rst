@@ -17,7 +17,8 @@ modules. R39 to R43 change release 1.4's final layout into release 1.5 by
 connections and wires alone, with global routing on the touched nets only
 (no overflow figure). From R44 on, release 1.6 lays out release 1.5's
 netlist (synthesized with release 1.3's operator choices) in the compact
-outline. Overflow counts the global router's overflowing gcell edges after
+outline. From R53 on, the grade, release 1.5 and release 1.6 carry the run
+flags' mend. Overflow counts the global router's overflowing gcell edges after
 its extra iterations where a run reports it. Slack is in ps at SS for
 setup and at FF for hold. It is a placement or global route estimate up to
 R7, and sign-off's figure on the extracted layout from R8 on. Hold gives
@@ -222,6 +223,28 @@ R52 clock tree without BUFx4;    sign-off  +21.5   0       +12.3        6       
     release bars (logic
     14.79 mW); BUFx8 and
     BUFx12f alone: 15.01 mW
+R53 run flags' mend: grade and   sign-off  +35.7   0       +13.6        8        0      17,399     run_flags
+    release 1.6 laid out anew,   in part
+    release 1.5 one pin more;
+    equiv, frozen (1.5), slack,
+    electrical (1.6; grade
+    +17.8, +13.4, 7 edges,
+    17,282)
+R54 ``make release`` on e9fa705, stopped   +28.7   0       +12.3        --       0      17,443     run_flags
+    stopped: release 1.6 failed
+    its record check (wire
+    367.8 against 380.8 mm);
+    release 1.5 SIGNOFF PASS
+R55 release 1.6 sign-off with    sign-off  +35.7   0       +13.6        8        0      17,399     run_flags
+    ``--record`` on R53's layout
+R56 ``make release`` on 714f48d: sign-off  +35.7   0       +13.6        8        0      17,399     run_flags
+    base, 1.5 and 1.6 SIGNOFF
+    PASS; the grade failed its
+    record (cells +2.15%);
+    1.1, 1.3, 1.4 equal to R43
+R57 the grade's release sign-off sign-off  +17.8   0       +13.4        7        0      17,282     run_flags
+    on R56's layout, its record
+    cell count renewed
 === ============================ ========= ======= ======= ============ ======== ====== ========== ====================
 
 R1 was the tree step's trial on the placement before this series, and is
