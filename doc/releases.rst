@@ -19,7 +19,7 @@ Release     Clock   ID     Layout                                     Sign-off c
 =========== ======= ====== ========================================== ===================================== ================
 1.0, base   1.0 GHz 0x5D01 the released RTL synthesized and laid out  ``signoff/similaun_dpd.toml``         ``make final``
 1.1         1.0 GHz 0x5D02 a logic change on the base's layout        ``signoff/similaun_dpd_eco.toml``     ``make eco``
-1.2, grade  1.1 GHz 0x5D02 release 1.1's RTL, mended, laid out anew  ``signoff/similaun_dpd_1100.toml``    ``make grade``
+1.2, grade  1.1 GHz 0x5D02 release 1.1's RTL, mended, laid out anew   ``signoff/similaun_dpd_1100.toml``    ``make grade``
                            at 909 ps
 1.3         1.0 GHz 0x5D02 release 1.1's RTL with SRAM clock gates,   ``signoff/similaun_dpd_lp.toml``      ``make lp``
                            laid out anew

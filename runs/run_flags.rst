@@ -1,10 +1,10 @@
 .. ============================================================================
-.. run_flags.rst : runs R53 and R54, run flags kept through a core reset
+.. run_flags.rst : runs R53 to R57, run flags kept through a core reset
 .. ============================================================================
 
-============================================================
-Runs R53 and R54: run flags kept through a core reset
-============================================================
+===========================================================
+Runs R53 to R57: run flags kept through a core reset
+===========================================================
 
 1 Fault
 =======
