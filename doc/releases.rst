@@ -359,9 +359,11 @@ hold across the releases are these:
   reset pins 30 to 240 ps more slack than the block has, and stay as
   delivered, so for them the chip must time the reset pins from the SDC
   and netlist.
-- The grade's timing models read ``ring_in_valid`` input setup 8.2 to
-  16.5 ps pessimistic against flat timing, beyond the tolerance of 1.5 ps.
-  The miss is listed in ``tb/pending`` (``handoff-models-1100``) since R22.
+- The grade's timing models of runs R22 to R43 read ``ring_in_valid``
+  input setup 8.2 to 16.5 ps pessimistic against flat timing, beyond the
+  tolerance of 1.5 ps, a miss listed in ``tb/pending``
+  (``handoff-models-1100``). The mended grade's package of R57 holds every
+  group within its tolerance.
 - The testbench's listed misses and six equivalent mutants stand in
   ``tb/pending``.
 - Releases 1.0 to 1.4, and the packages of release 1.5 and the grade
