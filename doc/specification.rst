@@ -35,12 +35,24 @@ A run proceeds as follows:
    to 47, with ``coef_last`` on index 47.
 5. ``STATUS`` reports the run as done with its flags.
 
-Software that times a run out can take ``coef_last`` to follow ``START`` by
-ROWS row pair periods (section 5.4) and about 22,800 core cycles more, at two
-and at three engines, with the streams delivering samples at their full
-rate. The 22,800 cycles cover the capture (1,024 samples of each stream from
-N0, or N0 + DELAY, section 3), the fill of the solver and back-substitution,
-which takes about 20,000 of them when both bands are solved.
+Software that times a run out can use the following bound. With D the
+larger of ``DELAY_A`` and ``DELAY_B`` and P the row pair period of
+section 5.4, ``coef_last`` follows the first reference sample that the
+capture takes (count N0, section 3) by at most 1,024 + D lane clock periods
+and P x ROWS + 20,400 core cycles. The bound holds at one to three engines
+and at either core clock frequency when each lane delivers a sample on every
+edge of its clock from its count N0 on, starting no later than reference
+sample N0, and the reference delivers at least one sample per lane clock
+period. A lane whose count trails the reference count when reference sample
+N0 arrives adds one lane clock period for each count that it trails.
+
+The lane clock periods cover the capture up to observed sample
+N0 + D + 1,023. The 20,400 cycles cover that sample's crossing into the core
+domain (about 9 ns), at most 281 cycles of solver fill and drain, and
+back-substitution, which takes 20,076 to 20,099 cycles when both bands are
+solved and fewer when a band is silent. START takes effect in the core
+within five core cycles of the ring edge that executes it, and N0 is the
+count of the first reference sample that the core receives after that.
 
 The parameter ``ENGINES`` (1 to 3, default 2) sets the number of rotation
 engines in the solver and with it the throughput.
@@ -392,7 +404,8 @@ of the parameter unit followed by 24 - k element updates on the engines.
 
 A row pair needs 600 element updates, so the row pair period is about
 1,200 / ENGINES + 40 cycles: about 1,240, 640 and 440 cycles for one, two and
-three engines. The workload test measures it (section 9).
+three engines. The RTL takes 1,200, 602 and 412 cycles. The workload test
+measures it (section 9).
 
 5.5 R banks
 -----------
