@@ -36,8 +36,8 @@ A run proceeds as follows:
 5. ``STATUS`` reports the run as done with its flags.
 
 Software that times a run out can use the following bound. With D the
-larger of ``DELAY_A`` and ``DELAY_B`` and P the row pair period of
-section 5.4, ``coef_last`` follows the first reference sample that the
+larger of ``DELAY_A`` and ``DELAY_B`` and P the row pair period that the
+RTL takes (section 5.4), ``coef_last`` follows the first reference sample that the
 capture takes (count N0, section 3) by at most 1,024 + D lane clock periods
 and P x ROWS + 20,400 core cycles. The bound holds at one to three engines
 and at either core clock frequency when each lane delivers a sample on every
